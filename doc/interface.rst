@@ -1,0 +1,265 @@
+=======================
+Shimonite-MCE interface
+=======================
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - side
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - south, centre
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_core_n``
+     - in
+     - south, centre
+     - async
+     - core and lane reset, active low
+   * - ``code_data[111:0]``
+     - in
+     - north, middle third
+     - ``clk_core``
+     - eight codes; sample s in bits 14s + 13 to 14s, s = 0 first in time
+   * - ``code_valid``
+     - in
+     - north, middle third
+     - ``clk_core``
+     - 0 = muted cycle
+   * - ``drive_data[631:0]``
+     - out
+     - south
+     - ``clk_core``
+     - bit 8c + s is unit cell c in sample s; bit 0 at the west end
+   * - ``fbrx_clk0``, ``fbrx_clk1``
+     - in
+     - west
+     -
+     - forwarded lane clocks, 500 MHz
+   * - ``fbrx0_data[23:0]``, ``fbrx0_valid``
+     - in
+     - west, upper half
+     - ``fbrx_clk0``
+     - lane 0: samples 4k (bits 11:0) and 4k + 1 (bits 23:12)
+   * - ``fbrx1_data[23:0]``, ``fbrx1_valid``
+     - in
+     - west, lower half
+     - ``fbrx_clk1``
+     - lane 1: samples 4k + 2 (bits 11:0) and 4k + 3 (bits 23:12)
+   * - ``hclk``, ``hresetn``
+     - in
+     - east
+     -
+     - fabric clock (250 MHz) and reset
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - east
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     - east
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+     - in
+     - north, east third
+     - per chain
+     - scan controls and chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - north, east third
+     - per chain
+     - chain outputs (tied low in the RTL until the chains are stitched)
+
+Pin order: drive bits run from bit 0 at the west end to bit 631 at the east
+end of the south edge. Code bits run west to east in bit order. Lane 0 pins sit
+in the upper half of the west edge, lane 1 in the lower half, each lane's data
+and valid pins beside its clock pin.
+
+Timing budgets (``func``): codes arrive 0 to 450 ps after the core clock; the
+drive bus must be valid 550 ps after it; lane data is valid from 900 ps after
+a lane-clock rising edge to 300 ps after the next; AHB inputs and outputs have
+1.6 ns of the ``hclk`` period outside the block.
+
+Registers
+=========
+
+Byte addresses on ``haddr[11:0]``. Only 32-bit accesses (``hsize = 2``) are
+accepted; any other size gets an ERROR response. An address that is not listed
+reads as 0 and ignores writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``BUILD``
+     - RO
+     - see fields
+     - [3:0] LANES, [15:8] redundant cells (8), [23:16] unit cells (71),
+       [31:24] 0x4D
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] lane 0 enable, [1] lane 1 enable, [2] pause solver and selector
+   * - 0x008
+     - ``GAIN``
+     - RW
+     - 0x000100
+     - [23:0] gain G, unsigned
+   * - 0x00C
+     - ``OFFSET``
+     - RW
+     - 0
+     - [31:0] offset O (unit cells, 16 fractional bits)
+   * - 0x010
+     - ``FORGET``
+     - RW
+     - 8
+     - [3:0] m; a value below 8 is stored as 8
+   * - 0x014
+     - ``DELTA``
+     - RW
+     - 0x10000000
+     - [30:0] δ (28 fractional bits); bit 31 reads 0
+   * - 0x018
+     - ``ALIGN``
+     - RW
+     - 0
+     - [5:0] D, [11:8] p, [17:16] lane 0 word offset, [19:18] lane 1 word
+       offset
+   * - 0x01C
+     - ``COMMAND``
+     - WO
+     - 0
+     - write 1 to act: [0] capture start, [1] solve start, [2] swap request,
+       [3] swap at once (with [2]; 0 = at the next muted cycle), [4] discard
+       capture, [5] clear errors
+   * - 0x020
+     - ``LINK``
+     - RO
+     - 0
+     - [0] transfer in flight, [1] core in reset
+   * - 0x030
+     - ``IND_ADDR``
+     - RW
+     - 0
+     - [10:0] index, [14:12] space, [16] auto-increment
+   * - 0x034
+     - ``IND_HI``
+     - RW
+     - 0
+     - [31:0] high half of the indirect word: staged for a write, or
+       latched by the last read
+   * - 0x038
+     - ``IND_LO``
+     - RW
+     - 0
+     - a read fetches the word at ``IND_ADDR`` from the core, returns bits
+       [31:0] and latches bits [63:32] into ``IND_HI``; a write stores
+       {``IND_HI``, ``hwdata``} at ``IND_ADDR``
+   * - 0x040
+     - ``STATUS``
+     - RO, core
+     - 0
+     - [0] cadence running, [1] lane 0 ready, [2] lane 1 ready,
+       [3] align_valid, [4] capture busy, [5] capture done, [6] capture fit
+       for a solve, [7] solve busy, [8] select busy, [9] select done,
+       [10] swap pending, [11] swap hold-off, [12] paused,
+       [16] overflow, [17] underflow, [18] valid dropped, [19] command
+       refused
+   * - 0x044
+     - ``LEVELS``
+     - RO, core
+     - 0
+     - [5:0] lowest level, [13:8] highest level of the last capture
+   * - 0x048
+     - ``UPDATES``
+     - RO, core
+     - 0
+     - [11:0] updates run by the last solve
+   * - 0x04C
+     - ``CYCLES``
+     - RO, core
+     - 0
+     - [31:0] core cycles of the last solve, from start to the end of its
+       last update
+
+Writes to ``CTRL``, ``GAIN``, ``OFFSET``, ``FORGET``, ``DELTA``, ``ALIGN``
+and ``COMMAND`` send all configuration registers and the command bits to the
+core in one transfer. Such a write waits (``hreadyout`` low) while an earlier
+transfer is in flight. Registers marked "core" are read through the handshake.
+
+Indirect spaces
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - contents
+     - index
+     - word
+   * - 0
+     - shadow table
+     - cell 0 to 70
+     - [7:0] {enable, rank}
+   * - 1
+     - active table, read only
+     - cell 0 to 70
+     - [7:0] {enable, rank}
+   * - 2
+     - weights
+     - cell 0 to 70
+     - [31:0] w, [63:32] score
+   * - 3
+     - capture codes
+     - word 0 to 511
+     - four slots of {code_valid, code}
+   * - 4
+     - capture samples
+     - word 0 to 511
+     - four 12-bit samples
+
+An index beyond its space, a space above 4, or a write to space 1 gets an
+ERROR response. With auto-increment set, the index steps by one after each
+``IND_LO`` access that completed with OKAY.
+
+Outcomes where requests meet
+============================
+
+- Core in reset: every core access (``IND_LO``, ``STATUS``, ``LEVELS``,
+  ``UPDATES``, ``CYCLES``) gets ERROR, without waiting. An access that is
+  waiting when the core reset begins ends with ERROR. Configuration writes are
+  accepted by the fabric and reach the core after its reset.
+- Fabric reset during a core access: the access is abandoned; the core may
+  already have carried out a write.
+- Shadow table: a write from AHB while the selector runs gets ERROR. At other
+  times AHB writes are carried out, and the order against swaps is the order
+  in which they reach the core.
+- Swap requested during a capture, solve or selection: it waits for the swap
+  hold-off to clear, then takes effect at once or at the next muted cycle as
+  requested.
+- Capture buffer or weights accessed while a capture, solve or selection runs:
+  ERROR.
+- Capture start while a capture, solve or selection runs, or while the cadence
+  is stopped: refused; the command-refused bit is set.
+- Solve start without a capture fit for a solve, or while busy: refused.
+- Discard capture: ends a capture in progress, forgets a finished one and
+  clears the swap hold-off; refused while a solve or selection runs.
+- Several command bits in one write are taken in the order discard, capture
+  start, solve start, swap request, clear errors.

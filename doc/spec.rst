@@ -1,0 +1,378 @@
+===========================================
+Shimonite-MCE calibration engine: the plan
+===========================================
+
+The block calibrates unit-cell mismatch in one transmit chain's RF-DAC. Every
+core cycle it decodes eight 14-bit codes into 632 cell drive bits. On request it
+captures 2,048 feedback samples beside the codes that produced them, solves for
+each unit cell's weight error by recursive least squares (RLS), and writes a new
+remap table that retires the eight worst of the 71 thermometer cells. It is one
+flat level in ASAP7 (top module ``mce``), clocked at 1.0 GHz.
+
+Port and register tables are in the interface description, which also gives
+the outcome wherever two requests meet on one resource.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+   * - ``clk_core``
+     - 1.000 ns
+     - RF-DAC clock divided by eight, outside the block
+   * - ``fbrx_clk0``
+     - 2.000 ns
+     - forwarded with feedback lane 0, asynchronous to all others
+   * - ``fbrx_clk1``
+     - 2.000 ns
+     - forwarded with feedback lane 1, asynchronous to all others
+   * - ``hclk``
+     - 4.000 ns
+     - fabric clock, asynchronous
+
+Uncertainty is 3% of each period for setup and 8 ps for hold, in every mode.
+Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period (1.0 ns) with ``set_false_path -hold``, never by clock groups.
+
+Mode ``func`` has ``scan_en = 0`` and ``test_mode = 0``. Mode ``shift`` has both
+at 1 and every clock at 10 ns. In ``shift`` every clock gate is open
+(``scan_en`` drives each gate's test enable) and ``test_mode`` holds every
+synchronized reset inactive.
+
+Resets
+------
+
+``rst_core_n`` resets the core domain and both lane domains. ``hresetn`` resets
+the fabric domain. Each is asserted asynchronously and released through a
+two-stage synchronizer in each domain that it resets. Core and fabric flops use
+the synchronized reset synchronously, because the ASAP7 scan flop has no reset
+pin. Each lane's FIFO pointers and control flops reset asynchronously, since a
+forwarded lane clock may be stopped, and stay out of the scan chains. So do all
+synchronizer flops.
+
+Minimum length: both resets must be held low for at least 16 ns, which is 16
+``clk_core`` cycles, 8 lane-clock cycles and 4 ``hclk`` cycles. This covers the
+two-cycle release of every reset synchronizer, the four-stage decoder pipeline,
+and the in-reset flag's crossing to the other side of each handshake (two
+receiver cycles plus the three-cycle wait below). A lane clock need not run
+during ``rst_core_n``.
+
+What ``rst_core_n`` alone does:
+
+- The drive bus is all zeros from the first ``clk_core`` edge after assertion
+  until the first unmuted code reaches stage 4 after release. Codes are ignored
+  while the core is in reset.
+- Both remap tables return to the identity map: cell c has rank c and is
+  enabled for c = 0 to 62, and cells 63 to 70 are disabled with rank 127.
+- Capture, solve and selection stop. Status and error bits clear. The pop
+  cadence stops, ``align_valid`` clears, and lane words are dropped. The stored
+  selection scores become invalid.
+- The core's configuration copies return to their reset values. Once the core
+  is out of reset, the fabric sends its registers again.
+- An AHB access to a core resource while the core is in reset, or one that was
+  waiting when the core reset began, ends with an ERROR response.
+
+What ``hresetn`` alone does:
+
+- Every fabric register returns to its reset value. A transfer that was in
+  flight is dropped on both sides, and its AHB access is abandoned.
+- Decoding, the pop cadence, a running capture, solve or selection continue.
+  They use the settings that they copied when they started.
+- Once the fabric is out of reset it sends its (reset) registers to the core,
+  which then holds the new copies. The reset value of ``CTRL`` disables both
+  lanes, so the pop cadence then stops; a capture in progress ends with a
+  cadence error.
+
+Clock-domain crossings
+----------------------
+
+All fabric-to-core traffic (configuration, commands, indirect reads and writes,
+core status reads) uses one request and acknowledge handshake of toggles
+(a qualified crossing). The requester holds the request fields stable from the
+request toggle until the acknowledge toggle returns. The core returns read data
+in a held register that the acknowledge qualifies.
+
+Every handshake is reset-aware:
+
+- Each side's in-reset state (its synchronized reset, asserted at once) is
+  passed to the other side through a two-stage synchronizer.
+- A receiver acts on a toggle change only three receiver cycles after its
+  synchronizer shows the change, and only if the other side's synchronized
+  in-reset flag is clear at that time. A toggle that a reset cleared can
+  therefore never pass for a request or an acknowledge, even when the toggle
+  crosses faster than the in-reset flag.
+- While the other side is seen in reset, and on the first cycle after it is
+  seen leaving reset, the receiver loads its last-seen flop from the
+  synchronized toggle without acting on it.
+- A request that is pending when the other side enters reset is abandoned: an
+  AHB access waiting on the core ends with ERROR.
+
+The lane FIFOs cross with Gray-coded pointers through two-stage synchronizers.
+Lane enables cross into each lane domain through a two-stage synchronizer.
+
+Data formats
+============
+
+All numbers are two's complement unless marked unsigned. ``sat32(v)`` clamps v
+to [-2^31, 2^31 - 1]. ``>>>`` is an arithmetic shift right, which rounds toward
+minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - code
+     - 14, unsigned
+     - level = code[13:8] (0 to 63), LSB field = code[7:0]
+   * - ADC sample
+     - 12
+     - integer
+   * - gain ``G``
+     - 24, unsigned
+     - integer
+   * - offset ``O``
+     - 32
+     - unit cells, 16 fractional bits
+   * - error ``d``
+     - 32
+     - unit cells, 16 fractional bits
+   * - covariance ``P``, δ, λ, ``g``, ``k``
+     - 32
+     - 28 fractional bits
+   * - row and column sums
+     - 40
+     - 28 fractional bits
+   * - reciprocal ``r``
+     - 29, unsigned
+     - 28 fractional bits
+   * - weight ``w``, error ``e``, score
+     - 32
+     - unit cells, 24 fractional bits
+
+Decoder
+=======
+
+Cell c of sample s is driven on when the sample is unmuted, ``enable[c]`` is 1
+and ``rank[c] < level[s]``, for c = 0 to 70 (the thermometer cells). Cell 71 + b
+carries code bit b of the sample, for b = 0 to 7. Drive bit 8c + s is cell c in
+sample s. A muted cycle (``code_valid = 0``) drives all 632 bits to zero.
+
+The decoder has four register stages from code pin to drive pin, so the code
+that is sampled at edge n appears on the drive pins after edge n + 3:
+
+1. Input register beside the north pins (112 code bits and ``code_valid``).
+2. Spine register at the south centre: eight 6-bit levels, 64 LSB bits and the
+   mute flag.
+3. Segment registers: eight copies of the 48 level bits and the mute flag, one
+   per 9-cell segment of the south band (segment s holds cells 9s to 9s + 8,
+   the last one cells 63 to 70), and the LSB bits.
+4. Drive register, 632 bits.
+
+Remap table
+-----------
+
+Each cell has a 7-bit rank and an enable bit, twice. The active copy feeds the
+comparators. The shadow copy is written one entry a cycle through the write
+port (7-bit cell index and 8 data bits, ``{enable, rank}``), by the register
+block or by the selector. A swap copies all 71 shadow entries to the active
+copy in one cycle. Both copies reset to the identity map given under Resets.
+
+A swap request is held while the swap hold-off is set. The hold-off is set when
+a capture starts and cleared when the selector has written its last shadow
+entry, or when software discards the capture. A request asks for the swap at
+once, or at the next muted cycle. A muted cycle is one in which stage 3 holds a
+muted code, so that the swap takes effect on the comparators while the drive
+register loads zeros and no drive word mixes the two tables. A later request
+that arrives while one is pending replaces its mode.
+
+Re-decode port
+--------------
+
+The solver sends a 6-bit level to the south band and receives 71 registered
+activation bits ``x[c] = enable[c] & (rank[c] < level)`` from the active table,
+two cycles after it sends the level. The level is registered in the south band
+and the activation word is registered there before it returns.
+
+Feedback capture
+================
+
+Lane front end
+--------------
+
+Each lane samples its 24 data bits and ``valid`` on the rising edge of its own
+clock in 25 capture flops. Bits [11:0] of a lane word are the earlier sample.
+Lane 0 carries samples 4k and 4k + 1 of the 2 GS/s stream, and lane 1 carries
+samples 4k + 2 and 4k + 3. After the lane is enabled, it starts writing at the
+first rising ``valid`` and then writes one 25-bit word (data and valid) into its
+16-word FIFO on every lane-clock cycle, until it is disabled or reset. A write
+into a full FIFO sets the lane's overflow flag.
+
+Pop cadence
+-----------
+
+Once both lanes are enabled and both FIFOs hold at least eight words, the core
+pops one word from each lane on every second cycle (a pop cycle). The cadence
+runs until either lane is disabled, the core is reset, or an error occurs: an
+overflow, a pop from an empty FIFO (underflow), or a popped word whose valid
+bit is 0 (a dropped valid). An error stops the cadence and sets its error bit.
+Each lane's popped words pass through a delay of 0 to 3 pop periods, the
+lane's word offset, which lines the two lanes up. The sample word of a pop
+period holds four samples, slot q (bits 12q + 11 to 12q) being sample 4k + q:
+{lane 1 word, lane 0 word}, bits [63:48] zero.
+
+``align_valid`` is set when software writes ``ALIGN`` while the cadence runs. It
+clears whenever the cadence stops, a popped word has valid 0, or the core is
+reset.
+
+Capture
+-------
+
+A capture fills the four capture macros: two hold 512 code words and two hold
+512 sample words. Word n of each side holds pairs 4n to 4n + 3.
+
+A capture starts on the first pop cycle after the command is accepted. The
+code side writes one code word every pop period for 512 periods. The code word
+of the pop period that starts at cycle T takes the codes at stream positions
+p, p + 4, p + 8 and p + 12, counting the eight codes of cycle T as positions 0 to
+7, those of cycle T + 1 as 8 to 15, and so on. Slot q (bits 15q + 14 to 15q) is
+{code_valid, code} of position p + 4q; bits [63:60] are zero. The codes are
+taken from the decoder's input register. The sample side writes the sample
+words of pop periods D to D + 511 after the start. D (0 to 63) and p (0 to 15)
+together set the loop alignment in steps of one code. A capture records the
+lowest and highest level among its unmuted codes.
+
+Software finds D, p and the word offsets after each core reset and after the
+lanes are enabled again, by capturing, reading the buffer, and correlating.
+A capture is fit for a solve only if ``align_valid`` held from its start to its
+end. Capture settings (D, p, offsets) are copied at the start.
+
+Solver
+======
+
+Algorithm
+---------
+
+The solver runs one RLS update for each unmuted pair, in pair order. Pair n is
+code n and sample n. The error former gives
+
+    d = sat32(((sample * G) >>> 8) - O - (code << 8))
+
+and the re-decode port gives the activation word x of the code's level. With
+forgetting factor λ = 1 / (1 + 2^-m), m from 8 to 15, and
+
+    g = P x,   α = max(λ + xᵀg, λ),   k = g / α,   e = d - xᵀw,
+
+the update is
+
+    P' = (P - g kᵀ) (1 + 2^-m),   w' = w + k e.
+
+Every solve starts from P = δI and w = 0. The upper triangle of P (2,556
+entries) is stored. A cell is unobserved when it is disabled, or when its rank
+lies outside [level_min, level_max) of the capture; it is then never toggled by
+the capture. The scaling by (1 + 2^-m) is skipped on every entry whose row or
+column is unobserved, so that such a variance cannot wind up.
+
+Fixed point
+-----------
+
+λ is the constant floor(2^(28+m) / (2^m + 1)). With all products formed at full
+width:
+
+- g_i = sat32(Σ_j P_min(i,j),max(i,j) x_j), the sum formed exactly in 40 bits.
+- α = max(λ + Σ_i x_i g_i, λ), formed in 40 bits.
+- r = floor(2^56 / α), 29 bits unsigned.
+- k_j = sat32((g_j * r) >>> 28).
+- For each stored entry i ≤ j: t = P_ij - ((g_i * k_j) >>> 28); when cells i
+  and j are both observed, t = t + (t >>> m); then P'_ij = sat32(t).
+- e = sat32(d * 256 - Σ_c x_c w_c).
+- w'_j = sat32(w_j + ((k_j * e) >>> 28)).
+
+The reference model follows these steps exactly, and the bench compares the
+solver's weights with it bit for bit.
+
+Schedule
+--------
+
+There are L lanes (``LANES``, 6 to 9). Lane l holds the rows i with
+i mod L = l, in column-major order, two entries a 64-bit word (the earlier
+entry in bits [31:0]), in its own ping-pong pair of 256 x 64 macros: one is
+read while the other is written, and the roles swap every update. All lanes
+walk column j together, one entry a cycle, so column j takes ceil((j + 1) / L)
+cycles and a pass takes the sum of these over j = 0 to 70 (351 cycles at
+L = 8). One broadcast k_j serves every lane in column j.
+
+In the same pass the lanes form the next update's g' = P' x'. Each entry
+(i, j) adds P'_ij x'_j to row i's sum, which stays in the lane (ceil(71 / L)
+40-bit row sums), and, for i < j, adds P'_ij x'_i to column j's sum. The
+column parts of all lanes meet each cycle in one adder tree at the solver
+centre. After the pass, a gather step forms g'_j = sat32(row_j + column_j) for
+j = 0 to 70, one a cycle, returns it to lane j mod L and sums α'. The
+reciprocal then takes at most 32 cycles.
+
+The weights sit in one 128 x 64 macro (word c = {score_c, w_c}), which has a
+single port and no write mask. The weight update runs beside the pass as its
+own 71-step read-modify-write (142 cycles), and sums x'ᵀw' as it goes, so that
+e' is ready when the pass ends.
+
+Cycle budget at L = 8: pass 351, drain about 10, gather 71, reciprocal 32,
+restart about 6, so about 470 cycles an update against the limit of 520. With
+L lanes the limit is 520 × 8 / L. The bench prints the mean cycles per update
+over a full solve.
+
+A solve may be paused (``CTRL.pause``). The solver then stops at the next
+update boundary, and its clock gates close.
+
+Selector
+========
+
+When the last update has finished, the selector:
+
+1. Sums w over the observed cells and divides by their count n, truncating
+   toward zero, to give the mean μ (μ = 0 when n = 0).
+2. Sets each observed cell's score to sat32(w_c - μ) and marks it valid.
+   An unobserved cell keeps the score that it was given in the last solve that
+   observed it, or 0 if it has none since the last core reset.
+3. Orders all 71 cells by |score|, then by cell index, ascending. The first 63
+   are enabled with ranks 0 to 62 in that order. The last eight are disabled
+   with rank 127.
+4. Writes the 71 shadow entries and the scores, then clears the swap hold-off.
+
+Exactly eight cells are therefore retired after every solve, and a common gain
+error, which moves every weight alike, does not change the choice. The
+selector takes about 5,000 cycles.
+
+Registers
+=========
+
+The register block is an AHB-Lite slave on ``hclk``. Fabric registers answer
+with zero wait states. Core resources are reached through the handshake, and
+``hreadyout`` stays low until the core acknowledges. The shadow table, the
+weights and the 8 KB capture buffer are reached indirectly, through an address
+register and a data window, because ``haddr[11:0]`` spans only 4 KB. The
+register map and the access outcomes are in the interface description.
+
+Clock gates, scan, floorplan and power
+======================================
+
+One clock gate per unit branch, placed near the root of its tree: decoder
+datapath, remap tables, capture, each solver lane, solver centre, selector and
+register bank. Each opens only while its unit has work or is in reset, so
+that a muted block with the solver paused stops every branch but the trunk.
+
+Sixteen scan chains: 13 in the core domain, 1 in the fabric domain and 1 in
+each lane domain, none longer than 1,000 flops, stitched by location after
+global placement. No chain ends on a synchronizer's first stage.
+
+The floorplan, the clock trees, the power grid and the threshold plan follow
+the architecture: a 2:1 die; a south band with decoder stages 3 and 4 and the
+tables; a macro-free central channel; two macro rows of mirrored lane pairs
+facing 14 um channels; a middle band for the lane datapaths and the solver
+centre; the capture front ends on the west edge and the register block on the
+east edge; signals on M1 to M7 and an M8/M9 mesh whose M9 straps are the supply
+pins.
