@@ -293,6 +293,12 @@ width:
 - e = sat32(d * 256 - Σ_c x_c w_c).
 - w'_j = sat32(w_j + ((k_j * e) >>> 28)).
 
+The saturated g_i are the values that enter α, k and the update of P. The
+activation x counts every cell that the code turns on, observed or not, so
+always-on cells take part in e. The weights are cleared at the start of every
+solve, also one without updates. A capture without unmuted codes has
+level_min = level_max = 0, so no cell is observed.
+
 The reference model follows these steps exactly, and the bench compares the
 solver's weights with it bit for bit.
 
@@ -337,7 +343,8 @@ When the last update has finished, the selector:
    toward zero, to give the mean μ (μ = 0 when n = 0).
 2. Sets each observed cell's score to sat32(w_c - μ) and marks it valid.
    An unobserved cell keeps the score that it was given in the last solve that
-   observed it, or 0 if it has none since the last core reset.
+   observed it, or counts as 0 if it has none since the last core reset.
+   The sum is exact in 40 bits.
 3. Orders all 71 cells by |score|, then by cell index, ascending. The first 63
    are enabled with ranks 0 to 62 in that order. The last eight are disabled
    with rank 127.

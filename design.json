@@ -1,0 +1,36 @@
+{
+  "top": "mce",
+  "files": [
+    "rtl/mce_sync.sv",
+    "rtl/mce_reset_sync.sv",
+    "rtl/mce_clock_gate.sv",
+    "rtl/mce_sram_256x64.sv",
+    "rtl/mce_sram_128x64.sv",
+    "rtl/mce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "fbrx_clk0", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "fbrx_clk1", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mce_tb",
+    "files": ["tb/mce_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mce_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
