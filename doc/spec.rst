@@ -245,7 +245,12 @@ p, p + 4, p + 8 and p + 12, counting the eight codes of cycle T as positions 0 t
 taken from the decoder's input register. The sample side writes the sample
 words of pop periods D to D + 511 after the start. D (0 to 63) and p (0 to 15)
 together set the loop alignment in steps of one code. A capture records the
-lowest and highest level among its unmuted codes.
+lowest and highest level among the codes that it stores with code_valid = 1.
+A muted code counts for neither, even in a word that also holds unmuted codes.
+A lane's word offset reaches back up to three pop periods. Sample slots whose
+lane word would have been popped before the cadence started are undefined, so
+a capture that starts within three pop periods of the cadence start needs
+D at least as large as both word offsets.
 
 Software finds D, p and the word offsets after each core reset and after the
 lanes are enabled again, by capturing, reading the buffer, and correlating.
@@ -293,7 +298,11 @@ width:
 - e = sat32(d * 256 - Σ_c x_c w_c).
 - w'_j = sat32(w_j + ((k_j * e) >>> 28)).
 
+Every sum, difference and product is formed exactly, and sat32 is applied
+only where it is written. In particular t is not saturated before the scaling.
 The saturated g_i are the values that enter α, k and the update of P. The
+gather of all 71 g_i therefore comes before α. The error e uses the weights
+from before the update, and k and w' are formed for all 71 cells. The
 activation x counts every cell that the code turns on, observed or not, so
 always-on cells take part in e. The weights are cleared at the start of every
 solve, also one without updates. A capture without unmuted codes has
@@ -348,7 +357,15 @@ When the last update has finished, the selector:
 3. Orders all 71 cells by |score|, then by cell index, ascending. The first 63
    are enabled with ranks 0 to 62 in that order. The last eight are disabled
    with rank 127.
-4. Writes the 71 shadow entries and the scores, then clears the swap hold-off.
+4. Writes the 71 shadow entries and all 71 words of the weight macro as
+   {score, w}, then clears the swap hold-off. A cell without a stored score
+   is written with score 0, which then counts as its stored score.
+
+|score| is the unsigned magnitude, so a score of -2^31 sorts as 2^31. The
+weights are cleared at the start of the next solve without touching the
+stored scores. When no cell is observed (a capture without unmuted codes,
+for example), μ is 0 and the order rests on the stored scores alone. After a
+core reset this gives the identity map.
 
 Exactly eight cells are therefore retired after every solve, and a common gain
 error, which moves every weight alike, does not change the choice. The
