@@ -86,7 +86,8 @@ in the upper half of the west edge, lane 1 in the lower half, each lane's data
 and valid pins beside its clock pin.
 
 Timing budgets (``func``): codes arrive 0 to 450 ps after the core clock; the
-drive bus must be valid 550 ps after it; lane data is valid from 900 ps after
+drive bus must be valid 450 ps after it, since the outside takes 550 ps of the
+cycle (output delay 550 ps); lane data is valid from 900 ps after
 a lane-clock rising edge to 300 ps after the next; AHB inputs and outputs have
 1.6 ns of the ``hclk`` period outside the block.
 

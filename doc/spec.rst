@@ -55,11 +55,8 @@ forwarded lane clock may be stopped, and stay out of the scan chains. So do all
 synchronizer flops.
 
 Minimum length: both resets must be held low for at least 16 ns, which is 16
-``clk_core`` cycles, 8 lane-clock cycles and 4 ``hclk`` cycles. This covers the
-two-cycle release of every reset synchronizer, the four-stage decoder pipeline,
-and the in-reset flag's crossing to the other side of each handshake (two
-receiver cycles plus the three-cycle wait below). A lane clock need not run
-during ``rst_core_n``.
+``clk_core`` cycles, 8 lane-clock cycles and 4 ``hclk`` cycles. It is derived
+under Sizes and margins. A lane clock need not run during ``rst_core_n``.
 
 What ``rst_core_n`` alone does:
 
@@ -396,7 +393,326 @@ global placement. No chain ends on a synchronizer's first stage.
 The floorplan, the clock trees, the power grid and the threshold plan follow
 the architecture: a 2:1 die; a south band with decoder stages 3 and 4 and the
 tables; a macro-free central channel; two macro rows of mirrored lane pairs
-facing 14 um channels; a middle band for the lane datapaths and the solver
-centre; the capture front ends on the west edge and the register block on the
-east edge; signals on M1 to M7 and an M8/M9 mesh whose M9 straps are the supply
-pins.
+facing channels with 14 um of rows; a middle band for the lane datapaths and
+the solver centre; the capture front ends on the west edge and the register
+block on the east edge; signals on M1 to M7 and an M8/M9 mesh whose M9 straps
+are the supply pins.
+
+Sizes and margins
+=================
+
+The main sizes follow from the figures above, the kit's views and the
+requirements. L is set after the first synthesis, so figures that depend on it
+are given for L = 6 to 9. Figures from hand calculation or from the planned
+cell counts are estimates until the flow measures them.
+
+Macros and lane storage
+-----------------------
+
+Each lane has a ping-pong pair of 256 x 64 macros, the capture buffer has four
+and the weights have one 128 x 64, so the block holds 4 + 2L + 1 macros. A
+``fakeram_256x64`` is 16.72 x 42.0 um (702.24 um2) and a ``fakeram7_128x64``
+is 16.72 x 21.6 um (361.15 um2).
+
+The stored triangle has 71 x 72 / 2 = 2,556 entries. Lane 0 is the fullest
+lane. It holds rows 0, L, 2L and so on, and row i has 71 - i entries. Column j
+takes as many cycles as lane 0 has rows up to j, which is ceil((j + 1) / L), so
+a pass lasts exactly as many cycles as lane 0 has entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - macros
+     - macro area (um2)
+     - lane 0 rows
+     - lane 0 entries
+     - lane 0 words
+   * - 6
+     - 17
+     - 11,597.0
+     - 12
+     - 456
+     - 228
+   * - 7
+     - 19
+     - 13,001.5
+     - 11
+     - 396
+     - 198
+   * - 8
+     - 21
+     - 14,406.0
+     - 9
+     - 351
+     - 176
+   * - 9
+     - 23
+     - 15,810.4
+     - 8
+     - 316
+     - 158
+
+The fullest lane needs 228 words at L = 6, so the 256-word macro serves every
+L from 6 to 9.
+
+Update and solve time
+---------------------
+
+An update takes the pass and 119 more cycles (drain 10, gather 71,
+reciprocal 32 and restart 6, as under Schedule). The limit is 520 x 8 / L
+cycles. A full solve is 2,048 updates at 1 ns a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - pass
+     - update
+     - limit
+     - margin
+     - solve (ms)
+     - solve at the limit (ms)
+   * - 6
+     - 456
+     - 575
+     - 693
+     - 118
+     - 1.18
+     - 1.42
+   * - 7
+     - 396
+     - 515
+     - 594
+     - 79
+     - 1.05
+     - 1.22
+   * - 8
+     - 351
+     - 470
+     - 520
+     - 50
+     - 0.96
+     - 1.06
+   * - 9
+     - 316
+     - 435
+     - 462
+     - 27
+     - 0.89
+     - 0.95
+
+The weight update's 142 cycles fit inside the shortest pass. L = 9 leaves the
+least room for the drain and restart to grow.
+
+Capture and lane FIFOs
+----------------------
+
+A capture writes one code word per pop period of 2 ns, so its code side takes
+1,024 ns. The sample side ends D periods later, at most (63 + 512) x 2 =
+1,150 ns after the first pop cycle.
+
+Each lane writes one word every 2 ns and the cadence pops one every 2 ns, so a
+FIFO keeps the fill that it had when the cadence started, provided that the
+lane clock is frequency-locked to ``clk_core``. The cadence starts once both
+FIFOs are seen to hold 8 words, half of 16. The lanes can start writing a few
+words apart, and we size for four. The earlier lane is then the fuller one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - earlier lane at the first pop
+     - words
+   * - later lane's fill when the start is decided
+     - 8
+   * - lag of that count through the pointer synchronizer (about 4 ns)
+     - 2
+   * - start skew between the lanes
+     - 4
+   * - written before the first pop (about 2 ns)
+     - 1
+   * - peak
+     - 15
+
+This leaves one word against overflow, and two with a skew of three words,
+which is the most that the word offset can line up. The later lane holds at
+least 8 words at the start, and at least 7 between pops, against underflow.
+These latencies are estimates until the RTL is timed.
+
+Lane hold budget
+----------------
+
+Hold at a lane capture flop needs 300 + 0.95 d ≥ 1.05 I + t_hold + 8 ps:
+
+- 300 ps is the earliest data change after a lane-clock edge at the pin.
+- d is the data path from the pin to the flop, and I the lane tree's
+  insertion from its clock pin. Each is derated by 5% against the other.
+- t_hold is about 25 ps for ``DFFHQNx1`` (RVT) at SS with D falling, from the
+  kit's Liberty at 20 ps data and 40 ps clock slew.
+- 8 ps is the hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - I (ps)
+     - d (ps)
+     - hold slack (ps)
+   * - 350
+     - 45
+     - -58
+   * - 295
+     - 45
+     - 0
+   * - 200
+     - 45
+     - 100
+   * - 200
+     - 0
+     - 57
+
+We limit each lane tree to 200 ps at SS, which meets the rule even with no
+data delay at all. Setup has more than 1 ns of slack, since data arrive by
+900 ps plus d against a capture edge at 2,000 ps plus I. At FF the insertion
+and the hold time shrink while the 300 ps does not, so SS is the binding
+corner.
+
+Core clock tree
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage at SS
+     - RVT (ps)
+     - LVT (ps)
+   * - BUFx12 driving 60 um of M5 and four BUFx12 inputs
+     - 60
+     - 49
+   * - ICGx1 driving one buffer
+     - 41
+     - 31
+
+The farthest sinks are the drive registers at the ends of the south band. From
+the south-centre pin the tree climbs 72.5 um to its root at the die centre and
+then runs about 210 um to those corners. The path is about 280 um of wire, or
+five repeated stages and a leaf stage behind the unit gate. That comes to about
+400 ps in RVT and 325 ps in LVT, against the 350 ps limit. The shortest gated
+branches (about 40 um) have two or three stages fewer than the 210 um ones,
+which is 100 to 150 ps in LVT against the 80 ps skew limit, so they are padded
+to the decoder branch's latency. The wire values are those of M5 (19.3 ohm/um
+and 0.172 fF/um) rather than the platform's default clock estimate. The tree
+run replaces these estimates with measured figures.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, south to north
+     - height (um)
+   * - south band
+     - 16
+   * - lower macro row
+     - 42
+   * - middle band
+     - 35
+   * - upper macro row
+     - 42
+   * - halos, 2 um above and below each row
+     - 8
+   * - total
+     - 143
+
+This leaves 2 um of the 145 um core height.
+
+A lane or capture pair is two macros whose pin edges face a channel. The
+channel needs 14 um of rows between the two 2 um halos, since shorter rows get
+no taps, so the pin edges are 18 um apart and a pair is 2 x 16.72 + 18 =
+51.44 um wide. Pairs abut back to back. The busiest macro row holds a capture
+pair and ceil(L / 2) lanes, and the 30 um central channel takes the halos that
+face it.
+
+The starting utilization counts the synthesized cells with scan, the taps and
+all macros against the core area, and is 54%. The core is a 2:1 rectangle, so
+a filled area A gives a core height of sqrt(A / 0.54 / 2). The first outline of
+290 x 145 um at L = 8 holds 22,707 um2, which leaves 8,301 um2 for cells and
+taps, or 0.147 um2 a cell at the planned 56,500 cells. With that density and
+the planned counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - cells (plan)
+     - core (um)
+     - busiest row (um)
+     - width left (um)
+     - height left (um)
+   * - 6
+     - 47,500
+     - 262 x 131
+     - 235.8
+     - 26.5
+     - -11.9
+   * - 7
+     - 52,000
+     - 277 x 138
+     - 287.2
+     - -10.7
+     - -4.8
+   * - 8
+     - 56,500
+     - 290 x 145
+     - 287.2
+     - 2.8
+     - 2.0
+   * - 9
+     - 61,000
+     - 303 x 151
+     - 338.6
+     - -35.7
+     - 8.5
+
+Only L = 8 fits these bands and rows, and even there the rows leave the west
+and east strips no width, so the lane front ends and the register bank have to
+sit in the middle or south band at the die edge. For any other L the rows and bands are redrawn
+before the outline is fixed, because the 54% and the 2:1 shape are
+requirements and the arrangement is not. The outline is recomputed from each
+synthesis and fixed at RTL freeze.
+
+Reset length
+------------
+
+A reset must last until the other side of each handshake has seen its in-reset
+flag, while every toggle that the reset cleared is still masked. For a reset
+lasting t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``rst_core_n``, seen on ``hclk``
+     - ``hresetn``, seen on ``clk_core``
+   * - a cleared toggle shows at the receiver, at the latest (one sender cycle
+       to clear, the 1.0 ns crossing bound, three receiver cycles through the
+       synchronizer with one for metastability)
+     - 1 + 1 + 12 = 14 ns
+     - 4 + 1 + 3 = 8 ns
+   * - the flag still masks the receiver, at least until (one sender cycle of
+       release, one receiver cycle through the synchronizer and one cycle of
+       loading after it)
+     - t + 1 + 4 + 4 = t + 9 ns
+     - t + 4 + 1 + 1 = t + 6 ns
+   * - shortest t
+     - 5 ns
+     - 2 ns
+
+The flag must also be caught at all. On the core side it lasts t + 1 ns, which
+must cover one ``hclk`` cycle and the crossing bound, so t ≥ 4 ns. The
+three-cycle wait covers the opposite order, a toggle that shows before its
+flag. The flag leaves at most 1.0 ns after the toggle, so it shows at most two
+receiver cycles later, metastability included. Lane pointers reset
+asynchronously and the decoder stages reset on the first ``clk_core`` edge, so
+neither adds to the length. The 16 ns minimum under Resets (4 ``hclk`` cycles)
+is three times the longest need.

@@ -1,0 +1,250 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. Each
+fault below was shown on a concrete case, and the plan was changed to remove
+it. The specification and the interface description carry every fix.
+DR-01 to DR-15 come from the first review of the plan. DR-16 to DR-21 come
+from a second review of the revised plan.
+
+Bench runs are named by their ``+test`` argument. The model study is
+``model/study.py``. A result reads "not yet run" until that test or run has
+been carried out on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 27 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-01
+     - A retired cell never appears in x, so its row of g and k is zero and
+       P_cc is multiplied by (1 + 2^-m) at every update. After 2,048
+       updates that is 2^11.5 at m = 8 and 2^45.8 at m = 6, so the entry
+       wraps and α can turn negative once the cell returns. Cells that no
+       captured level reaches grow the same way.
+     - serious
+     - Every solve starts from P = δI. The (1 + 2^-m) scaling is skipped on
+       unobserved rows and columns, P saturates, and m runs from 8 to 15.
+     - model study with retired and unreached cells; ``workload``, weights
+       bit for bit against the model
+     - not yet run
+   * - DR-02
+     - With code words starting on a cycle boundary and p from 0 to 3, the
+       code offsets within a cycle were 0, 1/8, 2/8 and 3/8 ns. A loop delay
+       of 27.5 ns falls half a cycle off, and every sample was paired with
+       the code four positions away.
+     - serious
+     - p covers all 16 code positions of a pop period, and a code word may
+       span two cycles.
+     - ``align``, every p with the loop delay swept
+     - not yet run
+   * - DR-03
+     - A capture began on whatever cycle its command reached the core. Pops
+       run every second cycle, so a start at cycle 200 gave a sample delay of
+       40 cycles and one at 201 gave 41, which moves half of all captures by
+       eight codes.
+     - serious
+     - The pop cadence runs from lane start, a capture starts on a pop
+       cycle, and D counts pop periods. Software finds D and p again after
+       each core reset and lane restart.
+     - ``align``, captures started on both parities give the same pairs
+     - not yet run
+   * - DR-04
+     - A lane clock that stopped during ``rst_core_n`` left the write pointer
+       at 6. Six stale words came out after release, and the Gray pointer
+       jumped from 0101 to 0000 when the clock returned. Lanes released a few
+       ns apart started a word apart, and an 8-word FIFO overflowed for most
+       start phases.
+     - serious
+     - Lane pointers and control flops reset asynchronously and stay out of
+       scan. A lane starts at the first rising valid, a word offset per lane
+       lines the lanes up, and each FIFO holds 16 words.
+     - ``lanes``, a lane clock stopped through a core reset and lanes
+       started at several phases
+     - not yet run
+   * - DR-05
+     - After one swap command, ``hresetn`` alone cleared the fabric's
+       command toggle, and the core saw a second swap. ``rst_core_n`` alone
+       cleared the core's last-seen flop, and a swap ran by itself after
+       release. A core access across either reset ended as a phantom table
+       write or as OKAY with stale data.
+     - serious
+     - Reset-aware handshakes. Each side's in-reset state crosses to the
+       other, last-seen flops are loaded at release without acting, a
+       command from a side in reset is ignored, and the configuration is sent
+       again after either reset.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+     - not yet run
+   * - DR-06
+     - The first update needs the activation of all 71 cells at the solver
+       centre, but both table copies sat in the south band behind a write
+       port only.
+     - serious
+     - A re-decode port in the south band takes a 6-bit level and returns 71
+       registered activation bits two cycles later.
+     - ``workload``, weights against the model; placed timing of the
+       re-decode bus
+     - not yet run
+   * - DR-07
+     - A 1% gain error adds 1% to every weight. Ranked on raw w, a cell at
+       +0.6% reads 1.6% and is retired while one at -1.5% reads 0.5% and is
+       kept. Always-on ranks alias with the ADC offset, and ranks that no code
+       reaches are never retired.
+     - serious
+     - Programmable gain and offset in the error former. Cells are ranked on
+       w minus its mean over the observed cells.
+     - model study; ``workload`` with a 1% gain error and an offset
+     - not yet run
+   * - DR-08
+     - Nine row sums per lane serve L = 8 only. At L = 7 lane 0 holds 11
+       rows, and at L = 6 it holds 12.
+     - serious
+     - ceil(71 / L) row sums and g registers per lane, 4 + 2L + 1 macros,
+       and a floorplan redrawn for the chosen L.
+     - the bench at ``LANES`` = 6 and 9
+     - not yet run
+   * - DR-09
+     - A lane of about 4,500 cells needs at least 600 um2, but the space
+       between its two macros was 336 to 504 um2. Row pieces under 14 um
+       beside a macro get no taps.
+     - serious
+     - Only the SRAM interface registers and hold buffers sit between the
+       pin edges, in a channel with at least 14 um of rows. The lane
+       datapath is placed in the middle band.
+     - ``signoff run --early`` (taps); floorplan check (channels, region
+       fill)
+     - not yet run
+   * - DR-10
+     - Hold at a capture flop needs 300 + 0.95 d ≥ 1.05 I + t_hold + 8 ps.
+       With d = 45 ps and the 350 ps insertion that the requirements allow,
+       the slack is about -58 ps at SS.
+     - serious
+     - Lane trees of at most 200 ps insertion at SS. The rule is derived in
+       the specification, section Sizes and margins.
+     - sign-off hold on the lane inputs at SS and FF; lane spread script
+     - not yet run
+   * - DR-11
+     - An RVT BUFx12 tree with its root clock gate comes to about 400 ps at
+       SS against 350 ps. Gated branches of 210 um and 40 um differ by two or
+       three buffer stages, more than 100 ps of skew against 80 ps.
+     - serious
+     - LVT clock buffers and gates, RVT flops, clock wires estimated on M5,
+       and short gated branches padded to the decoder branch.
+     - insertion and skew script after clock tree synthesis at SS
+     - not yet run
+   * - DR-12
+     - A mute inside a capture drives zeros, but the solver re-decoded the
+       stored code as if it had been driven.
+     - minor
+     - Each stored code keeps its ``code_valid`` bit, and muted pairs are
+       skipped.
+     - ``capture``, muted cycles inside a capture
+     - not yet run
+   * - DR-13
+     - The decoder has 2,450 flops and 568 comparators before the re-decode
+       port, about 9,500 cells against the 7,000 estimated. The lane count
+       nearest 52,000 cells moves to 7.
+     - minor
+     - Estimate corrected. ``LANES`` is set from the first synthesis, and the
+       floorplan follows it.
+     - first synthesis count in runs/
+     - not yet run
+   * - DR-14
+     - ``haddr[11:0]`` spans 4 KB, and the capture buffer alone holds 8 KB.
+     - minor
+     - Indirect access through an address register and a data window.
+     - ``ahb``, full buffer read with auto-increment
+     - not yet run
+   * - DR-15
+     - With one weight a word, a short column would need a read and a write
+       of the single-port weight macro in one cycle.
+     - minor
+     - The weight update runs beside the pass as its own 71-step
+       read-modify-write.
+     - ``workload``, weights bit for bit against the model
+     - not yet run
+   * - DR-16
+     - A swap requested during a capture was released when the capture
+       ended. The solve then re-decoded every code with the new table,
+       although the old one had driven the DAC, and raised no error. A swap
+       waiting for a muted cycle was released at the end of the solve while
+       the selector was still writing the shadow table. A mute after 30 of
+       71 entries left some ranks twice and others missing, so the DAC steps
+       were no longer uniform.
+     - serious
+     - The swap hold-off runs from capture start until the selector has
+       written its last entry, or until the capture is discarded. An AHB
+       write to the shadow table while the selector runs gets ERROR.
+     - ``swap``
+     - not yet run
+   * - DR-17
+     - Solve 1 retires eight cells, and in solve 2 they are unobserved. Kept
+       as retired, they add to eight new retirements and leave 55 cells for
+       63 levels. Kept as raw weights, they meet a new mean: a cell retired
+       at w = +0.03 with a mean of 0 scores 0 after a 3% common drift, and
+       returns in place of a better cell.
+     - serious
+     - The selector stores each observed cell's mean-corrected score, uses
+       the stored score for an unobserved cell, ranks all 71 cells together
+       and retires exactly eight.
+     - ``resolve``; model study, second solve after a drift
+     - not yet run
+   * - DR-18
+     - D and p are found while pops fall on even cycles. The lanes are
+       disabled for a receive slot and enabled again, and the cadence
+       restarts on odd cycles. Every sample now leaves its FIFO a cycle later
+       against the codes, so the old D and p pair it with a code eight
+       positions away, and no error bit is set.
+     - serious
+     - ``align_valid`` clears whenever the cadence stops or a popped word
+       has valid 0. Only a capture during which it held is fit for a solve,
+       so solves are refused until ``ALIGN`` is written again.
+     - ``align``, lanes disabled and enabled again
+     - not yet run
+   * - DR-19
+     - A solve runs with calibrated gain, offset and m. ``hresetn`` alone at
+       pair 1,000 returns the fabric registers to their reset values, and the
+       reload after the reset sends them into the running solve. It ends
+       normally with wrong weights.
+     - serious
+     - The solver and the capture copy their settings at their start and
+       use only the copies until they end.
+     - ``reset_fabric``, a fabric reset during a solve
+     - not yet run
+   * - DR-20
+     - An AHB weight read waits with the acknowledge toggle at 1.
+       ``rst_core_n`` falls just before a clk_core edge and clears the
+       toggle, which looks like the acknowledge. If the toggle crosses in
+       0.1 ns and the in-reset flag in 0.9 ns, an hclk edge can take the
+       toggle a cycle before the flag, and the read ends OKAY with invalid
+       data. Command toggles cleared by ``hresetn`` race the same way and can
+       start a false swap.
+     - serious
+     - Every toggle receiver acts on a change only three of its cycles after
+       its synchronizer shows it, and only if the other side's in-reset flag
+       is still clear then.
+     - ``reset_core``, ``reset_fabric`` and ``reset_both``, a reset in each
+       cycle of a transfer; the 1.0 ns crossing bound in sign-off timing
+     - not yet run
+   * - DR-21
+     - The plan said only that a lane word holds two consecutive samples of
+       its lane. An ADC that alternates lanes and one that sends pairs both
+       fit. If block and ADC differ, samples 1 and 2 of every four trade
+       places, half of all pairs are four codes off, and no D, p or word
+       offset can correct it.
+     - serious
+     - The port table fixes lane 0 to samples 4k and 4k + 1 and lane 1 to
+       samples 4k + 2 and 4k + 3, bits 11:0 the earlier, and the sample word
+       is built in that order. The order is to be confirmed against the ADC.
+     - ``capture``, sample order across the lanes
+     - not yet run
+
+Zero-delay simulation cannot make the toggle of DR-20 overtake its in-reset
+flag. The reset runs show that the receivers follow the rule, and the
+crossing bound limits how far the two paths can differ.
