@@ -31,8 +31,8 @@ been carried out on the design.
      - serious
      - Every solve starts from P = δI. The (1 + 2^-m) scaling is skipped on
        unobserved rows and columns, P saturates, and m runs from 8 to 15.
-     - model study with retired and unreached cells; ``workload``, weights
-       bit for bit against the model
+     - model study with retired and unreached cells, and ``workload`` with
+       its weights bit for bit against the model
      - not yet run
    * - DR-02
      - With code words starting on a cycle boundary and p from 0 to 3, the
@@ -88,7 +88,7 @@ been carried out on the design.
      - serious
      - A re-decode port in the south band takes a 6-bit level and returns 71
        registered activation bits two cycles later.
-     - ``workload``, weights against the model; placed timing of the
+     - ``workload`` (weights against the model) and placed timing of the
        re-decode bus
      - not yet run
    * - DR-07
@@ -99,7 +99,8 @@ been carried out on the design.
      - serious
      - Programmable gain and offset in the error former. Cells are ranked on
        w minus its mean over the observed cells.
-     - model study; ``workload`` with a 1% gain error and an offset
+     - model study and ``workload``, both with a 1% gain error and an
+       offset
      - not yet run
    * - DR-08
      - Nine row sums per lane serve L = 8 only. At L = 7 lane 0 holds 11
@@ -117,8 +118,8 @@ been carried out on the design.
      - Only the SRAM interface registers and hold buffers sit between the
        pin edges, in a channel with at least 14 um of rows. The lane
        datapath is placed in the middle band.
-     - ``signoff run --early`` (taps); floorplan check (channels, region
-       fill)
+     - ``signoff run --early`` for taps, and the floorplan check for
+       channels and region fill
      - not yet run
    * - DR-10
      - Hold at a capture flop needs 300 + 0.95 d ≥ 1.05 I + t_hold + 8 ps.
@@ -127,7 +128,8 @@ been carried out on the design.
      - serious
      - Lane trees of at most 200 ps insertion at SS. The rule is derived in
        the specification, section Sizes and margins.
-     - sign-off hold on the lane inputs at SS and FF; lane spread script
+     - sign-off hold on the lane inputs at SS and FF, and the lane spread
+       script
      - not yet run
    * - DR-11
      - An RVT BUFx12 tree with its root clock gate comes to about 400 ps at
@@ -193,7 +195,7 @@ been carried out on the design.
      - The selector stores each observed cell's mean-corrected score, uses
        the stored score for an unobserved cell, ranks all 71 cells together
        and retires exactly eight.
-     - ``resolve``; model study, second solve after a drift
+     - ``resolve``, and the model study's second solve after a drift
      - not yet run
    * - DR-18
      - D and p are found while pops fall on even cycles. The lanes are
@@ -229,8 +231,9 @@ been carried out on the design.
      - Every toggle receiver acts on a change only three of its cycles after
        its synchronizer shows it, and only if the other side's in-reset flag
        is still clear then.
-     - ``reset_core``, ``reset_fabric`` and ``reset_both``, a reset in each
-       cycle of a transfer; the 1.0 ns crossing bound in sign-off timing
+     - ``reset_core``, ``reset_fabric`` and ``reset_both`` with a reset in
+       each cycle of a transfer, and the 1.0 ns crossing bound in sign-off
+       timing
      - not yet run
    * - DR-21
      - The plan said only that a lane word holds two consecutive samples of

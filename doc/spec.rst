@@ -676,10 +676,10 @@ the planned counts:
 
 Only L = 8 fits these bands and rows, and even there the rows leave the west
 and east strips no width, so the lane front ends and the register bank have to
-sit in the middle or south band at the die edge. For any other L the rows and bands are redrawn
-before the outline is fixed, because the 54% and the 2:1 shape are
-requirements and the arrangement is not. The outline is recomputed from each
-synthesis and fixed at RTL freeze.
+sit in the middle or south band at the die edge. For any other L the rows and
+bands are redrawn before the outline is fixed, because the 54% and the 2:1
+shape are requirements and the arrangement is not. The outline is recomputed
+from each synthesis and fixed at RTL freeze.
 
 Reset length
 ------------
