@@ -1,0 +1,107 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+-include flow/flow.mk
+
+BUILD := build
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# A stamp holds the hashes of its inputs and is rewritten only when they change, so that a stage
+# is redone on a change of content and never on a change of date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; $(TOOL_VERSIONS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: all synth lanes eqcheck early early-synth ci signoff clean FORCE
+FORCE:
+
+all: synth lanes ci
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/mce.synth.v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES) scripts/cell_summary.py,$(RTL_FILES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	$(call synthesize,$@.new,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/reports,constraints/func.sdc,$(RTL_FILES),$(SYNTH_DIR)/synth.log) \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/cell_summary.py $@.new --lanes $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/mce.sv) \
+	  --json $(SYNTH_DIR)/summary.json --liberty $(LIBERTY_SS) | tee $(SYNTH_DIR)/summary.txt
+	mv $@.new $@
+
+synth: $(SYNTH_NETLIST)
+
+# LANE COUNT STUDY
+# Each other lane count is synthesized from a copy of the RTL whose LANES default is changed.
+LANES_STUDIED := 6 7 9
+
+$(BUILD)/lanes/L%/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES) scripts/cell_summary.py,lanes $*)
+
+$(BUILD)/lanes/L%/mce.synth.v: $(BUILD)/lanes/L%/inputs.sha256
+	rm -rf $(@D)/rtl $(@D)/stages $(@D)/reports
+	mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	sed -i 's/parameter int LANES *= *[0-9]*/parameter int LANES = $*/' $(@D)/rtl/mce.sv
+	grep -q 'parameter int LANES = $*' $(@D)/rtl/mce.sv
+	$(call synthesize,$@.new,$(@D)/stages,$(@D)/reports,constraints/func.sdc,$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))),$(@D)/synth.log) \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	python3 scripts/cell_summary.py $@.new --lanes $* --json $(@D)/summary.json --liberty $(LIBERTY_SS) | tee $(@D)/summary.txt
+	mv $@.new $@
+
+$(BUILD)/lanes/summary.txt: $(SYNTH_NETLIST) $(foreach lanes,$(LANES_STUDIED),$(BUILD)/lanes/L$(lanes)/mce.synth.v)
+	python3 scripts/lanes_summary.py 52000 $(SYNTH_DIR)/summary.json \
+	  $(foreach lanes,$(LANES_STUDIED),$(BUILD)/lanes/L$(lanes)/summary.json) | tee $@
+
+lanes: $(BUILD)/lanes/summary.txt
+
+# EQUIVALENCE
+# The last netlist of the CI flow is proved when the flow gives one, else the synthesized netlist.
+# A stitched netlist drives the scan outputs, which the RTL ties low: they leave both designs.
+EQ_DIR := $(BUILD)/eqcheck
+EQ_NETLIST := $(or $(FLOW_CI_NETLIST),$(SYNTH_NETLIST))
+EQ_SCAN := $(if $(FLOW_CI_NETLIST),scan_out)
+EQ_CONSTANTS := $(if $(FLOW_CI_NETLIST),{scan_en: 0})
+
+$(EQ_DIR)/inputs.sha256: FORCE $(EQ_NETLIST)
+	$(call content_stamp,$(RTL_FILES) $(EQ_NETLIST) $(TOOL_FILES) scripts/drop_ports.py,$(EQ_NETLIST) $(EQ_SCAN))
+
+$(EQ_DIR)/proved.txt: $(EQ_DIR)/inputs.sha256 $(EQ_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)/in $@
+	mkdir -p $(EQ_DIR)/in
+	$(call equivalence_reference,$(EQ_DIR)/in/ref.v,$(EQ_DIR)/in/ref.found,$(EQ_SCAN),$(RTL_FILES),$(EQ_DIR)/reference.log) \
+	  || { tail -30 $(EQ_DIR)/reference.log; exit 1; }
+	python3 scripts/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(EQ_SCAN)
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/st
+	$(call equivalence_job,$(EQ_DIR),$(EQ_DIR)/in/ref.found,$(EQ_CONSTANTS))
+	$(call equivalence_check,$(EQ_DIR),check.log) || { tail -5 $(CURDIR)/$(EQ_DIR)/check.log; echo "$(EQ_NETLIST) is not proved equal to the RTL"; exit 1; }
+	tail -3 $(EQ_DIR)/check.log
+	echo "$(EQ_NETLIST) proved equal to the RTL" > $@
+
+eqcheck: $(EQ_DIR)/proved.txt
+
+# EARLY SIGN-OFF
+early: $(FLOW_PLACED_DEF)
+	@test -n "$(FLOW_PLACED_DEF)" || { echo "the flow gives no placed DEF (FLOW_PLACED_DEF)"; exit 1; }
+	signoff run signoff/mce.toml -j 4 --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff-early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run signoff/mce.toml -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+
+# CONTINUOUS INTEGRATION
+ci: synth ci-flow eqcheck early check-floorplan
+
+# SIGN-OFF
+signoff: synth ci-flow eqcheck
+	signoff run signoff/mce.toml -j 4 --out $(BUILD)/signoff
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BUILD)/lanes $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-early-synth $(BUILD)/signoff
