@@ -171,6 +171,12 @@ that is sampled at edge n appears on the drive pins after edge n + 3:
    the last one cells 63 to 70), and the LSB bits.
 4. Drive register, 632 bits.
 
+The input register also feeds the capture unit. The valid flag of each stage
+runs on the free clock. The datapath clock gate is open while a code arrives or
+any stage holds an unmuted code, and for one edge more, so that the drive
+register loads zeros after the last unmuted code. Each level bit of stage 3
+drives only the nine comparators of its own segment.
+
 Remap table
 -----------
 
@@ -179,6 +185,21 @@ comparators. The shadow copy is written one entry a cycle through the write
 port (7-bit cell index and 8 data bits, ``{enable, rank}``), by the register
 block or by the selector. A swap copies all 71 shadow entries to the active
 copy in one cycle. Both copies reset to the identity map given under Resets.
+
+At the decoder's table port:
+
+- A write in cycle t is in the shadow copy from cycle t + 1. An index above 70
+  writes nothing.
+- A swap in cycle t copies the shadow copy as it was in cycle t, so a write in
+  the same cycle is not part of the copy. The comparators use the new active
+  copy from cycle t + 1.
+- A read in cycle t returns both entries of the cell, as they were in cycle t,
+  during cycle t + 1.
+- The mute look-ahead is 1 in cycle t when stage 1 holds a muted code, which
+  stage 3 then holds in cycle t + 2. The control registers its swap pulse from
+  the look-ahead, so a swap released by a muted cycle comes in cycle t + 1 and
+  takes effect while stage 3 holds that muted code. A swap at once is pulsed
+  in any cycle.
 
 A swap request is held while the swap hold-off is set. The hold-off is set when
 a capture starts and cleared when the selector has written its last shadow
@@ -194,7 +215,8 @@ Re-decode port
 The solver sends a 6-bit level to the south band and receives 71 registered
 activation bits ``x[c] = enable[c] & (rank[c] < level)`` from the active table,
 two cycles after it sends the level. The level is registered in the south band
-and the activation word is registered there before it returns.
+and the activation word is registered there before it returns. A level sent in
+cycle t gives x during cycle t + 2, from the active copy of cycle t + 1.
 
 Feedback capture
 ================
@@ -210,6 +232,34 @@ first rising ``valid`` and then writes one 25-bit word (data and valid) into its
 16-word FIFO on every lane-clock cycle, until it is disabled or reset. A write
 into a full FIFO sets the lane's overflow flag.
 
+The details that the rest of the block relies on:
+
+- The enable reaches the lane domain through a two-stage synchronizer. A rising
+  ``valid`` is a word captured with valid 1 after a word with valid 0 was
+  captured while the lane saw its enable. A lane that is enabled while
+  ``valid`` is high therefore waits until ``valid`` falls and rises again.
+- Once started, the lane writes every word, including words with valid 0, so a
+  dropped valid reaches the core as a popped word.
+- A word written into a full FIFO is lost. The overflow flag stays set until
+  the lane sees its enable low, and reaches the core through a synchronizer.
+- The core side counts the words that it sees through the Gray-pointer
+  synchronizers. The lane is ready when it holds at least 8 words and empty
+  when it holds none. A pop in cycle t takes one word, which is at the lane's
+  output during cycle t + 1. A pop from an empty FIFO takes nothing.
+- While the lane is disabled, the core side shows it empty and not ready and
+  drops every word that it sees arrive.
+- The write pointer, its Gray copy and the lane's control flags are reset
+  asynchronously by the lane's own reset synchronizer, so a core reset clears
+  them even while the lane clock is stopped.
+- A lane stops writing only when it sees its enable low. Its clock must
+  therefore run for at least three lane-clock cycles after the core has taken
+  the disable. Software meets this by reading ``LINK`` until no transfer is in
+  flight before it stops the feedback receiver. A lane that misses the disable
+  resumes writing as soon as its clock returns, without waiting for a rising
+  ``valid``, and keeps an overflow flag that it had.
+- The core side of each FIFO has its own clock gate, open while the lane is
+  enabled, while a flush still has words to drop, and in reset.
+
 Pop cadence
 -----------
 
@@ -222,6 +272,16 @@ Each lane's popped words pass through a delay of 0 to 3 pop periods, the
 lane's word offset, which lines the two lanes up. The sample word of a pop
 period holds four samples, slot q (bits 12q + 11 to 12q) being sample 4k + q:
 {lane 1 word, lane 0 word}, bits [63:48] zero.
+
+The first pop cycle is the cycle after the one in which both lanes are seen
+enabled and ready. Errors are detected only while the cadence runs with both
+lanes enabled, so a disable stops the cadence without an error. An overflow
+flag that was set before the cadence started stops it at once with an overflow
+error. After an error the cadence stays stopped until a lane is disabled.
+Error bits are cleared by the clear-errors command and by a core reset, and an
+error in the same cycle as the command stays set. With word offsets o0 and o1,
+the sample word of pop period k holds the lane 0 word popped in period k − o0
+and the lane 1 word popped in period k − o1.
 
 ``align_valid`` is set when software writes ``ALIGN`` while the cadence runs. It
 clears whenever the cadence stops, a popped word has valid 0, or the core is
@@ -248,6 +308,28 @@ A lane's word offset reaches back up to three pop periods. Sample slots whose
 lane word would have been popped before the cadence started are undefined, so
 a capture that starts within three pop periods of the cadence start needs
 D at least as large as both word offsets.
+
+Further rules of a capture:
+
+- The start counts from the cycle in which the accepted command reaches the
+  capture unit. A pop cycle in that same cycle is not the first period.
+- The input register holds in cycle T the codes that were on the code pins in
+  cycle T − 1, and they are on the drive pins in cycle T + 3.
+- A muted code is stored as 15 zero bits, so its slot reads 0.
+- Busy is set from the cycle after the start. It falls once both sides have
+  written 512 words and the level range is final, and done is then set.
+- The level range reads 0 until an unmuted code is stored. It holds from the
+  end of a capture until the next start.
+- A discard ends a capture in progress and clears done and fit. A cadence
+  stop before the end, or a start that arrives after the cadence has stopped,
+  ends the capture without done. Only an error stop sets an error bit.
+- Fit is set at the end if ``align_valid`` was 1 in every cycle from the start
+  to the end. A solve start, a discard and the next capture start clear it.
+- While a capture runs it owns the four macros, and pair reads and host
+  accesses are ignored. At other times a pair read or host access in cycle t
+  returns its word in cycle t + 2, and a pair read wins over a host access in
+  the same cycle. The host's word is held until the next host access or pair
+  read.
 
 Software finds D, p and the word offsets after each core reset and after the
 lanes are enabled again, by capturing, reading the buffer, and correlating.
