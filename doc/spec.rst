@@ -360,7 +360,11 @@ Every solve starts from P = δI and w = 0. The upper triangle of P (2,556
 entries) is stored. A cell is unobserved when it is disabled, or when its rank
 lies outside [level_min, level_max) of the capture; it is then never toggled by
 the capture. The scaling by (1 + 2^-m) is skipped on every entry whose row or
-column is unobserved, so that such a variance cannot wind up.
+column is unobserved, so that such a variance cannot wind up. It is also
+skipped on every entry whose row or column cell has a variance P_cc above δ
+before the update. A cell that the capture toggles only rarely would otherwise
+wind up between its visits, which the model showed for codes clustered around
+midscale at m = 8 (every entry of P saturated after about 500 updates).
 
 Fixed point
 -----------
@@ -373,7 +377,10 @@ width:
 - r = floor(2^56 / α), 29 bits unsigned.
 - k_j = sat32((g_j * r) >>> 28).
 - For each stored entry i ≤ j: t = P_ij - ((g_i * k_j) >>> 28); when cells i
-  and j are both observed, t = t + (t >>> m); then P'_ij = sat32(t).
+  and j are both observed and both bounded, t = t + (t >>> m); then
+  P'_ij = sat32(t). Cell c is bounded in an update when P_cc ≤ δ before that
+  update. The solver keeps one bounded flag per cell, set at solve start and
+  rewritten from each new diagonal entry P'_cc, for use in the next update.
 - e = sat32(d * 256 - Σ_c x_c w_c).
 - w'_j = sat32(w_j + ((k_j * e) >>> 28)).
 

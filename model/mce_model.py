@@ -221,8 +221,10 @@ class Peaks:
 class Solver:
     """RLS over the upper triangle of P, rows stored as P[i][j - i]."""
 
-    def __init__(self, delta, m, observed, unobserved_rule=True, track=False):
+    def __init__(self, delta, m, observed, unobserved_rule=True, track=False, bounded_rule=True):
         self.m = m
+        self.delta = delta
+        self.bounded_rule = bounded_rule and unobserved_rule
         self.forget = forgetting_factor(m)
         self.observed = list(observed)
         self.scaled = list(observed) if unobserved_rule else [1] * CELLS
@@ -260,14 +262,17 @@ class Solver:
         r = (1 << 56) // alpha
         k = [sat32(asr(gi * r, FRACTION)) for gi in g]
         e = sat32(d * 256 - sum(self.w[c] for c in range(CELLS) if x[c]))
+        scaled = self.scaled
+        if self.bounded_rule:
+            scaled = [s and self.p[c][0] <= self.delta for c, s in enumerate(scaled)]
 
         for i in range(CELLS):
             gi = g[i]
             row = self.p[i]
             if gi:
                 row = [p - asr(gi * kj, FRACTION) for p, kj in zip(row, k[i:])]
-            if self.scaled[i]:
-                row = [t + asr(t, m) if s else t for t, s in zip(row, self.scaled[i:])]
+            if scaled[i]:
+                row = [t + asr(t, m) if s else t for t, s in zip(row, scaled[i:])]
             self.p[i] = [sat32(t) for t in row]
 
         self.w = [sat32(wj + asr(kj * e, FRACTION)) for wj, kj in zip(self.w, k)]
@@ -293,10 +298,10 @@ class Solver:
             peaks.first_saturation = self.updates
 
 
-def solve(pairs, table, gain, offset, m, delta, unobserved_rule=True, track=False):
+def solve(pairs, table, gain, offset, m, delta, unobserved_rule=True, track=False, bounded_rule=True):
     level_min, level_max = level_range(pairs)
     observed = observed_cells(table, level_min, level_max)
-    solver = Solver(delta, m, observed, unobserved_rule, track)
+    solver = Solver(delta, m, observed, unobserved_rule, track, bounded_rule)
     for valid, code, sample in pairs:
         if not valid:
             continue
@@ -353,8 +358,8 @@ class Engine:
         self.table.reset()
         self.selector.reset()
 
-    def solve_and_select(self, pairs, gain, offset, m, delta, unobserved_rule=True, track=False):
-        solver = solve(pairs, self.table.active, gain, offset, m, delta, unobserved_rule, track)
+    def solve_and_select(self, pairs, gain, offset, m, delta, unobserved_rule=True, track=False, bounded_rule=True):
+        solver = solve(pairs, self.table.active, gain, offset, m, delta, unobserved_rule, track, bounded_rule)
         shadow = self.selector.select(solver.w, solver.observed)
         for c, value in enumerate(shadow):
             self.table.write(c, value)

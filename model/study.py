@@ -223,12 +223,13 @@ def main():
     print(f"    retired cell with the smallest stored |score| was {smallest} "
           f"({abs(first_scores[smallest]) / 2 ** 24:.4f} unit)")
 
-    for m in (FORGET_M, 10):
-        print(f"\nGaussian codes around midscale, sigma 2048 codes, identity table, m = {m}")
-        codes = codes_gaussian(np.random.default_rng(7), 8 * 1200, 2048)
-        pairs = run_capture(dac, model.identity_table(), codes, seed=8)
+    codes = codes_gaussian(np.random.default_rng(7), 8 * 1200, 2048)
+    pairs = run_capture(dac, model.identity_table(), codes, seed=8)
+    for m, bounded in ((FORGET_M, False), (FORGET_M, True), (10, True)):
+        rule = "on" if bounded else "off"
+        print(f"\nGaussian codes around midscale, sigma 2048 codes, identity table, m = {m}, variance bound {rule}")
         peaky = model.Engine()
-        solver = peaky.solve_and_select(pairs, GAIN, offset, m, DELTA, track=True)
+        solver = peaky.solve_and_select(pairs, GAIN, offset, m, DELTA, track=True, bounded_rule=bounded)
         show_peaks(solver)
         show_selection(peaky, solver, dac)
 

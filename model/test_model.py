@@ -24,7 +24,7 @@ def floor_by(value, power):
     return floor(Fraction(value, 2 ** power))
 
 
-def oracle_update(p, w, x, d, m, observed):
+def oracle_update(p, w, x, d, m, observed, delta):
     n = len(w)
     full = [[p[min(i, j)][max(i, j) - min(i, j)] for j in range(n)] for i in range(n)]
     forget = floor(Fraction(2 ** (28 + m), 2 ** m + 1))
@@ -38,7 +38,8 @@ def oracle_update(p, w, x, d, m, observed):
         row = []
         for j in range(i, n):
             t = full[i][j] - floor_by(g[i] * k[j], 28)
-            if observed[i] and observed[j]:
+            bounded = full[i][i] <= delta and full[j][j] <= delta
+            if observed[i] and observed[j] and bounded:
                 t = t + floor_by(t, m)
             row.append(clamp(t))
         new_p.append(row)
@@ -75,7 +76,7 @@ def oracle_mismatches(trials=6, seed=5):
     for trial in range(trials):
         p, w, x, d, observed = random_state(rng)
         m = 8 + trial % 8
-        expected_p, expected_w, expected_alpha, expected_r, expected_e = oracle_update(p, w, x, d, m, observed)
+        expected_p, expected_w, expected_alpha, expected_r, expected_e = oracle_update(p, w, x, d, m, observed, 1 << 28)
         solver = model.Solver(1 << 28, m, observed)
         solver.p = [list(row) for row in p]
         solver.w = list(w)
@@ -384,3 +385,15 @@ def test_vector_file_blocks_replay():
         assert block[1099:1170] == engine.weights
         assert block[1170:1241] == engine.table.shadow
         assert block[1241] == (solver.updates << 32) | sum(solver.observed)
+
+
+def test_oracle_catches_missing_variance_bound(monkeypatch):
+    """Without the variance bound the scaled entries differ from the oracle."""
+    original = model.Solver.__init__
+
+    def unbounded(self, *args, **kwargs):
+        original(self, *args, **kwargs)
+        self.bounded_rule = False
+
+    monkeypatch.setattr(model.Solver, "__init__", unbounded)
+    assert oracle_mismatches() != []

@@ -129,40 +129,50 @@ occur only a few times in 2,048 pairs.
    :header-rows: 1
 
    * - m
+     - variance bound
      - largest |P|
      - saturated entries
      - first saturation
      - retired
      - worst eight retired
    * - 8
+     - off
      - 8.0
      - 2,016
      - update 534
      - 36, 38, 42, 44, 45, 46, 48, 49
      - 2
+   * - 8
+     - on
+     - 1.0039
+     - 0
+     - never
+     - 17, 21, 24, 38, 40, 45, 46, 50
+     - 5
    * - 10
-     - 6.246
+     - on
+     - 1.0010
      - 0
      - never
      - 17, 21, 24, 38, 40, 45, 46, 50
      - 5
 
-At m = 8 the claim that no entry saturates does not hold for such captures. A
-cell that only rare levels toggle counts as observed, and its variance grows
-between visits as an unobserved one would. After saturation, g, k and w run to
-their limits and the selector retires cells that are not the worst. In exact
-arithmetic every update subtracts a positive semidefinite term before the
-scaling, so no entry of P can exceed δ (1 + 2^-m)^2048. That bound is 7.39 δ
-at m = 10 and 54.6 δ at m = 9, so m ≥ 10 with δ ≤ 1.0 keeps every entry inside
-the 32-bit range for any code distribution. The plan still allows m = 8 and 9,
-and this is not yet resolved. At m = 10 the three missed cells (1, 5 and 58)
-sit at ranks that this signal seldom or never toggles (cell 1 is always on),
-so this capture cannot estimate them reliably whatever m is.
+Without the bound, the plan's claim that no entry saturates at m = 8 does not
+hold for such captures. A cell that only rare levels toggle counts as
+observed, and its variance grows between visits as an unobserved one would.
+After saturation, g, k and w run to their limits and the selector retires
+cells that are not the worst. We therefore skip the scaling on the row and
+column of every cell whose variance P_cc exceeds δ, as the specification now
+says (section Solver). With that bound no entry exceeds 1.004 δ at m = 8 or
+m = 10. The three missed cells (1, 5 and 58) sit at ranks that this signal
+seldom or never toggles (cell 1 is always on), so this capture cannot
+estimate them reliably whatever m is. Calibration needs captures whose levels
+cover the cells.
 
 Checks
 ======
 
-``python3 -m pytest -q model/test_model.py`` gives 36 passed in about 4 s. Its
+``python3 -m pytest -q model/test_model.py`` gives 37 passed in about 5 s. Its
 bit-exact check compares one update of the model with an oracle written with
 exact fractions and floor, on random states that include entries at both
 limits, for m = 8 to 13. Two tests mutate the model while they run (a shift
