@@ -1,0 +1,80 @@
+# PHYSICAL FLOW
+# Each stage is one layout script run on the database of the stage before it,
+# and is redone only when the content of its inputs changes.
+FLOW_BUILD := build/flow
+FLOW_NETLIST ?= build/synth/mce.synth.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
+FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
+
+.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image
+
+# $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
+flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
+  FLOW_SDC=$(FLOW_SDC) $(LAYPNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
+  || { grep -v '^read ' $(FLOW_BUILD)/$(1)/$(1).log | tail -30; exit 1; }
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/scan_rules.tcl flow/floorplan.tcl flow/macro_plan.tcl flow/macros.tcl \
+  flow/pins.tcl flow/pdn.tcl
+
+$(FLOW_BUILD)/floorplan/inputs.sha256: FORCE $(FLOW_NETLIST)
+	$(call content_stamp,$(FLOORPLAN_SCRIPTS) $(FLOW_NETLIST),floorplan)
+
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha256 $(FLOW_NETLIST)
+	$(call flow_stage,floorplan,)
+	grep -E '^(MACROS|OUTLINE|FLOORPLAN|REGIONS):' $(FLOW_BUILD)/floorplan/floorplan.log | tee $(FLOW_BUILD)/floorplan/floorplan.rpt
+
+floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
+
+# SCAN SWAP
+$(FLOW_BUILD)/scan_swap/inputs.sha256: FORCE $(FLOW_BUILD)/floorplan/floorplan.odb
+	$(call content_stamp,$(FLOW_COMMON) flow/scan_rules.tcl flow/scan_swap.tcl $(FLOW_BUILD)/floorplan/floorplan.odb,scan_swap)
+
+$(FLOW_BUILD)/scan_swap/scan_swap.odb: $(FLOW_BUILD)/scan_swap/inputs.sha256 $(FLOW_BUILD)/floorplan/floorplan.odb
+	$(call flow_stage,scan_swap,$(FLOW_BUILD)/floorplan/floorplan.odb)
+
+# GLOBAL PLACEMENT
+$(FLOW_BUILD)/place/inputs.sha256: FORCE $(FLOW_BUILD)/scan_swap/scan_swap.odb
+	$(call content_stamp,$(FLOW_COMMON) flow/place.tcl $(FLOW_SDC) $(FLOW_BUILD)/scan_swap/scan_swap.odb,place)
+
+$(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha256 $(FLOW_BUILD)/scan_swap/scan_swap.odb
+	$(call flow_stage,place,$(FLOW_BUILD)/scan_swap/scan_swap.odb)
+
+# SCAN STITCH
+$(FLOW_BUILD)/scan_stitch/inputs.sha256: FORCE $(FLOW_BUILD)/place/place.odb
+	$(call content_stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(FLOW_SDC) $(FLOW_BUILD)/place/place.odb,scan_stitch)
+
+$(FLOW_BUILD)/scan_stitch/scan_stitch.odb: $(FLOW_BUILD)/scan_stitch/inputs.sha256 $(FLOW_BUILD)/place/place.odb
+	$(call flow_stage,scan_stitch,$(FLOW_BUILD)/place/place.odb)
+
+$(FLOW_PLACED_DEF) $(FLOW_CI_NETLIST): $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+
+# PLACED TIMING AND CHECKS
+$(FLOW_BUILD)/report_place/inputs.sha256: FORCE $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+	$(call content_stamp,$(FLOW_COMMON) flow/report_place.tcl $(FLOW_SDC) $(FLOW_BUILD)/scan_stitch/scan_stitch.odb,report_place)
+
+$(FLOW_BUILD)/report_place/report_place.rpt: $(FLOW_BUILD)/report_place/inputs.sha256 $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+	rm -f $@
+	$(call flow_stage,report_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb)
+
+place: $(FLOW_BUILD)/report_place/report_place.rpt
+	cat $<
+
+ci-flow: place
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases
+	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --settings flow/settings.tcl
+
+# The broken case must fail the check, and for the reasons that it was built with.
+check-floorplan-cases:
+	python3 scripts/check_floorplan.py --expect-failures tests/cases/floorplan_bad/expected.txt \
+	  --def tests/cases/floorplan_bad/bad.def --settings tests/cases/floorplan_bad/settings.tcl
+
+# LAYOUT PICTURE
+layout-image: $(FLOW_PLACED_DEF)
+	FLOW_DIR=flow FLOW_IMAGE_DEF=$(FLOW_PLACED_DEF) FLOW_IMAGE=doc/layout-placed.png FLOW_IMAGE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/image.log; exit 1; }

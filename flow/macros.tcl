@@ -1,0 +1,162 @@
+# CORE AND GRID
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# COLUMNS
+# Width beyond the minimum widens the pair channels up to the full row length
+# first, then moves the central channel towards the die centre.
+set spare [expr {$core_x1 - $core_x0 - $core_width_min}]
+set pair_channel [expr {$pair_channel_min + min($pair_channel_max - $pair_channel_min, $spare / ($west_pairs + $east_pairs))}]
+set pair_channel [snap_down $pair_channel $macro_grid_x]
+set pair_width [expr {2 * $macro_step + $pair_channel}]
+set west_width [expr {$west_pairs * $pair_width + ($west_pairs - 1) * $pair_gap}]
+set east_width [expr {$east_pairs * $pair_width + ($east_pairs - 1) * $pair_gap}]
+set channel_x0 [expr {($core_x0 + $core_x1 - $central_channel) / 2}]
+set channel_x0 [expr {max($channel_x0, $core_x0 + $west_strip_min + $west_width)}]
+set channel_x0 [expr {min($channel_x0, $core_x1 - $east_strip_min - $east_width - $central_channel)}]
+set channel_x0 [snap_up $channel_x0 $macro_grid_x]
+set channel_x1 [expr {$channel_x0 + $central_channel}]
+
+# ROWS
+set lower_y [snap_up [expr {$core_y0 + $south_band_height + $macro_halo}] $macro_grid_y]
+set upper_y [snap_down [expr {$core_y1 - $macro_height}] $macro_grid_y]
+set band_y0 [expr {$lower_y + $macro_height + $macro_halo}]
+set band_y1 [expr {$upper_y - $macro_halo}]
+
+# PAIR PLACEMENT
+# West pairs stand against the central channel and east pairs start at its
+# east edge, so each strip takes what the pairs leave.
+set channels {}
+foreach row {lower upper} {
+  set row_y [expr {$row eq "lower" ? $lower_y : $upper_y}]
+  foreach side {west east} {
+    set side_pairs [dict get $pairs "$row $side"]
+    if {$side eq "west"} {
+      set x [expr {$channel_x0 - [llength $side_pairs] * $pair_width - ([llength $side_pairs] - 1) * $pair_gap}]
+    } else {
+      set x $channel_x1
+    }
+    foreach pair $side_pairs {
+      lassign $pair unit first second
+      set first_x [snap_up $x $macro_grid_x]
+      set second_x [expr {$first_x + $macro_step + $pair_channel}]
+      place_macro -macro_name [$first getName] -location [list $first_x $row_y] -orientation MY -exact
+      place_macro -macro_name [$second getName] -location [list $second_x $row_y] -orientation R0 -exact
+      lappend channels [list $unit [expr {$first_x + $macro_width}] $row_y $second_x [expr {$row_y + $macro_height}]]
+      set x [expr {$second_x + $macro_step + $pair_gap}]
+    }
+  }
+}
+set west_strip [expr {[lindex [lsort -real -index 1 $channels] 0 1] - $macro_width - $core_x0}]
+set east_strip [expr {$core_x1 - [lindex [lsort -real -decreasing -index 3 $channels] 0 3] - $macro_width}]
+
+# WEIGHT MACRO
+# It faces the central channel from the east, in the middle of the band, so the
+# solver centre sits between it and the lane datapaths.
+set weight [lindex $weight_macros 0]
+set weight_height [expr {double([[$weight getMaster] getHeight]) / $dbu}]
+set weight_x [snap_up [expr {$channel_x1}] $macro_grid_x]
+set weight_y [snap_down [expr {($band_y0 + $band_y1 - $weight_height) / 2}] $macro_grid_y]
+place_macro -macro_name [$weight getName] -location [list $weight_x $weight_y] -orientation R0 -exact
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# SOUTH BAND AND LANE FRONT ENDS
+# Regions hold the decoder segments against the drive pins and each lane front
+# end against its own pins. A region takes the named cells of its unit and the
+# unnamed logic that serves only them, so that the comparators and the FIFO
+# write logic go in with their registers.
+proc serves_only {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc region_of {name box patterns} {
+  set members [dict create]
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set members $inst 1
+        break
+      }
+    }
+  }
+  set named [dict size $members]
+  set work [dict keys $members]
+  while {[llength $work] > 0} {
+    set inst [lindex $work end]
+    set work [lreplace $work end end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [[$iterm getNet] getITerms] {
+        set driver [$source getInst]
+        set master [$driver getMaster]
+        if {![$source isOutputSignal] || [dict exists $members $driver] || [$master isSequential] || [$master isBlock]} {
+          continue
+        }
+        if {[serves_only $driver $members]} {
+          dict set members $driver 1
+          lappend work $driver
+        }
+      }
+    }
+  }
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict keys $members] {
+    $group addInst $inst
+  }
+  puts "REGIONS: $name holds $named named cells and [expr {[dict size $members] - $named}] more that serve only them"
+}
+set middle_y [snap_down [expr {($core_y0 + $core_y1) / 2}] $row_height]
+set front_x1 [expr {$core_x0 + $west_strip - $macro_halo}]
+region_of south_band [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $south_band_height}]] $south_band_patterns
+region_of lane0_front [list $core_x0 $middle_y $front_x1 $core_y1] [lindex $lane_front_patterns 0]
+region_of lane1_front [list $core_x0 [expr {$core_y0 + $south_band_height}] $front_x1 $middle_y] [lindex $lane_front_patterns 1]
+
+# CHANNEL DENSITY
+# The pair channels keep room for the macro interface registers and hold
+# buffers only. The blockages stop short of the end caps, which the placement
+# check would else find under them.
+set tap_width [expr {double([[[ord::get_db] findMaster $tap_master] getWidth]) / $dbu}]
+foreach channel $channels {
+  lassign $channel unit x0 y0 x1 y1
+  set x0 [expr {$x0 + $macro_halo + $tap_width + 2 * $site_width}]
+  set x1 [expr {$x1 - $macro_halo - $tap_width - 2 * $site_width}]
+  set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+  $blockage setMaxDensity $channel_max_density
+}
+
+# FLOORPLAN FIGURES
+puts [format "FLOORPLAN: south band %.2f um, macro rows at %.2f and %.2f um, middle band %.2f um" \
+  $south_band_height $lower_y $upper_y [expr {$band_y1 - $band_y0}]]
+puts [format "FLOORPLAN: central channel %.2f to %.2f um, pair channels %.2f um, west strip %.2f um, east strip %.2f um" \
+  $channel_x0 $channel_x1 $pair_channel $west_strip $east_strip]
+puts [format "FLOORPLAN: weight macro at %.2f %.2f um" $weight_x $weight_y]

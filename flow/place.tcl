@@ -1,0 +1,37 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+set_thread_count $threads
+set results $::env(FLOW_RESULTS)
+
+# DESIGN AND CONSTRAINTS
+read_libraries 0
+read_db $::env(FLOW_INPUT)
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+# scan_en is left alone here: its tree is built when the chains are stitched.
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density $place_density
+
+# The regions and channel density limits have guided the placer. The legalizer
+# would treat them as fences, pushing the macro interface registers out of the
+# channels and every later clock or repair buffer out of the regions, so they go
+# now and the cells keep their places.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# OUTPUT
+write_def $results/place.def
+write_db $results/place.odb

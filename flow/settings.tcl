@@ -1,0 +1,78 @@
+# PLATFORM
+set platform_dir        $::env(FLOW_HOME)/platforms/asap7
+set threads             4
+set site_name           asap7sc7p5t
+set row_height          0.27
+set site_width          0.054
+set tap_master          TAPCELL_ASAP7_75t_R
+
+# FLOORPLAN
+set target_utilization  0.54
+set die_aspect          2.0                  ;# width over height
+set core_margin         2.16                 ;# one M4 and row grid step
+set outline_step        1.08                 ;# die height snaps to four rows
+set macro_grid_x        0.054                ;# one site
+set macro_grid_y        2.16                 ;# rows and M4 tracks coincide
+set macro_halo          2.0
+set south_band_height   16.0
+set central_channel     30.0                 ;# macro edge to macro edge
+set pair_channel_min    14.0                 ;# macro edge to macro edge
+set pair_channel_max    18.0                 ;# 14 um of row after both halos
+set pair_gap            0.0                  ;# pairs stand back to back
+set west_strip_min      16.0
+set east_strip_min      16.0
+set channel_max_density 40                   ;# percent, in each pair channel
+set lane_macro_pattern  {lane[^0-9]*([0-9]+)}
+set capture_code_key    code
+set capture_sample_key  sample
+set south_band_patterns {u_decoder.*segment* u_decoder.*drive*}
+set lane_front_patterns {u_lane0.* u_lane1.*}
+
+# PINS
+set pin_layer_ns        M5
+set pin_layer_ew        M4
+set pin_corner_keepout  4.0
+set lane_pin_pitch      0.48
+set ahb_pin_pitch       0.96
+set clock_pin_gap       2.0                  ;# space each side of the south clock pins
+
+# POWER
+set supply_pin_layer    M9
+set m5_strap            {0.12 0.072 5.4 0.300}    ;# width spacing pitch offset
+set m6_strap            {0.288 0.096 5.4 0.513}
+set m7_strap            {0.544 10.256 21.6 5.4}   ;# VDD and VSS half a pitch apart
+set m8_strap            {1.6 9.2 21.6 5.4}
+set m9_strap            {1.6 9.2 21.6 5.4}
+set m6_m7_cut_pitch     0.078
+set m8_m9_cut_pitch     0.114
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# TAPS
+set tap_distance        25
+
+# ROUTING
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set top_signal_layer    M7
+
+# PLACEMENT
+set place_density       0.62
+set place_seed          1
+
+# SCAN
+set scan_core_chains    13
+set scan_max_length     1000
+set scan_flop_map       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_skip_pattern   {*sync_q*}
+set scan_bin_size       10.0                 ;# serpentine bin for chain order
+set scan_en_fanout      24
+set scan_en_buffer      BUFx4_ASAP7_75t_R
+set scan_en_root_buffer BUFx12f_ASAP7_75t_R
+
+# TIMING
+set macro_derate        0.10
+set ocv_derate          0.05
+set timing_corner       SS
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DLL* DHL*}
+set clock_wire_layer    M5
