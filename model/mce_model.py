@@ -136,7 +136,9 @@ class Decoder:
 # CAPTURE
 
 def code_slot(valid, code):
-    return (int(bool(valid)) << 14) | (code & 0x3FFF)
+    if not valid:
+        return 0
+    return (1 << 14) | (code & 0x3FFF)
 
 
 def sample_word(lane0, lane1):
