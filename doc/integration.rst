@@ -78,7 +78,7 @@ specification, section Sizes and margins). A lane clock need not run during
 
 After a fabric reset the fabric sends its reset values to the core. The reset
 value of ``CTRL`` disables both lanes, so the pop cadence stops and a capture
-in progress ends with a cadence error. After a core reset, and after the lanes
+in progress ends without done (no error bit is set). After a core reset, and after the lanes
 have been disabled and enabled again, software must find D, p and the word
 offsets again and write ``ALIGN`` before the next solve.
 

@@ -81,8 +81,8 @@ What ``hresetn`` alone does:
   They use the settings that they copied when they started.
 - Once the fabric is out of reset it sends its (reset) registers to the core,
   which then holds the new copies. The reset value of ``CTRL`` disables both
-  lanes, so the pop cadence then stops; a capture in progress ends with a
-  cadence error.
+  lanes, so the pop cadence then stops, and a capture in progress ends
+  without done. No error bit is set.
 
 Clock-domain crossings
 ----------------------
