@@ -585,6 +585,7 @@ module mce_solver #(
 
   // LANES
   logic signed [31:0] lane_column_term [LANES];
+  logic               lane_bounded     [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mce_solver_lane #(
@@ -613,6 +614,7 @@ module mce_solver #(
       .column_slot       (cast_column_slot_q),
       .column_sum        (cast_column_sum_q),
       .column_term       (lane_column_term[lane]),
+      .diagonal_bounded  (lane_bounded[lane]),
       .g_value           (lane_g_value[lane])
     );
   end
@@ -647,6 +649,26 @@ module mce_solver #(
       return_last_d[stage] <= return_last_d[stage - 1];
       return_lane_d[stage] <= return_lane_d[stage - 1];
       return_end_d[stage]  <= return_end_d[stage - 1];
+    end
+  end
+
+  // BOUNDED FLAGS
+  // The last step of column j carries the diagonal entry from lane j mod LANES.
+  localparam int TREE_STAGE = RETURN_DELAY - 1;
+
+  logic       bound_write;
+  logic [6:0] bound_column;
+  logic       bound_value;
+
+  assign bound_write  = return_kind_d[TREE_STAGE] == KIND_ENTRY && return_last_d[TREE_STAGE];
+  assign bound_column = 7'(return_slot_d[TREE_STAGE]) * 7'(LANES) + 7'(return_lane_d[TREE_STAGE]);
+
+  always_comb begin
+    bound_value = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (return_lane_d[TREE_STAGE] == 4'(lane)) begin
+        bound_value = lane_bounded[lane];
+      end
     end
   end
 
@@ -749,6 +771,9 @@ module mce_solver #(
     .level_max        (level_max_q),
     .observed_ready   (observed_ready),
     .observed         (observed),
+    .bound_write      (bound_write),
+    .bound_column     (bound_column),
+    .bound_value      (bound_value),
     .pair_read        (pair_read),
     .pair_word        (pair_word),
     .pair_code_word   (pair_code_word),

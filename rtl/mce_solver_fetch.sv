@@ -12,6 +12,11 @@ module mce_solver_fetch #(
   output logic        observed_ready,
   output logic [70:0] observed,
 
+  // BOUNDED FLAGS FROM THE DIAGONAL ENTRIES
+  input  logic        bound_write,
+  input  logic [6:0]  bound_column,
+  input  logic        bound_value,
+
   // CAPTURE BUFFER
   output logic        pair_read,
   output logic [8:0]  pair_word,
@@ -204,9 +209,21 @@ module mce_solver_fetch #(
     end
   end
 
+  // SCALED CELLS
+  // A cell is scaled while observed and bounded. Column j is rewritten only after its own steps have read it.
+  logic [70:0] scaled_q;
+
+  always_ff @(posedge clk) begin
+    if (observe_step_q[4]) begin
+      scaled_q <= observed & ~redecode_x;
+    end else if (bound_write) begin
+      scaled_q[bound_column] <= observed[bound_column] && bound_value;
+    end
+  end
+
   // LOOKUPS
   assign step_x        = x_next_q[step_column];
-  assign step_observed = observed[step_column];
+  assign step_observed = scaled_q[step_column];
   assign weight_x      = x_next_q[weight_index];
 
   always_comb begin

@@ -33,6 +33,7 @@ module mce_solver_lane #(
 
   // TO THE CENTRE
   output logic signed [31:0] column_term,
+  output logic               diagonal_bounded,    // new diagonal entry at most delta
   output logic signed [31:0] g_value
 );
 
@@ -469,6 +470,11 @@ module mce_solver_lane #(
     end else begin
       column_term <= '0;
     end
+  end
+
+  // The flag comes back beside the column term of the same step.
+  always_ff @(posedge clk) begin
+    diagonal_bounded <= value_q <= signed'({9'd0, delta_q});
   end
 
   // ENTRY AND COLUMN WORD WRITES
