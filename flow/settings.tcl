@@ -8,6 +8,7 @@ set tap_master          TAPCELL_ASAP7_75t_R
 
 # FLOORPLAN
 set target_utilization  0.54
+set utilization_tolerance 0.04               ;# placement repairs and the scan_en tree add cells
 set die_aspect          2.0                  ;# width over height
 set core_margin         2.16                 ;# one M4 and row grid step
 set outline_step        1.08                 ;# die height snaps to four rows
@@ -33,6 +34,7 @@ set pin_layer_ns        M5
 set pin_layer_ew        M4
 set pin_corner_keepout  4.0
 set lane_pin_pitch      0.48
+set lane_pin_span       10.0                 ;# furthest lane pin from its clock pin
 set ahb_pin_pitch       0.96
 set clock_pin_gap       2.0                  ;# space each side of the south clock pins
 
