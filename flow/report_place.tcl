@@ -142,7 +142,7 @@ while {[gets $file line] >= 0} {
   }
   dict lappend slack_by_group $group $slack
   set unit [lindex [split $endpoint .] 0]
-  if {[regexp {^(u_solver\.[^.]*lane[^.]*)\.} $endpoint -> lane]} {
+  if {[regexp {^(u_solver\.[^.]*lane\[[0-9]+\])\.} $endpoint -> lane]} {
     set unit $lane
   }
   if {[string first / $unit] >= 0 || $unit eq $endpoint} {

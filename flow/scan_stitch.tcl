@@ -116,9 +116,11 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
 foreach domain {hclk fbrx_clk0 fbrx_clk1} {
   lappend chains [by_serpentine [dict get $flops $domain]]
 }
+# A chain over the length limit is stitched all the same and reported here; the
+# floorplan check then fails on it, so the placed design can still be timed.
 foreach chain_flops $chains domain $chain_domains {
   if {[llength $chain_flops] > $scan_max_length} {
-    error "a $domain chain of [llength $chain_flops] flops is longer than $scan_max_length"
+    puts "SCAN: a $domain chain of [llength $chain_flops] flops is longer than $scan_max_length"
   }
   if {[llength $chain_flops] == 0} {
     error "an empty $domain chain"

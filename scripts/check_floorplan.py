@@ -496,7 +496,7 @@ def check_chains(check, design, masters, settings):
         flops = []
         net = start
         ended = False
-        for _ in range(limit + 10):
+        for _ in range(len(scan_flops) + 1):
             frontier = [net]
             successors = []
             reached_out = False
