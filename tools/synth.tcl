@@ -32,6 +32,11 @@ set_keep_registers
 set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port budgets count from the mean clock arrival at the registers once the tree is built. A zero
+# latency makes the estimate time ports from the register edge too, instead of taking the tree's
+# depth off every output path.
+set_clock_latency 0 [all_clocks]
+
 # The unit clock gates stay as instantiated, also where an enable turns out constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
