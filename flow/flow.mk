@@ -74,7 +74,10 @@ check-floorplan-cases:
 	  --def tests/cases/floorplan_bad/bad.def --settings tests/cases/floorplan_bad/settings.tcl
 
 # LAYOUT PICTURE
+# Drawn three times finer than it is kept, since the viewer leaves out cells
+# under a pixel, then averaged down.
 layout-image: $(FLOW_PLACED_DEF)
-	FLOW_DIR=flow FLOW_IMAGE_DEF=$(FLOW_PLACED_DEF) FLOW_IMAGE=doc/layout-placed.png FLOW_IMAGE_WIDTH=900 \
+	FLOW_DIR=flow FLOW_IMAGE_DEF=$(FLOW_PLACED_DEF) FLOW_IMAGE=$(FLOW_BUILD)/layout-placed-full.png FLOW_IMAGE_WIDTH=2400 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/image.log; exit 1; }
+	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-placed-full.png doc/layout-placed.png --factor 3
