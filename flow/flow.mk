@@ -8,7 +8,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
-.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image
+.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image scan-table
 
 # $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
@@ -81,3 +81,7 @@ layout-image: $(FLOW_PLACED_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/image.log; exit 1; }
 	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-placed-full.png doc/layout-placed.png --factor 3
+
+# SCAN CHAIN TABLE
+scan-table: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+	cp $(FLOW_BUILD)/scan_stitch/scan_chains.rst runs/scan-chains.rst
