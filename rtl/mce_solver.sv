@@ -519,8 +519,6 @@ module mce_solver #(
   logic               cast_observed_q;
   logic [2:0]         cast_shift_q;
   logic signed [31:0] cast_k_q;
-  logic               cast_g_request_q;
-  logic [3:0]         cast_g_lane_q;
   logic [3:0]         cast_g_slot_q;
   logic               cast_column_valid_q;
   logic [3:0]         cast_column_owner_q;
@@ -542,12 +540,10 @@ module mce_solver #(
   always_ff @(posedge centre_clk) begin
     if (!rst_n) begin
       cast_kind_q         <= KIND_NONE;
-      cast_g_request_q    <= 1'b0;
       cast_column_valid_q <= 1'b0;
       lane_timer_q        <= '0;
     end else begin
       cast_kind_q         <= arrive_kind;
-      cast_g_request_q    <= g_request;
       cast_column_valid_q <= column_done;
       lane_timer_q        <= broadcast_load ? LANE_FLUSH : (lane_timer_q == 4'd0 ? 4'd0 : lane_timer_q - 4'd1);
     end
@@ -571,7 +567,6 @@ module mce_solver #(
       cast_k_q <= signed'({1'b0, delta_q});
     end
     if (g_request) begin
-      cast_g_lane_q <= walk_lane_q;
       cast_g_slot_q <= walk_div_q;
     end
     if (column_done) begin
@@ -606,8 +601,6 @@ module mce_solver #(
       .step_observed     (cast_observed_q),
       .step_shift        (cast_shift_q),
       .step_k            (cast_k_q),
-      .g_request         (cast_g_request_q),
-      .g_request_lane    (cast_g_lane_q),
       .g_request_slot    (cast_g_slot_q),
       .column_valid      (cast_column_valid_q),
       .column_owner      (cast_column_owner_q),

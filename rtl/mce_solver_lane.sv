@@ -21,9 +21,7 @@ module mce_solver_lane #(
   input  logic signed [31:0] step_k,              // k of the column, or delta on a load
 
   // G REQUEST FOR THE K PIPELINE
-  input  logic               g_request,
-  input  logic [3:0]         g_request_lane,
-  input  logic [3:0]         g_request_slot,
+  input  logic [3:0]         g_request_slot,      // held between requests
 
   // FINISHED COLUMN SUM
   input  logic               column_valid,
@@ -66,8 +64,6 @@ module mce_solver_lane #(
   logic               observed_0;
   logic [2:0]         shift_0;
   logic signed [31:0] k_0;
-  logic               g_request_0;
-  logic [3:0]         g_request_lane_0;
   logic [3:0]         g_request_slot_0;
   logic               column_valid_0;
   logic [3:0]         column_owner_0;
@@ -77,11 +73,9 @@ module mce_solver_lane #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kind_0         <= KIND_NONE;
-      g_request_0    <= 1'b0;
       column_valid_0 <= 1'b0;
     end else begin
       kind_0         <= step_kind;
-      g_request_0    <= g_request;
       column_valid_0 <= column_valid;
     end
   end
@@ -98,7 +92,6 @@ module mce_solver_lane #(
     observed_0       <= step_observed;
     shift_0          <= step_shift;
     k_0              <= step_k;
-    g_request_lane_0 <= g_request_lane;
     g_request_slot_0 <= g_request_slot;
     column_owner_0   <= column_owner;
     column_slot_0    <= column_slot;
@@ -177,12 +170,11 @@ module mce_solver_lane #(
   end
 
   // G FOR THE K PIPELINE
+  // The request fields hold between requests, so this register only changes when asked or after a gather.
   always_ff @(posedge clk) begin
-    if (g_request_0 && g_request_lane_0 == LANE) begin
-      for (int row = 0; row < ROWS; row++) begin
-        if (32'(g_request_slot_0) == row) begin
-          g_value <= g_q[row];
-        end
+    for (int row = 0; row < ROWS; row++) begin
+      if (32'(g_request_slot_0) == row) begin
+        g_value <= g_q[row];
       end
     end
   end
@@ -197,9 +189,8 @@ module mce_solver_lane #(
   logic               observed_1;
   logic               half_1;
   logic               fresh_1;
-  logic [7:0]         word_1;
+  logic               pass_first_1;
   logic               final_1;
-  logic [2:0]         shift_1;
   logic               read_1;
   logic               read_bank_1;
   logic signed [31:0] multiplier_a;
@@ -224,9 +215,8 @@ module mce_solver_lane #(
     observed_1   <= observed_step && (diagonal || observed_row_selected);
     half_1       <= entry_index[0];
     fresh_1      <= fresh_0;
-    word_1       <= entry_index[8:1];
+    pass_first_1 <= pass_first_0;
     final_1      <= final_column_0 && 32'(slot_0) == ROWS - 1;
-    shift_1      <= shift_0;
     read_bank_1  <= read_bank_0;
     multiplier_a <= g_selected;
     multiplier_b <= k_0;
@@ -258,9 +248,8 @@ module mce_solver_lane #(
   logic               observed_2;
   logic               half_2;
   logic               fresh_2;
-  logic [7:0]         word_2;
+  logic               pass_first_2;
   logic               final_2;
-  logic [2:0]         shift_2;
   logic [63:0]        rdata_a;
   logic [63:0]        rdata_b;
   logic [63:0]        read_word_q;
@@ -285,9 +274,8 @@ module mce_solver_lane #(
     observed_2  <= observed_1;
     half_2      <= half_1;
     fresh_2     <= fresh_1;
-    word_2      <= word_1;
+    pass_first_2 <= pass_first_1;
     final_2     <= final_1;
-    shift_2     <= shift_1;
   end
 
   // The word is held for the odd entry, which may come cycles after the even one.
@@ -307,9 +295,8 @@ module mce_solver_lane #(
   logic               observed_3;
   logic               half_3;
   logic               fresh_3;
-  logic [7:0]         word_3;
+  logic               pass_first_3;
   logic               final_3;
-  logic [2:0]         shift_3;
   logic signed [31:0] stored_entry;
   logic signed [39:0] base;
   logic signed [39:0] subtrahend;
@@ -331,9 +318,8 @@ module mce_solver_lane #(
     observed_3 <= observed_2;
     half_3     <= half_2;
     fresh_3    <= fresh_2;
-    word_3     <= word_2;
+    pass_first_3 <= pass_first_2;
     final_3    <= final_2;
-    shift_3    <= shift_2;
   end
 
   always_comb begin
@@ -364,10 +350,8 @@ module mce_solver_lane #(
   logic               x_step_4;
   logic               x_column_4;
   logic               observed_4;
-  logic               half_4;
-  logic [7:0]         word_4;
+  logic               pass_first_4;
   logic               final_4;
-  logic [2:0]         shift_4;
   logic signed [39:0] difference_q;
   logic signed [39:0] scaled;
 
@@ -386,14 +370,12 @@ module mce_solver_lane #(
     x_step_4     <= x_step_3;
     x_column_4   <= x_column_3;
     observed_4   <= observed_3;
-    half_4       <= half_3;
-    word_4       <= word_3;
+    pass_first_4 <= pass_first_3;
     final_4      <= final_3;
-    shift_4      <= shift_3;
     difference_q <= base - subtrahend;
   end
 
-  assign scaled = observed_4 ? difference_q + (difference_q >>> (4'd8 + 4'(shift_4))) : difference_q;
+  assign scaled = observed_4 ? difference_q + (difference_q >>> (4'd8 + 4'(shift_0))) : difference_q;   // m is fixed through a solve
 
   // STAGE 5: ROW SUMS, COLUMN TERMS, GATHER
   logic               valid_5;
@@ -402,8 +384,7 @@ module mce_solver_lane #(
   logic               diagonal_5;
   logic               x_step_5;
   logic               x_column_5;
-  logic               half_5;
-  logic [7:0]         word_5;
+  logic               pass_first_5;
   logic               final_5;
   logic signed [39:0] value_q;
   logic               entry_5;
@@ -426,8 +407,7 @@ module mce_solver_lane #(
     diagonal_5 <= diagonal_4;
     x_step_5   <= x_step_4;
     x_column_5 <= x_column_4;
-    half_5     <= half_4;
-    word_5     <= word_4;
+    pass_first_5 <= pass_first_4;
     final_5    <= final_4;
     value_q    <= kind_4 == KIND_ENTRY ? 40'(saturate(scaled)) : difference_q;
   end
@@ -486,6 +466,22 @@ module mce_solver_lane #(
   logic [31:0]        low_entry_q;
   logic [63:0]        write_data;
   logic [7:0]         write_address;
+
+  // Entries reach this stage in the order they were counted at stage 0.
+  logic [8:0] write_index;
+  logic [8:0] write_count_q;
+  logic       half_5;
+  logic [7:0] word_5;
+
+  assign write_index = pass_first_5 ? 9'd0 : write_count_q;
+  assign half_5      = write_index[0];
+  assign word_5      = write_index[8:1];
+
+  always_ff @(posedge clk) begin
+    if (pass_first_5 || entry_5) begin
+      write_count_q <= write_index + 9'(entry_5);
+    end
+  end
 
   assign entry_write  = entry_5 && (half_5 || final_5);
   assign column_write = pending_valid_q && !entry_write;
