@@ -54,11 +54,13 @@ set m $core_margin
 set a $die_aspect
 set die_h [expr {(($a + 1) * 2 * $m + sqrt(pow(($a + 1) * 2 * $m, 2) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
 set die_h [expr {round($die_h / $outline_step) * $outline_step}]
-set die_w [expr {$a * $die_h}]
-while {$die_w - 2 * $m < $core_width_min} {
+set area_h $die_h
+while {$a * $die_h - 2 * $m < $core_width_min} {
   set die_h [expr {$die_h + $outline_step}]
-  set die_w [expr {$a * $die_h}]
-  puts "OUTLINE: raised to fit the macro plan"
+}
+set die_w [expr {$a * $die_h}]
+if {$die_h > $area_h} {
+  puts [format "OUTLINE: the macro plan raises the die height from %.2f to %.2f um" $area_h $die_h]
 }
 set core_w [expr {$die_w - 2 * $m}]
 set core_h [expr {$die_h - 2 * $m}]

@@ -1,6 +1,4 @@
 # PHYSICAL FLOW
-# Each stage is one layout script run on the database of the stage before it,
-# and is redone only when the content of its inputs changes.
 FLOW_BUILD := build/flow
 FLOW_NETLIST ?= build/synth/mce.synth.v
 FLOW_SDC ?= constraints/func.sdc

@@ -5,12 +5,13 @@ set site_name           asap7sc7p5t
 set row_height          0.27
 set site_width          0.054
 set tap_master          TAPCELL_ASAP7_75t_R
+set timing_corner       SS
 
 # FLOORPLAN
 set target_utilization  0.54
 set utilization_tolerance 0.04               ;# placement repairs and the scan_en tree add cells
 set die_aspect          2.0                  ;# width over height
-set core_margin         2.16                 ;# one M4 and row grid step
+set core_margin         2.16                 ;# rows and M4 tracks start together
 set outline_step        1.08                 ;# die height snaps to four rows
 set macro_grid_x        0.054                ;# one site
 set macro_grid_y        2.16                 ;# rows and M4 tracks coincide
@@ -54,13 +55,14 @@ set m9_resistance       8.9e-3
 set tap_distance        25
 
 # ROUTING
-set signal_layers       M2-M7
+set signal_layers       M2-M7                ;# M1 holds only cell pins and rails
 set clock_layers        M4-M7
 set top_signal_layer    M7
 
 # PLACEMENT
 set place_density       0.62
-set place_seed          1
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DLL* DHL*}
+set clock_wire_layer    M5
 
 # SCAN
 set scan_core_chains    13
@@ -71,10 +73,3 @@ set scan_bin_size       10.0                 ;# serpentine bin for chain order
 set scan_en_fanout      24
 set scan_en_buffer      BUFx4_ASAP7_75t_R
 set scan_en_root_buffer BUFx12f_ASAP7_75t_R
-
-# TIMING
-set macro_derate        0.10
-set ocv_derate          0.05
-set timing_corner       SS
-set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DLL* DHL*}
-set clock_wire_layer    M5

@@ -26,6 +26,5 @@ small hand-made DEF with settings that break each of its eight checks. The targe
 ``make check-floorplan-cases`` passes only when the check fails on exactly those
 eight, and CI runs it before the check of the placed design.
 
-Not tried: an overlapping macro, an unclocked register and a broken grid
-(check_power_grid) were not put in; they go through the same code paths as the
-faults above.
+Not tried: an overlapping macro, an unclocked register and a broken grid were
+not put in.

@@ -143,18 +143,19 @@ def plain(name):
 # CHECKS
 
 class Check:
-    def __init__(self):
+    def __init__(self, prefix=""):
         self.failures = []
+        self.prefix = prefix
 
     def result(self, key, problems, summary):
         if problems:
             for problem in problems[:8]:
-                print(f"FAIL {key}: {problem}")
+                print(f"{self.prefix}FAIL {key}: {problem}")
             if len(problems) > 8:
-                print(f"FAIL {key}: and {len(problems) - 8} more")
+                print(f"{self.prefix}FAIL {key}: and {len(problems) - 8} more")
             self.failures.append(key)
         else:
-            print(f"PASS {key}: {summary}")
+            print(f"{self.prefix}PASS {key}: {summary}")
 
 
 def box_of(component, masters):
@@ -562,7 +563,7 @@ def main():
     parser.add_argument("--expect-failures", help="file of the checks that must fail, one a line")
     args = parser.parse_args()
 
-    check = Check()
+    check = Check("broken case: " if args.expect_failures else "")
     try:
         settings = read_settings(args.settings)
         lefs = args.lef
@@ -587,7 +588,7 @@ def main():
         check_layers(check, design, settings)
         check_chains(check, design, masters, settings)
     except (Failed, OSError, KeyError, ValueError, ZeroDivisionError) as error:
-        print(f"FAIL read: {error}")
+        print(f"{check.prefix}FAIL read: {error}")
         check.failures.append("read")
 
     if args.expect_failures:
