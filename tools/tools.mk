@@ -13,6 +13,13 @@ LIBERTY_SS := \
   $(ASAP7_LIB)/fakeram_256x64.lib \
   $(ASAP7_LIB)/fakeram7_128x64.lib
 
+# Every slow-corner cell that the layout's repair may add, for the equivalence check.
+LIBERTY_CHECK_SS := \
+  $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+    $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+  $(ASAP7_LIB)/fakeram_256x64.lib \
+  $(ASAP7_LIB)/fakeram7_128x64.lib
+
 # Cells that the RTL instantiates, for the equivalence reference.
 LIBERTY_RTL_CELLS := \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
@@ -34,7 +41,7 @@ equivalence_reference = $(GATESYN) ref --top mce $(addprefix --lib ,$(LIBERTY_RT
   $(addprefix --remove-port ,$(3)) --threads 4 -o $(1) --findings $(2) $(4) > $(5) 2>&1
 
 # $(call equivalence_job,FOLDER,FINDINGS,CONSTANTS)
-equivalence_job = python3 tools/eqcheck_job.py tools/eqcheck.yaml $(1)/job.yaml $(2) '$(3)' $(LIBERTY_SS)
+equivalence_job = python3 tools/eqcheck_job.py tools/eqcheck.yaml $(1)/job.yaml $(2) '$(3)' $(LIBERTY_CHECK_SS)
 
 # $(call equivalence_check,FOLDER,LOG): run in the real folder, inputs one folder below.
 equivalence_check = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > $(2) 2>&1
