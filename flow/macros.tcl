@@ -141,6 +141,15 @@ region_of south_band [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $south_b
 region_of lane0_front [list $core_x0 $middle_y $front_x1 $core_y1] [lindex $lane_front_patterns 0]
 region_of lane1_front [list $core_x0 [expr {$core_y0 + $south_band_height}] $front_x1 $middle_y] [lindex $lane_front_patterns 1]
 
+# CORE RESET
+# The core reset synchronizer drives the synchronous reset of every core flop in
+# one cycle, so it stands at the centre of the die, in the central channel.
+lassign $core_reset_box reset_w reset_h
+set reset_x [expr {min(max(($core_x0 + $core_x1) / 2, $channel_x0 + $reset_w / 2), $channel_x1 - $reset_w / 2)}]
+set reset_y [expr {($band_y0 + $band_y1) / 2}]
+region_of core_reset [list [expr {$reset_x - $reset_w / 2}] [expr {$reset_y - $reset_h / 2}] \
+  [expr {$reset_x + $reset_w / 2}] [expr {$reset_y + $reset_h / 2}]] $core_reset_patterns
+
 # CHANNEL DENSITY
 # The pair channels keep room for the macro interface registers and hold
 # buffers only. The blockages stop short of the end caps, which the placement
