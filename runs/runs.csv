@@ -1,3 +1,6 @@
 stage,commit,lanes,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,notes
 place,1f70f3f,8,107034,15852.7,-131.7,-908.8,-4.9,4,,"channel limits and regions kept through legalization: channels emptied, mean displacement 1.1 um (record 001)"
 place,1f70f3f,8,107036,15852.8,-133.7,-1268.2,-5.0,0,,"first placement; limits removed after global placement; decoder table read port sets clk_core; core chains of 1415 flops (record 002)"
+place,09f940f,8,108043,15836.3,-159.7,-5416.2,38.5,0,,"new synthesis; core reset synchronizer placed freely at x = 17 um (record 004)"
+place,6b7f56f,8,108149,15842.2,-108.9,-550.2,23.9,1,,"core reset pattern set to match no cell, which leaves an empty region: synchronizer at x = 141 um (record 004)"
+place,6b7f56f,8,107942,15825.3,-113.8,-894.5,10.2,1,,"core reset synchronizer held at the die centre; decoder table read port remains (record 004)"
