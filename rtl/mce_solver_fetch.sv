@@ -158,10 +158,16 @@ module mce_solver_fetch #(
   assign pair_found = scan_state_q == SCAN_FOUND;
   assign pair_end   = scan_state_q == SCAN_END;
 
+  // Word and level are reset as well, so that the capture buffer and decoder never see them unknown.
   always_ff @(posedge clk) begin
-    if (scan_state_q == SCAN_READ) begin
+    if (!rst_n) begin
+      pair_word <= '0;
+    end else if (scan_state_q == SCAN_READ) begin
       pair_word <= pair_q[10:2];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (scan_state_q == SCAN_LOOK && slot_hit) begin
       found_code   <= pair_code_word[15 * slot_first +: 14];
       found_sample <= pair_sample_word[12 * slot_first +: 12];
@@ -176,7 +182,9 @@ module mce_solver_fetch #(
   assign take_clear = take && pair_end;
 
   always_ff @(posedge clk) begin
-    if (observe_step_q[0]) begin
+    if (!rst_n) begin
+      redecode_level <= '0;
+    end else if (observe_step_q[0]) begin
       redecode_level <= level_max;
     end else if (observe_step_q[1]) begin
       redecode_level <= level_min;
