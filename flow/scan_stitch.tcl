@@ -77,7 +77,7 @@ proc by_serpentine {insts} {
 # SCAN FLOPS BY DOMAIN
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {} && [string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL"} {
       error "scan flop [$inst getName] has no clock"
@@ -116,6 +116,7 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
 foreach domain {hclk fbrx_clk0 fbrx_clk1} {
   lappend chains [by_serpentine [dict get $flops $domain]]
 }
+
 # A chain over the length limit is stitched all the same and reported here; the
 # floorplan check then fails on it, so the placed design can still be timed.
 foreach chain_flops $chains domain $chain_domains {
