@@ -1,8 +1,10 @@
 # PHYSICAL FLOW
+include tools/flow_tools.mk
+
 FLOW_BUILD := build/flow
 FLOW_NETLIST ?= build/synth/mce.synth.v
 FLOW_SDC ?= constraints/func.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/flow_tools.mk
 FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
@@ -10,7 +12,7 @@ FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
 # $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
-  FLOW_SDC=$(FLOW_SDC) $(LAYPNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
+  FLOW_SDC=$(FLOW_SDC) $(call layout_script,flow/$(1).tcl,$(FLOW_BUILD)/$(1)/$(1).log) \
   || { grep -v '^read ' $(FLOW_BUILD)/$(1)/$(1).log | tail -30; exit 1; }
 
 # FLOORPLAN
