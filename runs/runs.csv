@@ -4,3 +4,7 @@ place,1f70f3f,8,107036,15852.8,-133.7,-1268.2,-5.0,0,,"first placement; limits r
 place,09f940f,8,108043,15836.3,-159.7,-5416.2,38.5,0,,"new synthesis; core reset synchronizer placed freely at x = 17 um (record 004)"
 place,6b7f56f,8,108149,15842.2,-108.9,-550.2,23.9,1,,"core reset pattern set to match no cell, which leaves an empty region: synchronizer at x = 141 um (record 004)"
 place,6b7f56f,8,107942,15825.3,-113.8,-894.5,10.2,1,,"core reset synchronizer held at the die centre; decoder table read port remains (record 004)"
+synth,3640b6b,6,83357,12272.2,-164.9,-37574.5,,,,"lane study copy; estimate meets 1000 ps by 3 ps; nearest to 52000 cells but 60% over (synthesis-lanes)"
+synth,3640b6b,7,89345,13045.4,-118.7,-18139.6,,,,"lane study copy; estimate meets 1000 ps by 0 ps (synthesis-lanes)"
+synth,3640b6b,8,93802,13739.8,-72.0,-10757.3,,,,"RTL default; slack by ideal clocks before repair, estimate meets by 2 ps; lane multipliers latest (synthesis-lanes)"
+synth,3640b6b,9,98698,14568.0,-71.7,-3386.5,,,,"lane study copy; estimate meets 1000 ps by 4 ps (synthesis-lanes)"
