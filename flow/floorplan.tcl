@@ -75,9 +75,10 @@ initialize_floorplan -site $site_name \
   -core_area [list $m $m [expr {$die_w - $m}] [expr {$die_h - $m}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# MACROS, REGIONS AND PINS
+# MACROS, PINS AND REGIONS
 source $::env(FLOW_DIR)/macros.tcl
 source $::env(FLOW_DIR)/pins.tcl
+source $::env(FLOW_DIR)/regions.tcl
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -17,7 +17,7 @@ flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_
 
 # FLOORPLAN
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/scan_rules.tcl flow/floorplan.tcl flow/macro_plan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/pdn.tcl
+  flow/pins.tcl flow/regions.tcl flow/pdn.tcl
 
 $(FLOW_BUILD)/floorplan/inputs.sha256: FORCE $(FLOW_NETLIST)
 	$(call content_stamp,$(FLOORPLAN_SCRIPTS) $(FLOW_NETLIST),floorplan)

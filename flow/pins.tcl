@@ -2,7 +2,7 @@
 set die [$block getDieArea]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
-set track_offset 0.012
+set track_offset 0.012                 ;# M4 and M5 share this track grid
 set track_pitch 0.048
 
 # Places ports in the order given, evenly from one position along an edge to
@@ -25,12 +25,12 @@ proc spread_pins {ports edge from to} {
     incr index
   }
 }
-proc bus {name width {descending 0}} {
+proc bus {name width} {
   set bits {}
   for {set bit 0} {$bit < $width} {incr bit} {
     lappend bits "$name\[$bit\]"
   }
-  return [expr {$descending ? [lreverse $bits] : $bits}]
+  return $bits
 }
 proc width_of {name} {
   return [llength [get_ports "$name\[*\]"]]

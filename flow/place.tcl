@@ -17,6 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
 
+# GUIDES OFF
 # The regions and channel density limits have guided the placer. The legalizer
 # would treat them as fences, pushing the macro interface registers out of the
 # channels and every later clock or repair buffer out of the regions, so they go

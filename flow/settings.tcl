@@ -29,6 +29,7 @@ set capture_code_key    code
 set capture_sample_key  sample
 set south_band_patterns {u_decoder.*segment* u_decoder.*drive*}
 set lane_front_patterns {u_lane0.* u_lane1.*}
+set capture_column_width 4.0
 set core_reset_patterns {u_core_reset.*}
 set core_reset_box      {6.0 4.0}            ;# width and height at the die centre
 
