@@ -58,6 +58,3 @@ decoder's table read port sets in both. That port (14 endpoints, down to
 -113.8 ps) still needs the RTL change of record 002, and a registered copy of the
 synchronized reset in each unit would give the reset a cycle of its own, which is
 a change of the RTL too. The bar of -50 ps is not met yet.
-
-The layout picture (doc/layout-placed.png) was drawn from the last run by
-make layout-image, which runs flow/image.tcl in OpenROAD and scripts/shrink_image.py.
