@@ -71,9 +71,8 @@ a seed that passes on this netlist says nothing about the next one. The bar of
 -50 ps needs the RTL change of the read port; the multipliers then sit within the
 spread.
 
-The layout picture (doc/layout-placed.png) is drawn from this run by
-make layout-image, which runs flow/image.tcl in OpenROAD and then
-scripts/shrink_image.py.
+The layout picture (doc/layout-placed.png) is drawn by make layout-image, which
+runs flow/image.tcl in OpenROAD and then scripts/shrink_image.py.
 
 Not measured: the lane spread after clock tree synthesis, which adds the clock
 arrivals at the 25 flops.
