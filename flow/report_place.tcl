@@ -17,6 +17,8 @@ foreach line [split $sdc_log \n] {
 }
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+# The platform gives M8 and M9 no resistance, which stops any analysis of the
+# grid; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
