@@ -25,6 +25,7 @@ all: synth lanes ci
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mce.synth.v
+RTL_LANES := $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/mce.sv)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES) scripts/cell_summary.py,$(RTL_FILES))
@@ -33,7 +34,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	$(call synthesize,$@.new,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/reports,constraints/func.sdc,$(RTL_FILES),$(SYNTH_DIR)/synth.log) \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	python3 scripts/cell_summary.py $@.new --lanes $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/mce.sv) \
+	python3 scripts/cell_summary.py $@.new --lanes $(RTL_LANES) \
 	  --json $(SYNTH_DIR)/summary.json --liberty $(LIBERTY_SS) | tee $(SYNTH_DIR)/summary.txt
 	mv $@.new $@
 
@@ -65,7 +66,7 @@ lanes: $(BUILD)/lanes/summary.txt
 
 # EQUIVALENCE
 # The last netlist of the CI flow is proved when the flow gives one, else the synthesized netlist.
-# A stitched netlist drives the scan outputs, which the RTL ties low: they leave both designs.
+# A stitched netlist drives the scan outputs, which the RTL ties low, so both designs lose them.
 EQ_DIR := $(BUILD)/eqcheck
 EQ_NETLIST := $(or $(FLOW_CI_NETLIST),$(SYNTH_NETLIST))
 EQ_SCAN := $(if $(FLOW_CI_NETLIST),scan_out)
