@@ -472,36 +472,24 @@ module mce_solver #(
   assign x_lookup_end = step_end_d[STEP_DELAY] && (arrive_entry || arrive_kind == KIND_LOAD);
 
   // K PIPELINE
-  // The owner lane returns g two cycles after the request, then the multiplier takes two more.
+  // The owner lane returns g two cycles after the request, and the centre multiplier takes three more.
   logic signed [31:0] lane_g_value [LANES];
-  logic signed [31:0] k_operand_q;
-  logic signed [29:0] k_reciprocal;
-  logic signed [33:0] k_product;   // (g r) >>> 28
+  logic               k_request;
+  logic signed [31:0] k_g;
+  logic signed [35:0] k_product;
   logic signed [31:0] k_new;
   logic [28:0]        reciprocal;
 
-  always_ff @(posedge centre_clk) begin
-    if (step_kind_d[3] == KIND_ENTRY && step_slot_d[3] == 4'd0) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (step_lane_d[3] == 4'(lane)) begin
-          k_operand_q <= lane_g_value[lane];
-        end
+  assign k_request = step_kind_d[3] == KIND_ENTRY && step_slot_d[3] == 4'd0;
+
+  always_comb begin
+    k_g = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (step_lane_d[3] == 4'(lane)) begin
+        k_g = lane_g_value[lane];
       end
     end
   end
-
-  assign k_reciprocal = {1'b0, reciprocal};
-
-  mce_multiplier #(
-    .A_WIDTH (32),
-    .B_WIDTH (30),
-    .DROP    (28)
-  ) u_k_multiplier (
-    .clk     (centre_clk),
-    .a       (k_operand_q),
-    .b       (k_reciprocal),
-    .product (k_product)
-  );
 
   assign k_new = saturate(64'(k_product));
 
@@ -797,6 +785,10 @@ module mce_solver #(
     .busy              (busy_q),
     .gain              (gain_q),
     .offset            (offset_q),
+    .k_request         (k_request),
+    .k_g               (k_g),
+    .k_reciprocal      (reciprocal),
+    .k_product         (k_product),
     .k_push            (arrive_k),
     .k_value           (k_new),
     .update_start      (update_start),

@@ -1,4 +1,4 @@
-// Solver weights: error former, k queue and the read-modify-write of the single-port weight macro.
+// Solver weights: centre multiplier, error former, k queue and the read-modify-write of the weight macro.
 module mce_solver_weights (
   input  logic               clk,              // free-running core clock, weight macro
   input  logic               centre_clk,       // gated centre clock
@@ -8,6 +8,12 @@ module mce_solver_weights (
   // SOLVE SETTINGS
   input  logic [23:0]        gain,
   input  logic signed [31:0] offset,
+
+  // K PRODUCT
+  input  logic               k_request,        // g of a column start, ahead of every other use
+  input  logic signed [31:0] k_g,
+  input  logic [28:0]        k_reciprocal,
+  output logic signed [35:0] k_product,        // (g r) >>> 28, three cycles after the request
 
   // K STREAM
   input  logic               k_push,
@@ -48,11 +54,11 @@ module mce_solver_weights (
   endfunction
 
   // K QUEUE
-  // At most five k wait here, in the first columns where they come one a cycle.
-  logic signed [31:0] k_queue_q [8];
-  logic [2:0]         k_write_q;
-  logic [2:0]         k_read_q;
-  logic [3:0]         k_count_q;
+  // Up to LANES k wait here: the first columns bring one a cycle and their requests hold the multiplier.
+  logic signed [31:0] k_queue_q [16];
+  logic [3:0]         k_write_q;
+  logic [3:0]         k_read_q;
+  logic [4:0]         k_count_q;
   logic               k_pop;
 
   always_ff @(posedge centre_clk) begin
@@ -65,9 +71,9 @@ module mce_solver_weights (
       k_read_q  <= '0;
       k_count_q <= '0;
     end else begin
-      k_write_q <= k_write_q + 3'(k_push);
-      k_read_q  <= k_read_q + 3'(k_pop);
-      k_count_q <= k_count_q + 4'(k_push) - 4'(k_pop);
+      k_write_q <= k_write_q + 4'(k_push);
+      k_read_q  <= k_read_q + 4'(k_pop);
+      k_count_q <= k_count_q + 5'(k_push) - 5'(k_pop);
     end
   end
 
@@ -86,7 +92,7 @@ module mce_solver_weights (
   logic [2:0] issue_history_q;
   logic       issue;
 
-  assign issue = rmw_active_q && (rmw_clear_q || k_count_q != 4'd0) && !issue_history_q[2];
+  assign issue = rmw_active_q && (rmw_clear_q || k_count_q != 5'd0) && !issue_history_q[2] && !k_request;
   assign k_pop = issue && !rmw_clear_q;
 
   always_ff @(posedge centre_clk) begin
@@ -113,14 +119,18 @@ module mce_solver_weights (
     end
   end
 
-  // MULTIPLIER FOR K E AND SAMPLE G
+  // CENTRE MULTIPLIER
+  // A sample is only taken once the weights are done, when no request or weight step can claim the multiplier.
   logic signed [31:0] multiplier_a;
   logic signed [31:0] multiplier_b;
   logic signed [55:0] product;   // full product >>> 8
   logic signed [31:0] error_q;
 
   always_ff @(posedge centre_clk) begin
-    if (issue) begin
+    if (k_request) begin
+      multiplier_a <= k_g;
+      multiplier_b <= {3'd0, k_reciprocal};
+    end else if (issue) begin
       multiplier_a <= k_queue_q[k_read_q];
       multiplier_b <= error_q;
     end else if (sample_request) begin
@@ -140,6 +150,8 @@ module mce_solver_weights (
     .product (product)
   );
 
+  assign k_product = product[55:20];
+
   // TAGS ALONG THE MULTIPLIER
   logic [2:0]  rmw_tag_q;
   logic [6:0]  rmw_index_1;
@@ -157,7 +169,7 @@ module mce_solver_weights (
     end else begin
       rmw_tag_q    <= {rmw_tag_q[1:0], issue};
       sum_valid_q  <= rmw_tag_q[2];
-      sample_tag_q <= {sample_tag_q[1:0], sample_request && !issue};
+      sample_tag_q <= {sample_tag_q[1:0], sample_request && !issue && !k_request};
     end
   end
 
