@@ -51,5 +51,9 @@ other check of the floorplan and scan passes (utilization 55.0%, halos, pin side
 and order, ten mirrored pairs, channels of 18 um, the south band, layers, one
 clock for each chain).
 
+The early sign-off run on this placed DEF passed all it judges: the tap rule for
+all 98,322 cells on rows, and the sdc, constrained and exceptions checks in every
+mode (82,539 timed endpoints).
+
 The layout picture (doc/layout-placed.png) and the chain table (Scan chains) are
 drawn from this run, by make layout-image and make scan-table.
