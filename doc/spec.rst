@@ -406,28 +406,111 @@ entry in bits [31:0]), in its own ping-pong pair of 256 x 64 macros: one is
 read while the other is written, and the roles swap every update. All lanes
 walk column j together, one entry a cycle, so column j takes ceil((j + 1) / L)
 cycles and a pass takes the sum of these over j = 0 to 70 (351 cycles at
-L = 8). One broadcast k_j serves every lane in column j.
+L = 8). The first update reads no macro, because P = δI.
+
+One broadcast k_j serves every lane in column j. Ahead of the column the
+centre asks lane j mod L for g_j, and one multiplier at the centre forms k_j.
+The same multiplier forms the weight steps k_j e and the error d. k requests
+take it first. Weight steps take the free cycles, so up to L values of k wait
+in a 16-entry queue during the first columns.
 
 In the same pass the lanes form the next update's g' = P' x'. Each entry
-(i, j) adds P'_ij x'_j to row i's sum, which stays in the lane (ceil(71 / L)
-40-bit row sums), and, for i < j, adds P'_ij x'_i to column j's sum. The
-column parts of all lanes meet each cycle in one adder tree at the solver
-centre. After the pass, a gather step forms g'_j = sat32(row_j + column_j) for
-j = 0 to 70, one a cycle, returns it to lane j mod L and sums α'. The
-reciprocal then takes at most 32 cycles.
+(i, j) adds P'_ij x'_j to row i's 40-bit sum, which stays in the lane, and,
+for i < j, adds P'_ij x'_i to column j's sum. The column parts of all lanes
+meet each cycle in one adder tree at the centre, whose accumulator finishes
+column j with its last cycle. We do not keep the 71 column sums at the
+centre. Each one goes back to lane j mod L, which writes it into word
+240 + (j div L) of the macro that it is writing in this pass. The lane also
+reports with its diagonal entry whether P'_jj ≤ δ, and the centre rewrites the
+bounded flag of cell j once column j has been read, so one flag set serves
+the current update and the next.
+
+After the pass the gather runs in every lane at once, one row a cycle:
+g'_i = sat32(row_i + column_i), with the column word read back from the
+macro. The tree sums x'_i g'_i of all lanes each cycle into α', starting from
+λ. The gather therefore takes ceil(71 / L) cycles rather than 71. The
+reciprocal is a restoring division of 29 steps. Before the first update a
+load step writes g = δx into the lanes in the same number of cycles, and the
+gather that follows reads no column words.
 
 The weights sit in one 128 x 64 macro (word c = {score_c, w_c}), which has a
 single port and no write mask. The weight update runs beside the pass as its
-own 71-step read-modify-write (142 cycles), and sums x'ᵀw' as it goes, so that
-e' is ready when the pass ends.
+own 71-step read-modify-write: word c is read in one cycle and written back
+three cycles later with its score half unchanged. Because no read may fall
+three cycles after another, at most three steps run in any six cycles. The
+first update takes the old weights as 0. The read-modify-write sums x'ᵀw' as
+it goes, so e' is ready before the pass ends. A solve without unmuted pairs
+runs the read-modify-write once with a zero step, so all 71 weights become 0.
 
-Cycle budget at L = 8: pass 351, drain about 10, gather 71, reciprocal 32,
-restart about 6, so about 470 cycles an update against the limit of 520. With
-L lanes the limit is 520 × 8 / L. The bench prints the mean cycles per update
-over a full solve.
+The next unmuted pair is fetched while the pass runs: the capture buffer is
+read a word at a time (four cycles a word, all four slots looked at), then
+re-decoded, and its d is formed once the weights are done. A long run of
+muted pairs can hold an update at its boundary until a pair is found.
+
+Cycles measured with the scratch bench over a solve of 2,048 unmuted pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - pass
+     - cycles an update
+     - scaled by L / 8
+     - limit (520 x 8 / L)
+   * - 6
+     - 456
+     - 525.0
+     - 393.8
+     - 693
+   * - 7
+     - 396
+     - 464.0
+     - 406.0
+     - 594
+   * - 8
+     - 351
+     - 417.0
+     - 417.0
+     - 520
+   * - 9
+     - 316
+     - 381.0
+     - 428.7
+     - 462
+
+The 66 cycles beyond the pass at L = 8 are 10 of drain before the gather,
+the gather with the pipeline of the lanes and tree (25), the reciprocal (30)
+and the restart. The first update starts 86 cycles after ``start``, behind
+the observed mask, the first pair, the load step and the first reciprocal.
+
+The ports of the solver behave as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - behaviour
+   * - ``busy``
+     - high from the cycle after ``start`` until the last update has
+       finished, including its pipeline
+   * - ``done``
+     - one cycle, the first in which ``busy`` is low again
+   * - ``cycles``
+     - the number of cycles in which ``busy`` was high, pauses included
+   * - ``updates``
+     - cleared at ``start``, one more at the start of each update
+   * - ``observed``
+     - the new mask from six cycles after ``start`` until the next
+       ``start``
+   * - weight macro
+     - owned by the solver while ``busy``; otherwise driven from the
+       selector's port when its ``ce`` is 1, else from the host port
 
 A solve may be paused (``CTRL.pause``). The solver then stops at the next
-update boundary, and its clock gates close.
+update boundary, once the pair in flight has been fetched, and its clock
+gates close. The centre gate opens again when ``pause`` falls. The lane gates
+open only while steps are in flight, so they are also closed during each
+reciprocal.
 
 Selector
 ========
