@@ -6,31 +6,92 @@
     "rtl/mce_clock_gate.sv",
     "rtl/mce_sram_256x64.sv",
     "rtl/mce_sram_128x64.sv",
+    "rtl/mce_toggle_receiver.sv",
+    "rtl/mce_multiplier.sv",
+    "rtl/mce_reciprocal.sv",
+    "rtl/mce_decoder_segment.sv",
+    "rtl/mce_decoder.sv",
+    "rtl/mce_lane_fifo.sv",
+    "rtl/mce_lane_front.sv",
+    "rtl/mce_capture_buffer.sv",
+    "rtl/mce_capture_codes.sv",
+    "rtl/mce_capture_samples.sv",
+    "rtl/mce_capture.sv",
+    "rtl/mce_solver_lane.sv",
+    "rtl/mce_solver_fetch.sv",
+    "rtl/mce_solver_weights.sv",
+    "rtl/mce_solver.sv",
+    "rtl/mce_selector.sv",
+    "rtl/mce_core_ctrl.sv",
+    "rtl/mce_ahb_regs.sv",
     "rtl/mce.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fbrx_clk0", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "fbrx_clk1", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fbrx_clk0",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "fbrx_clk1",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mce_tb",
-    "files": ["tb/mce_tb.sv"],
+    "files": [
+      "tb/mce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mce_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
