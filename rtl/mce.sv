@@ -1,6 +1,6 @@
 // Calibration engine top: decoder, feedback capture, RLS solver, selector and registers.
 module mce #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk_core,
