@@ -41,8 +41,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_NETLIST)
 
 # LANE COUNT STUDY
-# Each other lane count is synthesized from a copy of the RTL whose LANES default is changed.
-LANES_STUDIED := 6 7 9
+# Every other lane count of the range is synthesized from a copy of the RTL whose LANES default is changed.
+LANES_STUDIED := $(filter-out $(RTL_LANES),6 7 8 9)
 
 $(BUILD)/lanes/L%/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES) scripts/cell_summary.py,lanes $*)
