@@ -1,4 +1,4 @@
-// Signed multiplier in two register stages: four half-width products, then their sum.
+// Signed multiplier of four registered half-width products and a registered sum.
 module mce_multiplier #(
   parameter int A_WIDTH = 32,
   parameter int B_WIDTH = 32,

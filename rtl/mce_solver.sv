@@ -1,4 +1,4 @@
-// RLS solver: sequencer, k broadcast, column adder tree, reciprocal, lanes and weight update.
+// RLS solver of the calibration engine, with its lanes, centre and weight update.
 module mce_solver #(
   parameter int LANES = 8
 ) (
@@ -180,7 +180,7 @@ module mce_solver #(
   logic       last_update_q;
   logic       rmw_done_q;
 
-  // Walk registers: the step issued this cycle
+  // Walk of the current stream
   logic [1:0] walk_kind_q;
   logic [6:0] walk_column_q;
   logic [3:0] walk_slot_q;

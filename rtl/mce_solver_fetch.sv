@@ -1,4 +1,4 @@
-// Solver pair fetch: observed mask, scan for unmuted pairs, re-decode into the next activation word.
+// Pair fetch of the solver, from the capture buffer through the re-decode port.
 module mce_solver_fetch #(
   parameter int LANES = 8
 ) (
@@ -47,7 +47,7 @@ module mce_solver_fetch #(
 );
 
   // OBSERVED MASK
-  // Two re-decodes at the start: x(level_max) and x(level_min), each back two cycles after its level.
+  // Two re-decodes at the start give x(level_max) and x(level_min), each two cycles after its level.
   logic [4:0] observe_step_q;
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Solver lane: covariance rows i with i mod LANES = LANE_ID, their row sums, g registers and multiplier.
+// One solver lane, holding the covariance rows i with i mod LANES = LANE_ID.
 module mce_solver_lane #(
   parameter int LANES   = 8,
   parameter int LANE_ID = 0
@@ -265,17 +265,17 @@ module mce_solver_lane #(
   end
 
   always_ff @(posedge clk) begin
-    read_bank_2 <= read_bank_1;
-    kind_2      <= kind_1;
-    slot_2      <= slot_1;
-    diagonal_2  <= diagonal_1;
-    x_step_2    <= x_step_1;
-    x_column_2  <= x_column_1;
-    observed_2  <= observed_1;
-    half_2      <= half_1;
-    fresh_2     <= fresh_1;
+    read_bank_2  <= read_bank_1;
+    kind_2       <= kind_1;
+    slot_2       <= slot_1;
+    diagonal_2   <= diagonal_1;
+    x_step_2     <= x_step_1;
+    x_column_2   <= x_column_1;
+    observed_2   <= observed_1;
+    half_2       <= half_1;
+    fresh_2      <= fresh_1;
     pass_first_2 <= pass_first_1;
-    final_2     <= final_1;
+    final_2      <= final_1;
   end
 
   // The word is held for the odd entry, which may come cycles after the even one.
@@ -310,16 +310,16 @@ module mce_solver_lane #(
   end
 
   always_ff @(posedge clk) begin
-    kind_3     <= kind_2;
-    slot_3     <= slot_2;
-    diagonal_3 <= diagonal_2;
-    x_step_3   <= x_step_2;
-    x_column_3 <= x_column_2;
-    observed_3 <= observed_2;
-    half_3     <= half_2;
-    fresh_3    <= fresh_2;
+    kind_3       <= kind_2;
+    slot_3       <= slot_2;
+    diagonal_3   <= diagonal_2;
+    x_step_3     <= x_step_2;
+    x_column_3   <= x_column_2;
+    observed_3   <= observed_2;
+    half_3       <= half_2;
+    fresh_3      <= fresh_2;
     pass_first_3 <= pass_first_2;
-    final_3    <= final_2;
+    final_3      <= final_2;
   end
 
   always_comb begin
@@ -375,7 +375,8 @@ module mce_solver_lane #(
     difference_q <= base - subtrahend;
   end
 
-  assign scaled = observed_4 ? difference_q + (difference_q >>> (4'd8 + 4'(shift_0))) : difference_q;   // m is fixed through a solve
+  // m comes from the input register, since it stays fixed through a solve.
+  assign scaled = observed_4 ? difference_q + (difference_q >>> (4'd8 + 4'(shift_0))) : difference_q;
 
   // STAGE 5: ROW SUMS, COLUMN TERMS, GATHER
   logic               valid_5;
@@ -402,14 +403,14 @@ module mce_solver_lane #(
   end
 
   always_ff @(posedge clk) begin
-    kind_5     <= kind_4;
-    slot_5     <= slot_4;
-    diagonal_5 <= diagonal_4;
-    x_step_5   <= x_step_4;
-    x_column_5 <= x_column_4;
+    kind_5       <= kind_4;
+    slot_5       <= slot_4;
+    diagonal_5   <= diagonal_4;
+    x_step_5     <= x_step_4;
+    x_column_5   <= x_column_4;
     pass_first_5 <= pass_first_4;
-    final_5    <= final_4;
-    value_q    <= kind_4 == KIND_ENTRY ? 40'(saturate(scaled)) : difference_q;
+    final_5      <= final_4;
+    value_q      <= kind_4 == KIND_ENTRY ? 40'(saturate(scaled)) : difference_q;
   end
 
   assign entry_5  = valid_5 && kind_5 == KIND_ENTRY;
@@ -454,7 +455,7 @@ module mce_solver_lane #(
 
   // The flag comes back beside the column term of the same step.
   always_ff @(posedge clk) begin
-    diagonal_bounded <= value_q <= signed'({9'd0, delta_q});
+    diagonal_bounded <= (value_q <= signed'({9'd0, delta_q}));
   end
 
   // ENTRY AND COLUMN WORD WRITES

@@ -1,4 +1,4 @@
-// Solver weights: centre multiplier, error former, k queue and the read-modify-write of the weight macro.
+// Weight update of the solver, with the centre multiplier and the error former.
 module mce_solver_weights (
   input  logic               clk,              // free-running core clock, weight macro
   input  logic               centre_clk,       // gated centre clock
@@ -21,8 +21,8 @@ module mce_solver_weights (
 
   // UPDATE
   input  logic               update_start,     // pass start, or the clearing run of an empty solve
-  input  logic               update_fresh,     // first update: old weights count as zero
-  input  logic               update_clear,     // write zero weights, no k needed
+  input  logic               update_fresh,     // old weights count as zero
+  input  logic               update_clear,     // zero weights without k
   output logic [6:0]         weight_index,
   input  logic               weight_x,         // x_next of weight_index
   output logic               update_done,      // e of the next pair is ready
@@ -54,7 +54,7 @@ module mce_solver_weights (
   endfunction
 
   // K QUEUE
-  // Up to LANES k wait here: the first columns bring one a cycle and their requests hold the multiplier.
+  // Up to LANES values wait here, because the first columns bring one a cycle while their requests hold the multiplier.
   logic signed [31:0] k_queue_q [16];
   logic [3:0]         k_write_q;
   logic [3:0]         k_read_q;
