@@ -63,17 +63,23 @@ module mce_solver #(
     return value[63] ? 32'sh8000_0000 : 32'sh7fff_ffff;
   endfunction
 
+  // START
+  // A start while busy is ignored, so that a stray pulse cannot restart the fetch or the counters mid-solve.
+  logic busy_q;
+  logic solve_start;
+
+  assign solve_start = start && !busy_q;
+
   // CLOCK GATES
   logic centre_clk;
   logic centre_enable;
   logic hold;
   logic lane_enable;
   logic lane_clk [LANES];
-  logic busy_q;
   logic broadcast_load;
   logic [3:0] lane_timer_q;
 
-  assign centre_enable = !rst_n || start || (busy_q && !hold);
+  assign centre_enable = !rst_n || solve_start || (busy_q && !hold);
   assign lane_enable   = !rst_n || broadcast_load || lane_timer_q != 4'd0;
 
   mce_clock_gate u_centre_gate (
@@ -105,7 +111,7 @@ module mce_solver #(
       cycles  <= '0;
     end else begin
       done <= finish;
-      if (start) begin
+      if (solve_start) begin
         busy_q  <= 1'b1;
         updates <= '0;
         cycles  <= '0;
@@ -133,7 +139,7 @@ module mce_solver #(
   logic [39:0]        lambda;
 
   always_ff @(posedge centre_clk) begin
-    if (start) begin
+    if (solve_start) begin
       gain_q      <= gain;
       offset_q    <= offset;
       shift_q     <= forget_m[3] ? forget_m[2:0] : 3'd0;
@@ -248,7 +254,7 @@ module mce_solver #(
       d_free_q <= 1'b0;
       x_wait_q <= 1'b0;
       d_wait_q <= 1'b0;
-    end else if (start) begin
+    end else if (solve_start) begin
       x_free_q <= 1'b1;
       d_free_q <= 1'b1;
       x_wait_q <= 1'b0;
@@ -335,7 +341,7 @@ module mce_solver #(
       rmw_done_q <= !update_start && (rmw_done_q || update_done);
       case (state_q)
         STATE_IDLE: begin
-          if (start) begin
+          if (solve_start) begin
             fresh_q <= 1'b1;
             state_q <= STATE_OBSERVE;
           end
@@ -747,7 +753,7 @@ module mce_solver #(
   ) u_fetch (
     .clk              (centre_clk),
     .rst_n            (rst_n),
-    .start            (start),
+    .start            (solve_start),
     .level_min        (level_min_q),
     .level_max        (level_max_q),
     .observed_ready   (observed_ready),
