@@ -490,6 +490,9 @@ The ports of the solver behave as follows:
 
    * - signal
      - behaviour
+   * - ``start``
+     - takes a snapshot of gain, offset, m, δ and the level range; a start
+       while ``busy`` is ignored
    * - ``busy``
      - high from the cycle after ``start`` until the last update has
        finished, including its pipeline
