@@ -526,15 +526,14 @@ When the last update has finished, the selector:
    An unobserved cell keeps the score that it was given in the last solve that
    observed it, or counts as 0 if it has none since the last core reset.
    The sum is exact in 40 bits.
-3. Orders all 71 cells by |score|, then by cell index, ascending. The first 63
-   are enabled with ranks 0 to 62 in that order. The last eight are disabled
+3. Orders all 71 cells by the magnitude of their score, then by cell
+   index, ascending. The first 63 are enabled with ranks 0 to 62 in that order. The last eight are disabled
    with rank 127.
 4. Writes the 71 shadow entries and all 71 words of the weight macro as
    {score, w}, then clears the swap hold-off. A cell without a stored score
    is written with score 0, which then counts as its stored score.
 
-|score| is the unsigned magnitude, so a score of -2^31 sorts as 2^31. The
-weights are cleared at the start of the next solve without touching the
+The magnitude is unsigned, so a score of -2^31 sorts as 2^31. The weights are cleared at the start of the next solve without touching the
 stored scores. When no cell is observed (a capture without unmuted codes,
 for example), μ is 0 and the order rests on the stored scores alone. After a
 core reset this gives the identity map.

@@ -77,7 +77,7 @@ unobserved-cell rule and with a model option that turns it off.
    * - figure
      - rule on
      - rule off
-   * - largest |P|
+   * - largest \|P\|
      - 1.454
      - 8.0 (saturated)
    * - saturated P entries at the end
@@ -89,7 +89,7 @@ unobserved-cell rule and with a model option that turns it off.
    * - largest unobserved P_cc
      - 1.000
      - 8.000
-   * - largest |w|
+   * - largest \|w\|
      - 0.030 unit
      - 128 units (saturated)
    * - smallest α
@@ -130,7 +130,7 @@ occur only a few times in 2,048 pairs.
 
    * - m
      - variance bound
-     - largest |P|
+     - largest \|P\|
      - saturated entries
      - first saturation
      - retired
