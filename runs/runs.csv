@@ -10,3 +10,4 @@ synth,3640b6b,8,93802,13739.8,-72.0,-10757.3,,,,"RTL default; slack by ideal clo
 synth,3640b6b,9,98698,14568.0,-71.7,-3386.5,,,,"lane study copy; estimate meets 1000 ps by 4 ps (synthesis-lanes)"
 place,5f7eab0,8,108091,15831.1,-80.4,-1041.1,28.1,1,,"capture columns at the lane pins; placer seed 1 of four drawn, which gave -26 to -144 ps (record 005)"
 place,4b97533,8,106531,15620.2,-19.2,-104.3,9.1,0,,"netlist with the control units of the RTL; read port at -19.2 ps; core chains of 1400 flops (record 006)"
+synth,9f51b0b,6,81513,11984.2,-118.2,-15385.9,,,,"LANES set to 6 and every unit committed; estimate meets 1000 ps by 4 ps; centre weight multiplier latest by ideal clocks (synthesis-lanes)"

@@ -143,6 +143,17 @@ are:
 After placement the decoder's table read port (``u_decoder.read_shadow``)
 is the worst path instead, at -160 ps, as the placement records show.
 
+With LANES = 6
+==============
+
+LANES was then set to 6, and every unit was committed. From a clean clone of
+commit 9f51b0b the block comes to 81,513 cells and 17,688 flops, with 8.8%
+SLVT. The estimate meets 1000 ps by 4 ps. With ideal clocks the worst slack is
+-118 ps, in the centre's shared multiplier (``u_weights.multiplier_a`` to
+``u_multiplier.high_low_q``, 23 to 25 cells deep). The core chains of the
+placed design hold 1,258 flops each, so the chain limit of 1,000 is still
+missed.
+
 Not checked
 ===========
 
