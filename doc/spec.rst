@@ -193,8 +193,9 @@ At the decoder's table port:
 - A swap in cycle t copies the shadow copy as it was in cycle t, so a write in
   the same cycle is not part of the copy. The comparators use the new active
   copy from cycle t + 1.
-- A read in cycle t returns both entries of the cell, as they were in cycle t,
-  during cycle t + 1.
+- A read in cycle t returns both entries of the cell, as they were in cycle
+  t + 1, during cycle t + 3. The index and the selected entry are each
+  registered in the segment, because the band spans the die.
 - The mute look-ahead is 1 in cycle t when stage 1 holds a muted code, which
   stage 3 then holds in cycle t + 2. The control registers its swap pulse from
   the look-ahead, so a swap released by a muted cycle comes in cycle t + 1 and

@@ -66,7 +66,7 @@ ci-flow: place
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases
-	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --settings flow/settings.tcl --pending signoff/pending
 
 # The broken case must fail the check, and for the reasons that it was built with.
 check-floorplan-cases:

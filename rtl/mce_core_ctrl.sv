@@ -344,7 +344,7 @@ module mce_core_ctrl #(
             step_q <= STEP_IDLE;
           end else if (space_table) begin
             source_q <= (request_space_q == SPACE_ACTIVE) ? SOURCE_ACTIVE : SOURCE_SHADOW;
-            wait_q   <= 1'b0;
+            wait_q   <= 1'b1;
             step_q   <= STEP_WAIT;
           end else if (request_space_q == SPACE_WEIGHTS) begin
             source_q <= SOURCE_WEIGHTS;

@@ -63,15 +63,31 @@ module mce_decoder_segment #(
   end
 
   // TABLE READ
+  // The index is registered in the segment and the selected entry again before
+  // it leaves, so that neither crossing of the south band shares a cycle with
+  // the entry select.
+  logic [6:0] read_cell_q;
+  logic [7:0] read_shadow_d;
+  logic [7:0] read_active_d;
+
+  always_ff @(posedge clk) begin
+    read_cell_q <= read_cell;
+  end
+
   always_comb begin
-    read_shadow = '0;
-    read_active = '0;
+    read_shadow_d = '0;
+    read_active_d = '0;
     for (int index = 0; index < CELLS; index++) begin
-      if (read_cell == 7'(FIRST_CELL + index)) begin
-        read_shadow = read_shadow | shadow_entry[index];
-        read_active = read_active | active_entry[index];
+      if (read_cell_q == 7'(FIRST_CELL + index)) begin
+        read_shadow_d = read_shadow_d | shadow_entry[index];
+        read_active_d = read_active_d | active_entry[index];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_shadow <= read_shadow_d;
+    read_active <= read_active_d;
   end
 
   // SEGMENT STAGE

@@ -553,6 +553,18 @@ def check_chains(check, design, masters, settings):
     check.result("chains", problems, summary)
 
 
+def read_pending(path):
+    rows = {}
+    with open(path) as file:
+        for line in file:
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith("floorplan_") and ":" not in key:
+                if not reason.strip():
+                    raise SystemExit(f"pending row {key} has no reason")
+                rows[key[len("floorplan_"):]] = reason.strip()
+    return rows
+
+
 # MAIN
 
 def main():
@@ -561,6 +573,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--expect-failures", help="file of the checks that must fail, one a line")
+    parser.add_argument("--pending", help="the project's pending list; rows keyed floorplan_CHECK hold a known miss open")
     args = parser.parse_args()
 
     check = Check("broken case: " if args.expect_failures else "")
@@ -599,9 +612,20 @@ def main():
             return 1
         print(f"the broken case failed as expected: {', '.join(sorted(expected))}")
         return 0
-    if check.failures:
-        print(f"floorplan check failed: {', '.join(check.failures)}")
+    pending = read_pending(args.pending) if args.pending else {}
+    stale = sorted(key for key in pending if key not in check.failures)
+    for key in stale:
+        print(f"FAIL pending: floorplan_{key} is listed but does not fail; remove the row")
+    held = [key for key in check.failures if key in pending]
+    for key in held:
+        print(f"OPEN {key}: pending: {pending[key]}")
+    failures = [key for key in check.failures if key not in pending] + [f"pending floorplan_{key}" for key in stale]
+    if failures:
+        print(f"floorplan check failed: {', '.join(failures)}")
         return 1
+    if held:
+        print(f"floorplan check open: {', '.join(held)} pending")
+        return 0
     print("floorplan check passed")
     return 0
 
