@@ -68,19 +68,18 @@ module mce_selector (
   logic        issue_q;
   logic [6:0]  cell_q;
   logic        read_now;
-  logic        read_flag;
-  logic [70:0] score_valid_q;
+  logic        scores_kept_q;  // every word has held a score since the last core reset
   logic        last_pass;
 
   logic        stage1_valid_q;
   logic [6:0]  stage1_cell_q;
-  logic        stage1_flag_q;
+  logic        stage1_observed_q;
   logic        stage2_valid_q;
   logic [6:0]  stage2_cell_q;
-  logic        stage2_flag_q;
+  logic        stage2_observed_q;
   logic        stage3_valid_q;
   logic [6:0]  stage3_cell_q;
-  logic        stage3_flag_q;
+  logic        stage3_observed_q;
   logic [31:0] stage3_data_q;
   logic        stage4_valid_q;
   logic [6:0]  stage4_cell_q;
@@ -94,10 +93,9 @@ module mce_selector (
   logic        score_read;
   logic        score_write;
 
-  assign score_read   = (phase_q == PHASE_SCORE) && (score_step_q == SCORE_ISSUE) && observed[cell_q];
+  assign score_read   = (phase_q == PHASE_SCORE) && (score_step_q == SCORE_ISSUE);
   assign score_write  = (phase_q == PHASE_SCORE) && (score_step_q == SCORE_WRITE);
   assign read_now     = issue_q || score_read;
-  assign read_flag    = (phase_q == PHASE_MEAN) ? observed[cell_q] : score_valid_q[cell_q];
   assign stream_empty = !issue_q && !stage1_valid_q && !stage2_valid_q && !stage3_valid_q
                         && !stage4_valid_q && !stage5_valid_q;
 
@@ -126,20 +124,19 @@ module mce_selector (
     end
   end
 
-  // Scores of cells without a valid score count as zero.
   always_ff @(posedge gated_clk) begin
     stage1_cell_q      <= cell_q;
-    stage1_flag_q      <= read_flag;
+    stage1_observed_q  <= observed[cell_q];
     stage2_cell_q      <= stage1_cell_q;
-    stage2_flag_q      <= stage1_flag_q;
+    stage2_observed_q  <= stage1_observed_q;
     stage3_cell_q      <= stage2_cell_q;
-    stage3_flag_q      <= stage2_flag_q;
+    stage3_observed_q  <= stage2_observed_q;
     stage4_cell_q      <= stage3_cell_q;
     stage4_magnitude_q <= stage3_data_q[31] ? (~stage3_data_q + 32'd1) : stage3_data_q;
     stage5_key_q       <= stage4_key;
     stage5_above_q     <= (pass_q == 6'd0) || (stage4_key > previous_key_q);
     if (ranking) begin
-      stage3_data_q <= stage2_flag_q ? wmem_rdata[63:32] : 32'd0;
+      stage3_data_q <= wmem_rdata[63:32];
     end else begin
       stage3_data_q <= wmem_rdata[31:0];
     end
@@ -194,7 +191,7 @@ module mce_selector (
       pass_q         <= 6'd0;
       best_found_q   <= 1'b0;
       divide_count_q <= 6'd0;
-      score_valid_q  <= '0;
+      scores_kept_q  <= 1'b0;
     end else begin
       done_q <= 1'b0;
 
@@ -235,14 +232,7 @@ module mce_selector (
         PHASE_SCORE: begin
           case (score_step_q)
             SCORE_ISSUE: begin
-              if (observed[cell_q]) begin
-                score_step_q <= SCORE_WAIT;
-              end else if (cell_q == LAST_CELL) begin
-                phase_q <= PHASE_HOLD;
-                pass_q  <= 6'd0;
-              end else begin
-                cell_q <= cell_q + 7'd1;
-              end
+              score_step_q <= SCORE_WAIT;
             end
             SCORE_WAIT: begin
               if (stage3_valid_q) begin
@@ -250,11 +240,11 @@ module mce_selector (
               end
             end
             default: begin
-              score_valid_q[cell_q] <= 1'b1;
-              score_step_q          <= SCORE_ISSUE;
+              score_step_q <= SCORE_ISSUE;
               if (cell_q == LAST_CELL) begin
-                phase_q <= PHASE_HOLD;
-                pass_q  <= 6'd0;
+                phase_q       <= PHASE_HOLD;
+                pass_q        <= 6'd0;
+                scores_kept_q <= 1'b1;
               end else begin
                 cell_q <= cell_q + 7'd1;
               end
@@ -293,7 +283,7 @@ module mce_selector (
     if (phase_q == PHASE_IDLE) begin
       sum_q   <= 40'sd0;
       count_q <= 7'd0;
-    end else if (phase_q == PHASE_MEAN && stage3_valid_q && stage3_flag_q) begin
+    end else if (phase_q == PHASE_MEAN && stage3_valid_q && stage3_observed_q) begin
       sum_q   <= sum_q + 40'(signed'(stage3_data_q));
       count_q <= count_q + 7'd1;
     end
@@ -334,8 +324,10 @@ module mce_selector (
   logic [6:0]  table_cell_q;
   logic [7:0]  table_data_q;
   logic        retire;
+  logic        scoring;
 
-  assign retire = ranking && last_pass && candidate;
+  assign retire  = ranking && last_pass && candidate;
+  assign scoring = (phase_q == PHASE_SCORE);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -350,8 +342,16 @@ module mce_selector (
   always_ff @(posedge gated_clk) begin
     wmem_we_q   <= score_write;
     wmem_addr_q <= cell_q;
-    if (phase_q == PHASE_SCORE && score_step_q == SCORE_WAIT && stage3_valid_q) begin
-      wmem_wdata_q <= {score, stage3_data_q};
+    // The word is taken whole as the macro drives it, then its score half is
+    // replaced: a new score if observed, else the kept one, or 0 after a reset.
+    if (scoring && stage2_valid_q) begin
+      wmem_wdata_q <= wmem_rdata;
+    end else if (scoring && stage3_valid_q) begin
+      if (stage3_observed_q) begin
+        wmem_wdata_q[63:32] <= score;
+      end else if (!scores_kept_q) begin
+        wmem_wdata_q[63:32] <= 32'd0;
+      end
     end
     if (phase_q == PHASE_PLACE) begin
       table_cell_q <= best_key_q[6:0];
