@@ -202,8 +202,27 @@ reads as 0 and ignores writes, with an OKAY response.
 
 Writes to ``CTRL``, ``GAIN``, ``OFFSET``, ``FORGET``, ``DELTA``, ``ALIGN``
 and ``COMMAND`` send all configuration registers and the command bits to the
-core in one transfer. Such a write waits (``hreadyout`` low) while an earlier
-transfer is in flight. Registers marked "core" are read through the handshake.
+core in one transfer. Such a write completes with zero wait states and the
+transfer goes on after it, so a second such write waits (``hreadyout`` low)
+until the core has acknowledged the first. Registers marked "core" are read
+through the handshake, and the read waits until the core answers. Writes to
+``BUILD``, ``LINK`` and the core registers are ignored with an OKAY response,
+and ``COMMAND`` reads as 0.
+
+The core takes the bits of one ``COMMAND`` write one at a time, three core
+cycles apart, so that each sees the busy bits that the one before it has set.
+A capture start and a solve start in one write, for example, start the
+capture and refuse the solve. ``STATUS[9]`` is set when a selection ends and
+clears at the next accepted capture start or solve start. ``STATUS[19]`` is
+set by a refused command and cleared by clear errors, like bits 16 to 18.
+
+``LINK[1]`` is the core's reset as the register block sees it through its
+synchronizer. It rises within three ``hclk`` cycles of ``rst_core_n`` going
+low. It falls up to four ``hclk`` cycles after the core's own synchronized
+reset ends, which is two ``clk_core`` cycles after ``rst_core_n`` rises.
+After a fabric reset it reads 1 for three ``hclk`` cycles while the
+synchronizers refill, and a core access or a ``COMMAND`` write in those
+cycles waits instead of failing.
 
 Indirect spaces
 ---------------
@@ -237,16 +256,22 @@ Indirect spaces
      - four 12-bit samples
 
 An index beyond its space, a space above 4, or a write to space 1 gets an
-ERROR response. With auto-increment set, the index steps by one after each
-``IND_LO`` access that completed with OKAY.
+ERROR response. The register block checks these itself and answers without a
+transfer. With auto-increment set, the index steps by one after each
+``IND_LO`` access that completed with OKAY. An ``IND_LO`` read that ends with
+ERROR leaves ``IND_HI`` unchanged.
 
 Outcomes where requests meet
 ============================
 
-- Core in reset: every core access (``IND_LO``, ``STATUS``, ``LEVELS``,
-  ``UPDATES``, ``CYCLES``) gets ERROR, without waiting. An access that is
-  waiting when the core reset begins ends with ERROR. Configuration writes are
-  accepted by the fabric and reach the core after its reset.
+- Core in reset (``LINK[1]`` reads 1): every core access (``IND_LO``,
+  ``STATUS``, ``LEVELS``, ``UPDATES``, ``CYCLES``) and every ``COMMAND`` write
+  gets ERROR, without waiting, and the command bits are dropped. An access
+  that is waiting when the core reset begins ends with ERROR. Configuration
+  writes are accepted by the fabric and reach the core after its reset.
+- A ``COMMAND`` write completes before the core acts on it. If either reset
+  begins before the core has taken the transfer, the command is dropped, as
+  if the reset had come just after it. A command is never carried out twice.
 - Fabric reset during a core access: the access is abandoned; the core may
   already have carried out a write.
 - Shadow table: a write from AHB while the selector runs gets ERROR. At other
@@ -255,12 +280,14 @@ Outcomes where requests meet
 - Swap requested during a capture, solve or selection: it waits for the swap
   hold-off to clear, then takes effect at once or at the next muted cycle as
   requested.
-- Capture buffer or weights accessed while a capture, solve or selection runs:
-  ERROR.
+- Capture buffer accessed while a capture, solve or selection runs, or
+  weights accessed while a solve or selection runs: ERROR.
 - Capture start while a capture, solve or selection runs, or while the cadence
   is stopped: refused; the command-refused bit is set.
 - Solve start without a capture fit for a solve, or while busy: refused.
 - Discard capture: ends a capture in progress, forgets a finished one and
-  clears the swap hold-off; refused while a solve or selection runs.
+  clears the swap hold-off; refused while a solve or selection runs. A capture
+  that ends without a selection (after an error, a fabric reset, or when no
+  solve follows) keeps the hold-off until it is discarded.
 - Several command bits in one write are taken in the order discard, capture
   start, solve start, swap request, clear errors.

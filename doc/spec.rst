@@ -108,6 +108,16 @@ Every handshake is reset-aware:
 - A request that is pending when the other side enters reset is abandoned: an
   AHB access waiting on the core ends with ERROR.
 
+The fabric keeps the request fields in registers of their own. They change
+only when it sends a request, and a fabric reset leaves them alone, so the
+core never samples a field that is moving. Each request carries the last
+configuration sent, and the core loads its copies from it on every request.
+After its own reset a receiver counts the other side as in reset for three
+cycles, until its synchronizers have refilled. The core drops a request that
+it is still serving, without an acknowledge, when it sees the fabric enter
+reset. After either reset the fabric sends its registers before any core
+access that is waiting.
+
 The lane FIFOs cross with Gray-coded pointers through two-stage synchronizers.
 Lane enables cross into each lane domain through a two-stage synchronizer.
 
@@ -540,8 +550,18 @@ for example), μ is 0 and the order rests on the stored scores alone. After a
 core reset this gives the identity map.
 
 Exactly eight cells are therefore retired after every solve, and a common gain
-error, which moves every weight alike, does not change the choice. The
-selector takes about 5,000 cycles.
+error, which moves every weight alike, does not change the choice.
+
+The stored score of a cell is the score half of its word in the weight macro,
+so a score that software writes through space 2 after a selection counts like
+one that the selector wrote. One flag, cleared by a core reset and set by the
+first selection after it, tells whether the stored scores are valid. The
+selector reads the macro again on every ranking pass rather than keep 71
+scores in flops. It takes 5,528 core cycles when it is not paused: 75 to sum
+the weights, 41 to divide, five to rewrite each of the 71 words, and 64 passes
+of 79 cycles, 63 that place ranks 0 to 62 and one that retires the rest. While
+``CTRL.pause`` is set it stops between passes and its clock gate closes. Its
+done pulse comes after the last shadow entry has been written.
 
 Registers
 =========
