@@ -8,11 +8,11 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/flow_tools.mk
 FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
-.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image scan-table
+.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image scan-table cts clock-report
 
 # $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
-  FLOW_SDC=$(FLOW_SDC) $(call layout_script,flow/$(1).tcl,$(FLOW_BUILD)/$(1)/$(1).log) \
+  FLOW_SDC=$(FLOW_SDC) FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(call layout_script,flow/$(1).tcl,$(FLOW_BUILD)/$(1)/$(1).log) \
   || { grep -v '^read ' $(FLOW_BUILD)/$(1)/$(1).log | tail -30; exit 1; }
 
 # FLOORPLAN
@@ -63,6 +63,36 @@ place: $(FLOW_BUILD)/report_place/report_place.rpt
 	cat $<
 
 ci-flow: place
+
+# The stages below run outside CI.
+
+# CLOCK TREE
+CTS_SCRIPTS := $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/corners.tcl flow/timing_summary.tcl flow/cts.tcl
+
+$(FLOW_BUILD)/cts/inputs.sha256: FORCE $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+	$(call content_stamp,$(CTS_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/scan_stitch/scan_stitch.odb,cts)
+
+$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+	$(call flow_stage,cts,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb)
+
+cts: $(FLOW_BUILD)/cts/cts.odb
+	cat $(FLOW_BUILD)/cts/cts.rpt
+
+# CLOCK MEASUREMENT
+# Insertion, skew, port registers and lane capture spread of the latest
+# database, at the slow corner against the targets and at the fast one for hold.
+CLOCK_DATABASE ?= $(FLOW_BUILD)/cts/cts.odb
+CLOCK_PARASITICS ?= placement
+
+# $(call clock_measure,CORNER)
+clock_measure = mkdir -p $(FLOW_BUILD)/clock_$(1) && FLOW_CORNER=$(1) FLOW_PARASITICS=$(CLOCK_PARASITICS) \
+  FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/clock_$(1) FLOW_INPUT=$(CLOCK_DATABASE) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(call layout_script,flow/clock_report.tcl,$(FLOW_BUILD)/clock_$(1)/clock_report.log) \
+  || { grep -v '^read ' $(FLOW_BUILD)/clock_$(1)/clock_report.log | tail -30; exit 1; }
+
+clock-report: $(CLOCK_DATABASE)
+	$(call clock_measure,FF)
+	$(call clock_measure,SS)
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases
