@@ -8,7 +8,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/flow_tools.mk
 FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
-.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image scan-table cts clock-report
+.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image scan-table cts clock-report route-global route
 
 # $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
@@ -77,6 +77,18 @@ $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/scan_st
 
 cts: $(FLOW_BUILD)/cts/cts.odb
 	cat $(FLOW_BUILD)/cts/cts.rpt
+
+# GLOBAL ROUTE
+ROUTE_GLOBAL_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/timing_summary.tcl flow/route_global.tcl
+
+$(FLOW_BUILD)/route_global/inputs.sha256: FORCE $(FLOW_BUILD)/cts/cts.odb
+	$(call content_stamp,$(ROUTE_GLOBAL_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/cts/cts.odb,route_global)
+
+$(FLOW_BUILD)/route_global/route_global.odb: $(FLOW_BUILD)/route_global/inputs.sha256 $(FLOW_BUILD)/cts/cts.odb
+	$(call flow_stage,route_global,$(FLOW_BUILD)/cts/cts.odb)
+
+route-global: $(FLOW_BUILD)/route_global/route_global.odb
+	cat $(FLOW_BUILD)/route_global/route_global.rpt
 
 # CLOCK MEASUREMENT
 # Insertion, skew, port registers and lane capture spread of the latest
