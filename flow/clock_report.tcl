@@ -16,12 +16,19 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-if {[info exists ::env(FLOW_PARASITICS)] && $::env(FLOW_PARASITICS) eq "global_route"} {
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  global_route
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+set parasitics [expr {[info exists ::env(FLOW_PARASITICS)] ? $::env(FLOW_PARASITICS) : "placement"}]
+switch -- $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_route {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route
+    estimate_parasitics -global_routing
+  }
+  default {
+    read_spef $parasitics
+  }
 }
 set block [ord::get_db_block]
 
@@ -83,7 +90,7 @@ proc extreme {rows index op} {
   return [tcl::mathfunc::$op {*}$values]
 }
 set report [open $results/clock_report.rpt w]
-puts $report "corner $timing_corner, [expr {[info exists ::env(FLOW_PARASITICS)] ? $::env(FLOW_PARASITICS) : {placement}}] parasitics, times in ps"
+puts $report "corner $timing_corner, parasitics from $parasitics, times in ps"
 puts $report ""
 puts $report [format "%-10s %6s %9s %9s %9s %9s %9s %9s" clock sinks "late min" "late max" skew "early min" "ocv span" "max slew"]
 set arrival_rows [dict create]

@@ -8,7 +8,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/flow_tools.mk
 FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
-.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image scan-table cts clock-report route-global route
+.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image scan-table cts clock-report clock-report-routed route-global route
 
 # $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
@@ -90,9 +90,26 @@ $(FLOW_BUILD)/route_global/route_global.odb: $(FLOW_BUILD)/route_global/inputs.s
 route-global: $(FLOW_BUILD)/route_global/route_global.odb
 	cat $(FLOW_BUILD)/route_global/route_global.rpt
 
+# DETAILED ROUTE
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/timing_summary.tcl flow/route.tcl
+
+$(FLOW_BUILD)/route/inputs.sha256: FORCE $(FLOW_BUILD)/route_global/route_global.odb
+	$(call content_stamp,$(ROUTE_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/route_global/route_global.odb,route)
+
+$(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha256 $(FLOW_BUILD)/route_global/route_global.odb
+	$(call flow_stage,route,$(FLOW_BUILD)/route_global/route_global.odb)
+
+# The database is kept when the router leaves violations, so that it can be
+# measured, but the target fails on them.
+route: $(FLOW_BUILD)/route/route.odb
+	cat $(FLOW_BUILD)/route/route.rpt
+	if grep -q 'violation type' $(FLOW_BUILD)/route/drc.rpt; then \
+	  grep -A2 'violation type' $(FLOW_BUILD)/route/drc.rpt | head -30; exit 1; fi
+
 # CLOCK MEASUREMENT
-# Insertion, skew, port registers and lane capture spread of the latest
-# database, at the slow corner against the targets and at the fast one for hold.
+# Insertion, skew, port registers and lane capture spread of a database, at the
+# slow and the fast corner. Parasitics are placement or global_route estimates,
+# or a SPEF file; the routed design is measured on its own extraction.
 CLOCK_DATABASE ?= $(FLOW_BUILD)/cts/cts.odb
 CLOCK_PARASITICS ?= placement
 
@@ -105,6 +122,9 @@ clock_measure = mkdir -p $(FLOW_BUILD)/clock_$(1) && FLOW_CORNER=$(1) FLOW_PARAS
 clock-report: $(CLOCK_DATABASE)
 	$(call clock_measure,FF)
 	$(call clock_measure,SS)
+
+clock-report-routed:
+	$(MAKE) clock-report CLOCK_DATABASE=$(FLOW_BUILD)/route/route.odb CLOCK_PARASITICS=$(FLOW_BUILD)/route/route.spef
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases
