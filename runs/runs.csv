@@ -11,3 +11,6 @@ synth,3640b6b,9,98698,14568.0,-71.7,-3386.5,,,,"lane study copy; estimate meets 
 place,5f7eab0,8,108091,15831.1,-80.4,-1041.1,28.1,1,,"capture columns at the lane pins; placer seed 1 of four drawn, which gave -26 to -144 ps (record 005)"
 place,4b97533,8,106531,15620.2,-19.2,-104.3,9.1,0,,"netlist with the control units of the RTL; read port at -19.2 ps; core chains of 1400 flops (record 006)"
 synth,9f51b0b,6,81513,11984.2,-118.2,-15385.9,,,,"LANES set to 6 and every unit committed; estimate meets 1000 ps by 4 ps; centre weight multiplier latest by ideal clocks (synthesis-lanes)"
+cts,c81bf2a,6,98647,14360.0,28.8,0.0,20.0,,,"clock trees with gates at the die centre and SRAM clocks on the register tree; repair at SS and FF; clk_core 346.1 ps insertion and 35.0 ps skew at SS on placement estimates; hold is the worst of both corners (record 007)"
+route-global,1f9e4aa,6,100219,14451.9,26.6,0.0,20.0,0,,"global route with repair on routed wires; 1563 more hold buffers; hold is the worst of both corners (record 007)"
+route,2c9ecca,6,100219,14451.9,29.6,0.0,11.7,0,5,"detailed route on M2 to M7 with fill, timed on its extraction; hold 11.7 ps at FF; five M4 spacing faults between macros placed back to back (record 007)"
