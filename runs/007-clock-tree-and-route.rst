@@ -30,9 +30,14 @@ gave 142 ps from the earliest early to the latest late clk_core arrival.
 
 Every macro now gets a buffer of its own beside its pin. The buffer hangs on the
 branch net, one level above the leaves, that passes nearest the pin. A BUFx6f
-took 50 ps to drive the 25 fF pin at SS, so a BUFx12f is used (40 ps). The
-weight macro is still the latest sink, 12.5 ps behind the latest register after
-the tree and 10.2 ps behind it on the routed SPEF, and it sets the skew.
+took 50 ps to drive the 25 fF pin at SS, which left the weight macro 354.6 ps
+late, and the clock measurement failed on it as it should::
+
+    FAIL clk_core insertion 354.6 ps is over 350 ps
+
+A BUFx12f takes 40 ps. The weight macro is still the latest sink, 12.5 ps behind
+the latest register after the tree and 10.2 ps behind it on the routed SPEF, and
+it sets the skew.
 
 Hold at the fast corner
 =======================
