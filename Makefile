@@ -106,3 +106,5 @@ signoff: synth ci-flow eqcheck
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/lanes $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-early-synth $(BUILD)/signoff
+
+-include scripts/checks.mk

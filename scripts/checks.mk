@@ -1,0 +1,94 @@
+include tools/sim_tools.mk
+
+# PROJECT CHECKS
+# The checks read what the flow has written, and build nothing of it: the
+# stitched netlist and placed DEF now, the routed ones once the flow gives them
+# (make project-checks CHECK_NETLIST=... CHECK_DEF=...).
+CHECK_NETLIST ?= $(FLOW_CI_NETLIST)
+CHECK_DEF ?= $(FLOW_PLACED_DEF)
+CHECK_SCAN_TABLE ?= build/flow/scan_stitch/scan_chains.rst
+CHECK_SYNTH ?= build/synth/mce.synth.v
+CHECKS := build/checks
+CHECK_CELLS := $(CHECKS)/cells/cells.f
+CHECK_MODELS := $(addprefix --model ,models/fakeram_256x64.sv models/fakeram7_128x64.sv)
+CHECK_PENDING := --pending signoff/pending
+SIM_SECONDS := 900
+
+.PHONY: project-checks check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes \
+  check-cases check-scan-case check-reset-case check-slvt-case check-utilization-case
+
+project-checks: check-cases check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes
+
+signoff: project-checks
+
+$(CHECK_CELLS): scripts/sim_cells.py
+	python3 scripts/sim_cells.py $(@D)
+
+# SCAN SHIFT
+check-scan: $(CHECK_CELLS)
+	python3 scripts/scan_shift.py bench --netlist $(CHECK_NETLIST) --table $(CHECK_SCAN_TABLE) \
+	  --cells $(CHECK_CELLS) $(CHECK_MODELS) --out $(CHECKS)/scan
+	status=0; $(call simulate,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECKS)/scan/sim.log,$(SIM_SECONDS)) || status=$$?; \
+	  python3 scripts/scan_shift.py judge --out $(CHECKS)/scan --log $(CHECKS)/scan/sim.log --status $$status \
+	  $(CHECK_PENDING) | tee $(CHECKS)/scan/report.txt
+
+# FOUR-STATE RESET
+check-reset: $(CHECK_CELLS)
+	python3 scripts/reset_check.py bench --netlist $(CHECK_NETLIST) --cells $(CHECK_CELLS) $(CHECK_MODELS) \
+	  --out $(CHECKS)/reset-netlist
+	status=0; $(call simulate,$(CHECKS)/reset-netlist/files.f,reset_check_tb,$(CHECKS)/reset-netlist/sim.log,$(SIM_SECONDS)) \
+	  || status=$$?; \
+	  python3 scripts/reset_check.py judge --log $(CHECKS)/reset-netlist/sim.log --status $$status \
+	  $(CHECK_PENDING) | tee $(CHECKS)/reset-netlist/report.txt
+
+check-reset-rtl: $(CHECK_CELLS)
+	python3 scripts/reset_check.py bench --design design.json --cells $(CHECK_CELLS) $(CHECK_MODELS) --out $(CHECKS)/reset-rtl
+	status=0; $(call simulate,$(CHECKS)/reset-rtl/files.f,reset_check_tb,$(CHECKS)/reset-rtl/sim.log,$(SIM_SECONDS)) \
+	  || status=$$?; \
+	  python3 scripts/reset_check.py judge --log $(CHECKS)/reset-rtl/sim.log --status $$status --key reset_outputs_rtl \
+	  $(CHECK_PENDING) | tee $(CHECKS)/reset-rtl/report.txt
+
+# SLVT SHARE
+check-slvt:
+	mkdir -p $(CHECKS)
+	python3 scripts/slvt_share.py $(CHECK_NETLIST) $(CHECK_PENDING) | tee $(CHECKS)/slvt.txt
+
+# UTILIZATION
+check-utilization:
+	mkdir -p $(CHECKS)
+	python3 scripts/utilization.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --settings flow/settings.tcl \
+	  $(CHECK_PENDING) | tee $(CHECKS)/utilization.txt
+
+# LANE COUNTS IN THE BENCH
+# Builds the bench twice, about seven minutes each on four threads.
+check-lanes:
+	mkdir -p $(CHECKS)
+	python3 scripts/lanes_bench.py --lanes 6 9 --out build/lanes-bench --threads 4 $(CHECK_PENDING) | tee $(CHECKS)/lanes.txt
+
+# BROKEN CASES
+# Each case must fail its check, and for the reason that it was built with.
+check-cases: check-scan-case check-reset-case check-slvt-case check-utilization-case
+
+check-scan-case: $(CHECK_CELLS)
+	python3 scripts/scan_shift.py bench --netlist tests/cases/scan_broken/mce.v --cells $(CHECK_CELLS) \
+	  --out $(CHECKS)/cases/scan_broken
+	status=0; $(call simulate,$(CHECKS)/cases/scan_broken/files.f,scan_shift_tb,$(CHECKS)/cases/scan_broken/sim.log,60) \
+	  || status=$$?; \
+	  python3 scripts/scan_shift.py judge --out $(CHECKS)/cases/scan_broken --log $(CHECKS)/cases/scan_broken/sim.log \
+	  --status $$status --expect tests/cases/scan_broken/expected.txt
+
+check-reset-case: $(CHECK_CELLS)
+	python3 scripts/reset_check.py bench --netlist tests/cases/reset_x/mce.v --cells $(CHECK_CELLS) \
+	  --out $(CHECKS)/cases/reset_x
+	status=0; $(call simulate,$(CHECKS)/cases/reset_x/files.f,reset_check_tb,$(CHECKS)/cases/reset_x/sim.log,60) \
+	  || status=$$?; \
+	  python3 scripts/reset_check.py judge --log $(CHECKS)/cases/reset_x/sim.log --status $$status \
+	  --expect tests/cases/reset_x/expected.txt
+
+check-slvt-case:
+	python3 scripts/slvt_share.py tests/cases/slvt_heavy/mce.v --expect tests/cases/slvt_heavy/expected.txt
+
+check-utilization-case:
+	python3 scripts/utilization.py --def tests/cases/utilization_low/placed.def \
+	  --synth tests/cases/utilization_low/mce.synth.v --settings flow/settings.tcl \
+	  --expect tests/cases/utilization_low/expected.txt
