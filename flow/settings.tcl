@@ -20,7 +20,7 @@ set south_band_height   16.0
 set central_channel     30.0                 ;# macro edge to macro edge
 set pair_channel_min    14.0                 ;# macro edge to macro edge
 set pair_channel_max    18.0                 ;# 14 um of row after both halos
-set pair_gap            0.0                  ;# pairs stand back to back
+set pair_gap            2.16                 ;# abutting pairs broke M4 spacing
 set west_strip_min      16.0
 set east_strip_min      16.0
 set channel_max_density 40                   ;# percent, in each pair channel
