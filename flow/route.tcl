@@ -41,6 +41,14 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# ANTENNAS
+check_antennas -report_file $results/antenna.rpt
+
+# OUTPUT
+# The database is written ahead of extraction, which drops the router's patches.
+write_def $results/route.def
+write_db $results/route.odb
+
 # TIMING ON EXTRACTED WIRES
 # The timer sees the extraction once it is read back, for both corners alike,
 # since the platform has one set of rules.
@@ -54,7 +62,3 @@ write_stage_summary $results/route.rpt "detailed route"
 set file [open $results/route.rpt a]
 puts $file "detailed route: $drc_count violations"
 close $file
-
-# OUTPUT
-write_def $results/route.def
-write_db $results/route.odb
