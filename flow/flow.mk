@@ -8,7 +8,8 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/flow_tools.mk
 FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
-.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image scan-table cts clock-report clock-report-routed route-global route
+.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image layout-image-routed scan-table cts clock-report \
+  clock-report-routed route-global route final gds
 
 # $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
@@ -106,6 +107,35 @@ route: $(FLOW_BUILD)/route/route.odb
 	if grep -q 'violation type' $(FLOW_BUILD)/route/drc.rpt; then \
 	  grep -A2 'violation type' $(FLOW_BUILD)/route/drc.rpt | head -30; exit 1; fi
 
+# FINAL DEF AND GDS
+# The fakeram macros have no layout, so they stay empty cells in the GDS and
+# black boxes for the decks.
+CELL_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*.gds)
+FINAL_DEF := $(FLOW_BUILD)/final/mce.def
+FINAL_GDS := $(FLOW_BUILD)/final/mce.gds
+
+$(FLOW_BUILD)/final/inputs.sha256: FORCE $(FLOW_BUILD)/route/route.odb
+	$(call content_stamp,$(FLOW_COMMON) flow/final.tcl $(FLOW_BUILD)/route/route.odb,final)
+
+$(FINAL_DEF): $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/route/route.odb
+	if grep -q 'violation type' $(FLOW_BUILD)/route/drc.rpt; then echo "router violations stand in $(FLOW_BUILD)/route/drc.rpt"; exit 1; fi
+	$(call flow_stage,final,$(FLOW_BUILD)/route/route.odb)
+
+$(FLOW_BUILD)/final/gds.sha256: FORCE $(FINAL_DEF)
+	$(call content_stamp,flow/gds.py $(CELL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/lef_files.txt,gds)
+
+$(FINAL_GDS): $(FLOW_BUILD)/final/gds.sha256 $(FINAL_DEF)
+	test -n "$(CELL_GDS)"
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@.new \
+	  -rd lef_files="$$(cat $(FLOW_BUILD)/final/lef_files.txt)" -rd cell_gds="$(CELL_GDS)" -rd black_boxes="fakeram.*" \
+	  > $(FLOW_BUILD)/final/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
+	grep '^GDS:' $(FLOW_BUILD)/final/gds.log
+	mv $@.new $@
+
+final: $(FINAL_DEF)
+
+gds: $(FINAL_GDS)
+
 # CLOCK MEASUREMENT
 # Insertion, skew, port registers and lane capture spread of a database, at the
 # slow and the fast corner. Parasitics are placement or global_route estimates,
@@ -143,6 +173,12 @@ layout-image: $(FLOW_PLACED_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/image.log; exit 1; }
 	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-placed-full.png doc/layout-placed.png --factor 3
+
+layout-image-routed: $(FINAL_DEF)
+	FLOW_DIR=flow FLOW_IMAGE_DEF=$(FINAL_DEF) FLOW_IMAGE=$(FLOW_BUILD)/layout-routed-full.png FLOW_IMAGE_WIDTH=2400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image-routed.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/image-routed.log; exit 1; }
+	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-routed-full.png doc/layout-routed.png --factor 3
 
 # SCAN CHAIN TABLE
 scan-table: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
