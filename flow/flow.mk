@@ -174,11 +174,12 @@ layout-image: $(FLOW_PLACED_DEF)
 	  || { tail -20 $(FLOW_BUILD)/image.log; exit 1; }
 	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-placed-full.png doc/layout-placed.png --factor 3
 
+# The routed picture is kept five times coarser, since its wires compress badly.
 layout-image-routed: $(FINAL_DEF)
 	FLOW_DIR=flow FLOW_IMAGE_DEF=$(FINAL_DEF) FLOW_IMAGE=$(FLOW_BUILD)/layout-routed-full.png FLOW_IMAGE_WIDTH=2400 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image-routed.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/image-routed.log; exit 1; }
-	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-routed-full.png doc/layout-routed.png --factor 3
+	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-routed-full.png doc/layout-routed.png --factor 5
 
 # SCAN CHAIN TABLE
 scan-table: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
