@@ -101,7 +101,8 @@ early-synth: $(SYNTH_NETLIST)
 ci: synth ci-flow eqcheck early check-floorplan
 
 # SIGN-OFF
-signoff: synth ci-flow eqcheck
+# The flow runs through detailed route to the merged GDS, which the command reads with the final DEF.
+signoff: synth gds eqcheck
 	signoff run signoff/mce.toml -j 4 --out $(BUILD)/signoff
 
 clean:
