@@ -64,16 +64,29 @@
   "bench": {
     "top": "mce_tb",
     "files": [
+      "tb/mce_ref_pkg.sv",
+      "tb/mce_ahb_master.sv",
+      "tb/mce_code_source.sv",
+      "tb/mce_feedback_model.sv",
+      "tb/mce_drive_checker.sv",
       "tb/mce_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both +seed=3",
+      "+test=align",
+      "+test=lanes",
+      "+test=capture",
+      "+test=ahb",
+      "+test=swap",
+      "+test=resolve"
     ]
   },
   "spec": "doc/spec.rst",

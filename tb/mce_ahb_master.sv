@@ -1,0 +1,167 @@
+module mce_ahb_master (
+  input  logic        hclk,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  input  logic        hreadyout,
+  input  logic        hresp,
+  input  logic [31:0] hrdata
+);
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  real drive_delay;    // after the rising edge, inside the 1.6 ns input budget
+  real sample_delay;   // before the next rising edge
+  int  wait_limit;
+  int  errors;
+  int  transfers;
+  bit  abandon;        // set while the fabric is reset, so that a waiting transfer gives up
+  realtime address_time;   // edge that took the address phase of the last transfer
+  realtime end_time;       // edge that ended it
+
+  initial begin
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = '0;
+    drive_delay = 1.0;
+    sample_delay = 3.0;
+    wait_limit = 4000;
+    errors = 0;
+    transfers = 0;
+    abandon = 1'b0;
+    address_time = 0;
+    end_time = 0;
+  end
+
+  // TRANSFER SERVER
+  // Callers queue one transfer at a time here, so that the transfer task has a single call site.
+  bit          pending;
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [2:0]  request_size;
+  logic [31:0] request_data;
+  logic [31:0] reply_data;
+  bit          reply_error;
+  int          reply_waits;
+
+  initial begin
+    pending = 1'b0;
+    forever begin
+      wait (pending);
+      transfer(request_write, request_address, request_size, request_data, reply_data, reply_error, reply_waits);
+      pending = 1'b0;
+    end
+  end
+
+  task automatic request(input bit write, input logic [11:0] address, input logic [2:0] size,
+                         input logic [31:0] data, output logic [31:0] read_data, output bit error,
+                         output int waits);
+    wait (!pending);
+    request_write = write;
+    request_address = address;
+    request_size = size;
+    request_data = data;
+    pending = 1'b1;
+    wait (!pending);
+    read_data = reply_data;
+    error = reply_error;
+    waits = reply_waits;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns ahb: %s", $realtime, message);
+  endtask
+
+  // SINGLE TRANSFER
+  // Waits are data-phase cycles with hreadyout low and hresp low. An ERROR must come as two
+  // cycles, the first with hreadyout low.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                          input logic [31:0] data, output logic [31:0] read_data,
+                          output bit error, output int waits);
+    bit error_first_cycle;
+    int cycles;
+
+    waits = 0;
+    error = 1'b0;
+    read_data = '0;
+    error_first_cycle = 1'b0;
+    cycles = 0;
+
+    @(posedge hclk);
+    #(drive_delay);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = NONSEQ;
+    hwrite = write;
+    hsize = size;
+    #(sample_delay - drive_delay);
+    while (hreadyout !== 1'b1) begin
+      cycles++;
+      if (cycles > wait_limit) begin
+        $display("BENCH FAIL %0.1f ns ahb: address phase never accepted at 0x%03h", $realtime, address);
+        $finish;
+      end
+      @(posedge hclk);
+      #(sample_delay);
+    end
+
+    @(posedge hclk);
+    address_time = $realtime;
+    end_time = $realtime;
+    #(drive_delay);
+    hsel = 1'b0;
+    htrans = IDLE;
+    haddr = 12'($urandom);
+    hwrite = 1'b0;
+    hwdata = write ? data : 32'($urandom);
+    #(sample_delay - drive_delay);
+    cycles = 0;
+    while (hreadyout !== 1'b1) begin
+      if (abandon) begin
+        error = 1'b1;
+        end_time = $realtime;
+        return;
+      end
+      if (hresp === 1'b1) begin
+        error_first_cycle = 1'b1;
+      end else if (error_first_cycle) begin
+        fail($sformatf("ERROR response to 0x%03h withdrawn", address));
+      end else begin
+        waits++;
+      end
+      cycles++;
+      if (cycles > wait_limit) begin
+        $display("BENCH FAIL %0.1f ns ahb: no response to 0x%03h after %0d cycles", $realtime, address, cycles);
+        $finish;
+      end
+      @(posedge hclk);
+      #(sample_delay);
+    end
+    error = (hresp === 1'b1);
+    read_data = hrdata;
+    if (hresp !== 1'b0 && hresp !== 1'b1) begin
+      fail($sformatf("hresp unknown at 0x%03h", address));
+    end
+    if (error && !error_first_cycle) begin
+      fail($sformatf("one-cycle ERROR response to 0x%03h", address));
+    end
+    if (!error && error_first_cycle) begin
+      fail($sformatf("ERROR response to 0x%03h ended as OKAY", address));
+    end
+    if (!write && !error && $isunknown(hrdata)) begin
+      fail($sformatf("read data unknown at 0x%03h", address));
+    end
+    transfers++;
+    @(posedge hclk);
+    end_time = $realtime;
+  endtask
+
+endmodule
