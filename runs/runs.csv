@@ -14,3 +14,4 @@ synth,9f51b0b,6,81513,11984.2,-118.2,-15385.9,,,,"LANES set to 6 and every unit 
 cts,c81bf2a,6,98647,14360.0,28.8,0.0,20.0,,,"clock trees with gates at the die centre and SRAM clocks on the register tree; repair at SS and FF; clk_core 346.1 ps insertion and 35.0 ps skew at SS on placement estimates; hold is the worst of both corners (record 007)"
 route-global,1f9e4aa,6,100219,14451.9,26.6,0.0,20.0,0,,"global route with repair on routed wires; 1563 more hold buffers; hold is the worst of both corners (record 007)"
 route,2c9ecca,6,100219,14451.9,29.6,0.0,11.7,0,5,"detailed route on M2 to M7 with fill, timed on its extraction; hold 11.7 ps at FF; five M4 spacing faults between macros placed back to back (record 007)"
+place,f0a5cec,6,93929,13905.3,-5.7,-35.0,-5.0,0,,"table read index and entry registered in each segment: decoder from -67.1 ps to +107.4 ps; lane multipliers now worst (record 009)"
