@@ -2,7 +2,7 @@
 Placement at LANES 6: the table read port
 =========================================
 
-The first placement at LANES 6 (RTL of commit d17c07e, synthesized and placed
+The first placement at LANES 6 (RTL of commit 5dd03be, synthesized and placed
 by ``make ci`` at 23:28) missed the placement bar of -50 ps on clk_core. All
 15 failing endpoints were the decoder's table read register:
 
@@ -37,7 +37,7 @@ core cycles, which is invisible behind the handshake.
      - TNS
      - failing endpoints
      - worst unit
-   * - d17c07e, before
+   * - 5dd03be, before
      - -67.1 ps
      - -547.7 ps
      - 15
