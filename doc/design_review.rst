@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before any design work. Each
 fault below was shown on a concrete case, and the plan was changed to remove
 it. The specification and the interface description carry every fix.
 DR-01 to DR-15 come from the first review of the plan. DR-16 to DR-21 come
-from a second review of the revised plan.
+from a second review of the revised plan. DR-22 to DR-24 were found later, in
+the model study and the first synthesis and placement. DR-23 is still open.
 
 Bench runs are named by their ``+test`` argument. The model study is
 ``model/study.py``. A result reads "not yet run" until that test or run has
@@ -120,7 +121,7 @@ been carried out on the design.
        datapath is placed in the middle band.
      - ``signoff run --early`` for taps, and the floorplan check for
        channels and region fill
-     - not yet run
+     - passed: taps of all 87,139 placed cells (early sign-off), channels and south band (floorplan check), commit f0a5cec
    * - DR-10
      - Hold at a capture flop needs 300 + 0.95 d ≥ 1.05 I + t_hold + 8 ps.
        With d = 45 ps and the 350 ps insertion that the requirements allow,
@@ -130,7 +131,7 @@ been carried out on the design.
        the specification, section Sizes and margins.
      - sign-off hold on the lane inputs at SS and FF, and the lane spread
        script
-     - not yet run
+     - lane trees 94.8 and 116.0 ps at SS, spread 4.5 and 3.4 ps (routed, own script, record 007); sign-off hold not yet run
    * - DR-11
      - An RVT BUFx12 tree with its root clock gate comes to about 400 ps at
        SS against 350 ps. Gated branches of 210 um and 40 um differ by two or
@@ -139,7 +140,7 @@ been carried out on the design.
      - LVT clock buffers and gates, RVT flops, clock wires estimated on M5,
        and short gated branches padded to the decoder branch.
      - insertion and skew script after clock tree synthesis at SS
-     - not yet run
+     - 329.1 ps insertion and 35.4 ps skew at SS (routed, own script, record 007)
    * - DR-12
      - A mute inside a capture drives zeros, but the solver re-decoded the
        stored code as if it had been driven.
@@ -156,7 +157,7 @@ been carried out on the design.
      - Estimate corrected. ``LANES`` is set from the first synthesis, and the
        floorplan follows it.
      - first synthesis count in runs/
-     - not yet run
+     - no lane count comes near: 81,513 cells at L = 6 and 93,802 at L = 8, so L = 6 and the size is corrected (DR-24)
    * - DR-14
      - ``haddr[11:0]`` spans 4 KB, and the capture buffer alone holds 8 KB.
      - minor
@@ -247,6 +248,35 @@ been carried out on the design.
        is built in that order. The order is to be confirmed against the ADC.
      - ``capture``, sample order across the lanes
      - not yet run
+   * - DR-22
+     - Found by the model study. With codes clustered around midscale at
+       m = 8, a cell that only rare levels toggle counts as observed, so its
+       variance grows between its visits. Every entry of P saturated from
+       update 534 on, and only two of the eight worst cells were retired.
+     - serious
+     - The scaling is also skipped on the row and column of every cell whose
+       P_cc exceeds δ before the update.
+     - model study (peaky codes), the model's oracle test, and ``workload``
+       with its weights bit for bit against the model
+     - model study: no entry above 1.004 δ at m = 8 or 10 (runs, model study)
+   * - DR-23
+     - Found at the first placement. Sixteen chains, of which 13 are in the
+       core domain, of at most 1,000 flops hold at most 13,000 core flops.
+       The block at L = 6 has 16,471 core scan flops.
+     - minor
+     - None yet. It needs fewer flops, or more scan ports, which changes the
+       interface.
+     - floorplan check and the scan flush
+     - open: 13 core chains of 1,267 flops
+   * - DR-24
+     - Found at the first synthesis. The solver lanes come to about 7,400
+       cells each against 4,500 planned, and the centre to 10,700 against
+       5,000, so no lane count comes near 52,000 cells.
+     - minor
+     - ``LANES`` = 6, the count nearest 52,000, and the specification's size
+       corrected to the synthesized one.
+     - synthesis by lane count
+     - 81,513 cells at L = 6 (runs, synthesis by lane count)
 
 Zero-delay simulation cannot make the toggle of DR-20 overtake its in-reset
 flag. The reset runs show that the receivers follow the rule, and the
