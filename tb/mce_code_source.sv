@@ -18,6 +18,7 @@ module mce_code_source (
   int  muted_per_mille;     // share of muted cycles in UNMUTED mode
   int  level_low;
   int  level_high;
+  int  wide_per_mille;      // share of codes drawn over the full range whatever the range above
   bit  level_cycle;         // levels follow a fixed stride through the range, so that each one comes up
   int  level_count;
   real drive_delay;
@@ -40,6 +41,7 @@ module mce_code_source (
     muted_per_mille = 0;
     level_low = 0;
     level_high = 63;
+    wide_per_mille = 0;
     level_cycle = 1'b0;
     level_count = 0;
     drive_delay = 0.25;
@@ -65,6 +67,8 @@ module mce_code_source (
     range = level_high - level_low + 1;
     if (level_cycle) begin
       level = level_low + (level_count * 37 + (slot / 4) * (range / 2)) % range;
+    end else if (int'($urandom_range(999)) < wide_per_mille) begin
+      level = int'($urandom_range(63));
     end else begin
       level = level_low + int'($urandom_range(level_high - level_low));
     end

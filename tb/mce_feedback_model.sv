@@ -45,10 +45,9 @@ module mce_feedback_model (
   bit     drop_valid [2];       // one word with valid low
   int     underruns;
   longint words_sent [2];
-  bit     clocks_started;       // set by the bench once phases and periods are chosen
+  event   clocks_go;            // from the bench once phases and periods are chosen
 
   initial begin
-    clocks_started = 1'b0;
     gain_ppm = 10000;
     offset_units = 16384;
     adc_center = 34 * UNIT;
@@ -206,7 +205,7 @@ module mce_feedback_model (
 
   task automatic run_lane(int lane);
     lane_clock[lane] = 1'b0;
-    wait (clocks_started);
+    @(clocks_go);
     #(lane_phase[lane]);
     forever begin
       if (phase_step[lane] > 0.0) begin

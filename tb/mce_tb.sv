@@ -65,21 +65,11 @@ module mce_tb;
   real  core_period;
   real  hclk_period;
   real  hclk_phase;
-  bit   clocks_on;
+  event clocks_go;   // after the periods and phases of the run are set
 
   initial begin
     clk_core = 1'b0;
-    hclk = 1'b0;
-    rst_core_n = 1'b0;
-    hresetn = 1'b0;
-    clocks_on = 1'b0;
-    core_period = 1.0;
-    hclk_period = 4.0;
-    hclk_phase = 1.37;
-  end
-
-  initial begin
-    wait (clocks_on);
+    @(clocks_go);
     forever begin
       #(core_period / 2.0);
       clk_core = ~clk_core;
@@ -87,7 +77,8 @@ module mce_tb;
   end
 
   initial begin
-    wait (clocks_on);
+    hclk = 1'b0;
+    @(clocks_go);
     #(hclk_phase);
     forever begin
       hclk = 1'b1;
@@ -869,8 +860,8 @@ module mce_tb;
 
     // The bench starts its clocks only after every model has set its defaults.
     task automatic start_clocks();
-      feedback.clocks_started = 1'b1;
-      clocks_on = 1'b1;
+      -> feedback.clocks_go;
+      -> clocks_go;
     endtask
 
     task automatic power_on();
@@ -1614,6 +1605,18 @@ module mce_tb;
       end
       solve_and_check("solve on a capture with muted cycles");
 
+      // Codes clustered around midscale leave the outer cells rarely toggled, so their variance
+      // passes delta and the solver stops scaling them.
+      codes.level_low = 29;
+      codes.level_high = 34;
+      codes.wide_per_mille = 30;
+      codes.unmuted_per_mille = 40;
+      capture_full("capture clustered around midscale");
+      solve_and_check("solve on a clustered capture");
+      codes.level_low = 0;
+      codes.level_high = 63;
+      codes.wide_per_mille = 0;
+
       // Sample order across the lanes: slot q of a sample word is sample 4k + q.
       codes.mute_mode = codes.UNMUTED;
       capture(1'b1);
@@ -2094,6 +2097,9 @@ module mce_tb;
   // RUN
   initial begin
     mce_bench bench;
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    core_period = 1.0;
     bench = new();
     errors = 0;
     seed = 1;
