@@ -1851,7 +1851,7 @@ module mce_tb;
       indirect_read(SPACE_CODES, 3, word, error);
       if (!error) fail("capture buffer read during a capture answered OKAY");
       indirect_read(SPACE_WEIGHTS, 3, word, error);
-      if (!error) fail("weight read during a capture answered OKAY");
+      if (error) fail("weight read during a capture answered ERROR");
       expect_refused(CMD_CAPTURE, 1'b1, "capture start during a capture");
       wait_status(32'h30, 32'h20, 4000.0, "capture did not finish", status);
       words_read = {};
