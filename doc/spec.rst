@@ -654,9 +654,12 @@ L from 6 to 9.
 Update and solve time
 ---------------------
 
-An update takes the pass and 119 more cycles (drain 10, gather 71,
-reciprocal 32 and restart 6, as under Schedule). The limit is 520 x 8 / L
-cycles. A full solve is 2,048 updates at 1 ns a cycle.
+An update takes the pass and about 69 more cycles for the drain, the
+parallel gather, the reciprocal and the restart, as under Schedule. The limit
+is 520 x 8 / L cycles. A full solve is 2,048 updates at 1 ns a cycle. The
+update figures were measured on the RTL over a full 2,048-pair solve (the
+solver's own bench for every L, and the top-level bench's ``workload`` run,
+which gives 526 at L = 6).
 
 .. list-table::
    :header-rows: 1
@@ -665,40 +668,71 @@ cycles. A full solve is 2,048 updates at 1 ns a cycle.
      - pass
      - update
      - limit
-     - margin
+     - update x L / 8
      - solve (ms)
-     - solve at the limit (ms)
    * - 6
      - 456
-     - 575
+     - 525
      - 693
-     - 118
-     - 1.18
-     - 1.42
+     - 394
+     - 1.08
    * - 7
      - 396
-     - 515
+     - 464
      - 594
-     - 79
-     - 1.05
-     - 1.22
+     - 406
+     - 0.95
    * - 8
      - 351
-     - 470
+     - 417
      - 520
-     - 50
-     - 0.96
-     - 1.06
+     - 417
+     - 0.85
    * - 9
      - 316
-     - 435
+     - 381
      - 462
-     - 27
-     - 0.89
-     - 0.95
+     - 429
+     - 0.78
 
-The weight update's 142 cycles fit inside the shortest pass. L = 9 leaves the
-least room for the drain and restart to grow.
+The weight update's 142 cycles fit inside the shortest pass.
+
+Size
+----
+
+The plan's 52,000 cells were an estimate. Synthesis at the slow corner gives
+the counts below (synthesis by lane count, in the run records). No lane count
+comes near 52,000, so ``LANES`` is 6, the nearest, and the block's size is
+about 81,500 cells. The solver lanes come to about 7,400 cells each and the
+centre to about 10,700, against 4,500 and 5,000 planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - cells
+     - flops
+     - macros
+   * - 6
+     - 81,513
+     - 17,688
+     - 17
+   * - 7
+     - 89,345
+     - 18,637
+     - 19
+   * - 8
+     - 93,802
+     - 19,450
+     - 21
+   * - 9
+     - 98,698
+     - 20,263
+     - 23
+
+The count at L = 6 is from the RTL with every unit in it. The others were
+taken just before the control units were committed, which moved L = 6 from
+83,357 to 81,513.
 
 Capture and lane FIFOs
 ----------------------
@@ -875,6 +909,13 @@ sit in the middle or south band at the die edge. For any other L the rows and
 bands are redrawn before the outline is fixed, because the 54% and the 2:1
 shape are requirements and the arrangement is not. The outline is recomputed
 from each synthesis and fixed at RTL freeze.
+
+The flow does this from the netlist. At L = 6 (81,453 cells, 12,014 um2, with
+1,291 um2 of scan twins, 11,597 um2 of macros and about 259 um2 of taps) the
+54% core is 46,595 um2, and the die is 311.04 x 155.52 um with a core of
+306.72 x 151.20 um. Three lane pairs west of the central channel and two east
+of it, with the capture pairs, need a core at least 305.88 um wide, so the
+rows fit. The pair channels come to 15.46 um between pin edges.
 
 Reset length
 ------------
