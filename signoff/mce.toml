@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/mce.synth.v"
-def = "build/flow/final/mce.final.def"
-gds = "build/flow/final/mce.final.gds"
+def = "build/flow/final/mce.def"
+gds = "build/flow/final/mce.gds"
 
 # MODES
 [[mode]]
