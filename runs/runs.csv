@@ -15,3 +15,7 @@ cts,c81bf2a,6,98647,14360.0,28.8,0.0,20.0,,,"clock trees with gates at the die c
 route-global,1f9e4aa,6,100219,14451.9,26.6,0.0,20.0,0,,"global route with repair on routed wires; 1563 more hold buffers; hold is the worst of both corners (record 007)"
 route,2c9ecca,6,100219,14451.9,29.6,0.0,11.7,0,5,"detailed route on M2 to M7 with fill, timed on its extraction; hold 11.7 ps at FF; five M4 spacing faults between macros placed back to back (record 007)"
 place,f0a5cec,6,93929,13905.3,-5.7,-35.0,-5.0,0,,"table read index and entry registered in each segment: decoder from -67.1 ps to +107.4 ps; lane multipliers now worst (record 009)"
+route-global,5513727,6,100065,14468.2,19.8,0.0,20.0,1,,"trial with the macro pairs 0.54 um apart: one gcell edge over capacity after repair, so the stage stops (record 008)"
+place,41b152f,6,93981,13904.7,-13.3,-77.9,-4.9,0,,"macro pairs 2.16 um apart; pair channels 14.17 um; floorplan check passes but for the listed chain length (record 008)"
+route,89a3e66,6,98769,14419.3,27.0,0.0,13.4,0,0,"detailed route with no router violation and no antenna fault; hold is the worst of SS and FF on the flow's extraction (record 008)"
+signoff,7b18446,6,91944,14220.3,32.6,,-35.6,,0,"first full sign-off on the final DEF and merged GDS: func setup +32.6 ps at SS and hold +3.6 ps at FF; shift hold -35.6 ps on the lane inputs; DRC clean beyond 55026 stock markers; LVS, routing, grid and IR (1.68%) pass; bench test ahb fails (record 008)"
