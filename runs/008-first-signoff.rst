@@ -93,12 +93,16 @@ used at most 21.2 GB in all while it ran, other jobs included. The verdict was::
 
 Most of the failed checks failed only on pending rows that had been written
 before a routed layout existed, under which nothing fails now. Those rows are
-removed. The real misses are these, and each now stands in the pending list:
+removed. The real misses are these, and each but the first now stands in the pending
+list:
 
-- bench, gatesim and mutants: test ``ahb`` expects ERROR for a weight read
-  during a capture, which the RTL answers OKAY::
+- bench, gatesim and mutants: test ``ahb`` expected ERROR for a weight read
+  during a capture, which the RTL answers OKAY as the interface gives::
 
       ERROR 24489.5 ns ahb: weight read during a capture answered OKAY
+
+  The bench was corrected in commit 7aba46d, after this run, so these items
+  are not listed as pending. Mutants stand open under their own row.
 
 - coverage: test ``reset_both`` with seed 3 fails on the RTL::
 
