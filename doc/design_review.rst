@@ -34,7 +34,7 @@ been carried out on the design.
        unobserved rows and columns, P saturates, and m runs from 8 to 15.
      - model study with retired and unreached cells, and ``workload`` with
        its weights bit for bit against the model
-     - not yet run
+     - passed: model study, and ``workload`` bit for bit (bench at commit 7aba46d)
    * - DR-02
      - With code words starting on a cycle boundary and p from 0 to 3, the
        code offsets within a cycle were 0, 1/8, 2/8 and 3/8 ns. A loop delay
@@ -44,7 +44,7 @@ been carried out on the design.
      - p covers all 16 code positions of a pop period, and a code word may
        span two cycles.
      - ``align``, every p with the loop delay swept
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-03
      - A capture began on whatever cycle its command reached the core. Pops
        run every second cycle, so a start at cycle 200 gave a sample delay of
@@ -55,7 +55,7 @@ been carried out on the design.
        cycle, and D counts pop periods. Software finds D and p again after
        each core reset and lane restart.
      - ``align``, captures started on both parities give the same pairs
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-04
      - A lane clock that stopped during ``rst_core_n`` left the write pointer
        at 6. Six stale words came out after release, and the Gray pointer
@@ -68,7 +68,7 @@ been carried out on the design.
        lines the lanes up, and each FIFO holds 16 words.
      - ``lanes``, a lane clock stopped through a core reset and lanes
        started at several phases
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-05
      - After one swap command, ``hresetn`` alone cleared the fabric's
        command toggle, and the core saw a second swap. ``rst_core_n`` alone
@@ -81,7 +81,7 @@ been carried out on the design.
        command from a side in reset is ignored, and the configuration is sent
        again after either reset.
      - ``reset_core``, ``reset_fabric``, ``reset_both``
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-06
      - The first update needs the activation of all 71 cells at the solver
        centre, but both table copies sat in the south band behind a write
@@ -91,7 +91,7 @@ been carried out on the design.
        registered activation bits two cycles later.
      - ``workload`` (weights against the model) and placed timing of the
        re-decode bus
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-07
      - A 1% gain error adds 1% to every weight. Ranked on raw w, a cell at
        +0.6% reads 1.6% and is retired while one at -1.5% reads 0.5% and is
@@ -102,7 +102,7 @@ been carried out on the design.
        w minus its mean over the observed cells.
      - model study and ``workload``, both with a 1% gain error and an
        offset
-     - not yet run
+     - passed: model study, and ``workload`` retires the eight worst (bench at commit 7aba46d)
    * - DR-08
      - Nine row sums per lane serve L = 8 only. At L = 7 lane 0 holds 11
        rows, and at L = 6 it holds 12.
@@ -110,7 +110,7 @@ been carried out on the design.
      - ceil(71 / L) row sums and g registers per lane, 4 + 2L + 1 macros,
        and a floorplan redrawn for the chosen L.
      - the bench at ``LANES`` = 6 and 9
-     - not yet run
+     - passed: all eleven runs at L = 6 and at L = 9 (project LANES test)
    * - DR-09
      - A lane of about 4,500 cells needs at least 600 um2, but the space
        between its two macros was 336 to 504 um2. Row pieces under 14 um
@@ -131,7 +131,7 @@ been carried out on the design.
        the specification, section Sizes and margins.
      - sign-off hold on the lane inputs at SS and FF, and the lane spread
        script
-     - lane trees 94.8 and 116.0 ps at SS, spread 4.5 and 3.4 ps (routed, own script, record 007); sign-off hold not yet run
+     - lane trees 94.8 and 116.0 ps at SS, spread 4.5 and 3.4 ps (record 007); sign-off hold on the lane inputs passes in the functional mode and fails in shift by 35.6 ps (record 008)
    * - DR-11
      - An RVT BUFx12 tree with its root clock gate comes to about 400 ps at
        SS against 350 ps. Gated branches of 210 um and 40 um differ by two or
@@ -148,7 +148,7 @@ been carried out on the design.
      - Each stored code keeps its ``code_valid`` bit, and muted pairs are
        skipped.
      - ``capture``, muted cycles inside a capture
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-13
      - The decoder has 2,450 flops and 568 comparators before the re-decode
        port, about 9,500 cells against the 7,000 estimated. The lane count
@@ -163,7 +163,7 @@ been carried out on the design.
      - minor
      - Indirect access through an address register and a data window.
      - ``ahb``, full buffer read with auto-increment
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-15
      - With one weight a word, a short column would need a read and a write
        of the single-port weight macro in one cycle.
@@ -171,7 +171,7 @@ been carried out on the design.
      - The weight update runs beside the pass as its own 71-step
        read-modify-write.
      - ``workload``, weights bit for bit against the model
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-16
      - A swap requested during a capture was released when the capture
        ended. The solve then re-decoded every code with the new table,
@@ -185,7 +185,7 @@ been carried out on the design.
        written its last entry, or until the capture is discarded. An AHB
        write to the shadow table while the selector runs gets ERROR.
      - ``swap``
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-17
      - Solve 1 retires eight cells, and in solve 2 they are unobserved. Kept
        as retired, they add to eight new retirements and leave 55 cells for
@@ -197,7 +197,7 @@ been carried out on the design.
        the stored score for an unobserved cell, ranks all 71 cells together
        and retires exactly eight.
      - ``resolve``, and the model study's second solve after a drift
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-18
      - D and p are found while pops fall on even cycles. The lanes are
        disabled for a receive slot and enabled again, and the cadence
@@ -209,7 +209,7 @@ been carried out on the design.
        has valid 0. Only a capture during which it held is fit for a solve,
        so solves are refused until ``ALIGN`` is written again.
      - ``align``, lanes disabled and enabled again
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-19
      - A solve runs with calibrated gain, offset and m. ``hresetn`` alone at
        pair 1,000 returns the fabric registers to their reset values, and the
@@ -219,7 +219,7 @@ been carried out on the design.
      - The solver and the capture copy their settings at their start and
        use only the copies until they end.
      - ``reset_fabric``, a fabric reset during a solve
-     - not yet run
+     - passed (bench at commit 7aba46d)
    * - DR-20
      - An AHB weight read waits with the acknowledge toggle at 1.
        ``rst_core_n`` falls just before a clk_core edge and clears the
@@ -235,7 +235,7 @@ been carried out on the design.
      - ``reset_core``, ``reset_fabric`` and ``reset_both`` with a reset in
        each cycle of a transfer, and the 1.0 ns crossing bound in sign-off
        timing
-     - not yet run
+     - passed in zero-delay simulation (bench at commit 7aba46d)
    * - DR-21
      - The plan said only that a lane word holds two consecutive samples of
        its lane. An ADC that alternates lanes and one that sends pairs both
@@ -247,7 +247,7 @@ been carried out on the design.
        samples 4k + 2 and 4k + 3, bits 11:0 the earlier, and the sample word
        is built in that order. The order is to be confirmed against the ADC.
      - ``capture``, sample order across the lanes
-     - not yet run
+     - passed against the order in the port table (bench at commit 7aba46d); not yet confirmed against the ADC
    * - DR-22
      - Found by the model study. With codes clustered around midscale at
        m = 8, a cell that only rare levels toggle counts as observed, so its
