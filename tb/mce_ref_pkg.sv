@@ -9,7 +9,7 @@ package mce_ref_pkg;
   typedef longint     cell_value_t [CELLS];
   typedef logic [63:0] buffer_t [BUFFER_WORDS];
 
-  // FIXED POINT HELPERS
+  // FIXED POINT FUNCTIONS
   function automatic longint sat32(longint value);
     if (value > 64'sd2147483647) begin
       return 64'sd2147483647;
