@@ -1513,6 +1513,25 @@ module mce_tb;
       read_capture(0, 16);
       check_aligned("after a lane clock stopped through a core reset");
 
+      // Lane clocks stopped through a core reset with valid held high
+      feedback.lane_clock_run[0] = 1'b0;
+      feedback.lane_clock_run[1] = 1'b0;
+      #(11.0);
+      core_reset(RESET_NS);
+      check_core_out_of_reset();
+      wait_link_idle();
+      #(20.0);
+      feedback.lane_clock_run[0] = 1'b1;
+      feedback.lane_clock_run[1] = 1'b1;
+      #(200.0);
+      read_status(status);
+      if (status[2:0] != 0) begin
+        fail($sformatf("a lane started without a rising valid after a core reset (STATUS 0x%08h)", status));
+      end
+      stop_lanes();
+      start_lanes();
+      find_alignment();
+
       // Overflow: lane 0 fills up while lane 1 waits for valid, and the cadence stops as it starts.
       stop_lanes();
       write_ctrl(fabric_ctrl | CTRL_LANES);
