@@ -59,7 +59,8 @@ Open (each is listed in `signoff/pending` with its figure):
 - Eleven `scan_out` bits are unknown in functional mode after reset.
 - The sign-off `rtl` check does not match the lane multipliers' registers,
   although the equivalence check passes.
-- Six surviving mutants (80% of the full draw caught, against 85%).
+- Five surviving mutants (83% of the full draw caught, against 85%): three
+  change no port by hand analysis but are unproved, two change only power.
 - Coverage has not been measured, the idle-power report has not been made,
   and the RTL is not frozen.
 - The locked planned size of 104,000 cells is twice the requirements'
