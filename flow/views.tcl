@@ -1,0 +1,44 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/corners.tcl
+set_thread_count $threads
+set view $::env(FLOW_VIEW)
+set output $::env(FLOW_OUTPUT)
+
+# ABSTRACT
+# Every layer that the block uses is blocked over the whole die, so the chip
+# routes over it only on layers that the block leaves free.
+if {$view eq "abstract"} {
+  read_db $::env(FLOW_INPUT)
+  write_abstract_lef -bloat_occupied_layers $output
+} elseif {$view in {model constraints}} {
+
+  # DESIGN, CONSTRAINTS AND PARASITICS
+  # A timing model is written with one corner loaded. With several, the fast
+  # model takes the slow clock-to-output times and hides hold misses at the top.
+  set corners $::env(FLOW_CORNERS)
+  set mode $::env(FLOW_MODE)
+  if {$view eq "model" && [llength $corners] != 1} {
+    error "a timing model takes exactly one corner, not '$corners'"
+  }
+  read_corner_libraries $corners
+  read_db $::env(FLOW_INPUT)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  source $platform_dir/setRC.tcl
+  read_spef $::env(FLOW_PARASITICS)
+
+  # SLACK IN THIS SESSION
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # VIEW
+  if {$view eq "model"} {
+    write_timing_model -corner $corners -library_name mce_${mode}_$corners -cell_name mce $output
+  } else {
+    write_sdc -no_timestamp -digits 4 $output
+  }
+} else {
+  error "unknown view '$view'"
+}
