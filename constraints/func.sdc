@@ -57,30 +57,34 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 set_output_delay {*}$fabric_outside -max 1600 $ahb_outputs
 
 # SCAN PORTS
-# Chains 0 to 12 shift on clk_core, chain 13 on hclk, 14 on fbrx_clk0 and 15 on fbrx_clk1.
-set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_en}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+# Chains 0 to 20 shift on clk_core, chain 21 on hclk, 22 on fbrx_clk0 and 23 on fbrx_clk1.
+set core_chain_ports {}
+for {set chain 0} {$chain <= 20} {incr chain} {
+  lappend core_chain_ports [format {scan_in[%d]} $chain] [format {scan_out[%d]} $chain]
+}
+set scan_core_in [get_ports [concat scan_en [lsearch -all -inline $core_chain_ports scan_in*]]]
+set scan_core_out [get_ports [lsearch -all -inline $core_chain_ports scan_out*]]
 set_input_delay {*}$core_outside -min 0 $scan_core_in
 set_input_delay {*}$core_outside -max 200 $scan_core_in
 set_output_delay {*}$core_outside -min 0 $scan_core_out
 set_output_delay {*}$core_outside -max 200 $scan_core_out
 
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[13]}]
-set_input_delay {*}$fabric_outside -max 800 [get_ports {scan_in[13]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[13]}]
-set_output_delay {*}$fabric_outside -max 800 [get_ports {scan_out[13]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[21]}]
+set_input_delay {*}$fabric_outside -max 800 [get_ports {scan_in[21]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[21]}]
+set_output_delay {*}$fabric_outside -max 800 [get_ports {scan_out[21]}]
 
 set lane0_outside [at_mean_arrival fbrx_clk0]
-set_input_delay {*}$lane0_outside -min 0 [get_ports {scan_in[14]}]
-set_input_delay {*}$lane0_outside -max 400 [get_ports {scan_in[14]}]
-set_output_delay {*}$lane0_outside -min 0 [get_ports {scan_out[14]}]
-set_output_delay {*}$lane0_outside -max 400 [get_ports {scan_out[14]}]
+set_input_delay {*}$lane0_outside -min 0 [get_ports {scan_in[22]}]
+set_input_delay {*}$lane0_outside -max 400 [get_ports {scan_in[22]}]
+set_output_delay {*}$lane0_outside -min 0 [get_ports {scan_out[22]}]
+set_output_delay {*}$lane0_outside -max 400 [get_ports {scan_out[22]}]
 
 set lane1_outside [at_mean_arrival fbrx_clk1]
-set_input_delay {*}$lane1_outside -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$lane1_outside -max 400 [get_ports {scan_in[15]}]
-set_output_delay {*}$lane1_outside -min 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$lane1_outside -max 400 [get_ports {scan_out[15]}]
+set_input_delay {*}$lane1_outside -min 0 [get_ports {scan_in[23]}]
+set_input_delay {*}$lane1_outside -max 400 [get_ports {scan_in[23]}]
+set_output_delay {*}$lane1_outside -min 0 [get_ports {scan_out[23]}]
+set_output_delay {*}$lane1_outside -max 400 [get_ports {scan_out[23]}]
 
 # CLOCK-DOMAIN CROSSINGS
 # Lane 0 Gray write pointer and overflow flag, synchronized in the core; the FIFO words are selected by that pointer.

@@ -30,8 +30,12 @@ source /opt/signoff/sdc.tcl
 
 # CLK_CORE: CODE INPUT, CELL DRIVE AND CORE CHAINS
 set core_outside [at_mean_arrival clk_core]
-set core_inputs [get_ports {code_data[*] code_valid scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
-set core_outputs [get_ports {drive_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+set core_chain_ports {}
+for {set chain 0} {$chain <= 20} {incr chain} {
+  lappend core_chain_ports [format {scan_in[%d]} $chain] [format {scan_out[%d]} $chain]
+}
+set core_inputs [get_ports [concat {code_data[*]} code_valid scan_en test_mode [lsearch -all -inline $core_chain_ports scan_in*]]]
+set core_outputs [get_ports [concat {drive_data[*]} [lsearch -all -inline $core_chain_ports scan_out*]]]
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
@@ -39,24 +43,24 @@ set_output_delay {*}$core_outside -max 2000 $core_outputs
 
 # FBRX_CLK0: FEEDBACK LANE 0 AND ITS CHAIN
 set lane0_outside [at_mean_arrival fbrx_clk0]
-set lane0_inputs [get_ports {fbrx0_data[*] fbrx0_valid scan_in[14]}]
+set lane0_inputs [get_ports {fbrx0_data[*] fbrx0_valid scan_in[22]}]
 set_input_delay {*}$lane0_outside -min 0 $lane0_inputs
 set_input_delay {*}$lane0_outside -max 2000 $lane0_inputs
-set_output_delay {*}$lane0_outside -min 0 [get_ports {scan_out[14]}]
-set_output_delay {*}$lane0_outside -max 2000 [get_ports {scan_out[14]}]
+set_output_delay {*}$lane0_outside -min 0 [get_ports {scan_out[22]}]
+set_output_delay {*}$lane0_outside -max 2000 [get_ports {scan_out[22]}]
 
 # FBRX_CLK1: FEEDBACK LANE 1 AND ITS CHAIN
 set lane1_outside [at_mean_arrival fbrx_clk1]
-set lane1_inputs [get_ports {fbrx1_data[*] fbrx1_valid scan_in[15]}]
+set lane1_inputs [get_ports {fbrx1_data[*] fbrx1_valid scan_in[23]}]
 set_input_delay {*}$lane1_outside -min 0 $lane1_inputs
 set_input_delay {*}$lane1_outside -max 2000 $lane1_inputs
-set_output_delay {*}$lane1_outside -min 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$lane1_outside -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$lane1_outside -min 0 [get_ports {scan_out[23]}]
+set_output_delay {*}$lane1_outside -max 2000 [get_ports {scan_out[23]}]
 
 # HCLK: AHB-LITE AND THE FABRIC CHAIN
 set fabric_outside [at_mean_arrival hclk]
-set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[13]}]
-set fabric_outputs [get_ports {hreadyout hresp hrdata[*] scan_out[13]}]
+set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[21]}]
+set fabric_outputs [get_ports {hreadyout hresp hrdata[*] scan_out[21]}]
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_input_delay {*}$fabric_outside -max 2000 $fabric_inputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs

@@ -7,7 +7,7 @@ fault below was shown on a concrete case, and the plan was changed to remove
 it. The specification and the interface description carry every fix.
 DR-01 to DR-15 come from the first review of the plan. DR-16 to DR-21 come
 from a second review of the revised plan. DR-22 to DR-24 were found later, in
-the model study and the first synthesis and placement. DR-23 is still open.
+the model study and the first synthesis and placement.
 
 Bench runs are named by their ``+test`` argument. The model study is
 ``model/study.py``. A result reads "not yet run" until that test or run has
@@ -264,10 +264,12 @@ been carried out on the design.
        core domain, of at most 1,000 flops hold at most 13,000 core flops.
        The block at L = 6 has 16,471 core scan flops.
      - minor
-     - None yet. It needs fewer flops, or more scan ports, which changes the
-       interface.
+     - The scan ports grow to 24 (``scan_in[23:0]``, ``scan_out[23:0]``),
+       with 21 core chains. Fewer flops would have meant a new solver lane
+       structure. 21 chains of 1,000 hold 21,000 core flops, which leaves
+       room for later fixes.
      - floorplan check and the scan flush
-     - open: 13 core chains of 1,267 flops
+     - 21 core chains of at most 784 flops (stitched netlist, LANES 6)
    * - DR-24
      - Found at the first synthesis. The solver lanes come to about 7,400
        cells each against 4,500 planned, and the centre to 10,700 against

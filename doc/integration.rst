@@ -123,7 +123,7 @@ Pins
    * - north, middle third
      - ``code_data[111:0]``, ``code_valid``
    * - north, east third
-     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
    * - west, upper half
      - ``fbrx_clk0``, ``fbrx0_data[23:0]``, ``fbrx0_valid``
    * - west, lower half
@@ -186,7 +186,7 @@ There are two modes. ``func`` has ``scan_en`` and ``test_mode`` at 0.
 ``shift`` has both at 1 and every clock at 10 ns (100 MHz). In ``shift``
 ``scan_en`` opens every clock gate.
 
-The block has 16 chains, each in one clock domain and none longer than 1,000
+The block has 24 chains, each in one clock domain and none longer than 1,000
 flops:
 
 .. list-table::
@@ -194,20 +194,22 @@ flops:
 
    * - chains
      - clock
-   * - 13
+   * - 21 (chains 0 to 20)
      - ``clk_core``
-   * - 1
+   * - 1 (chain 21)
      - ``hclk``
-   * - 1
+   * - 1 (chain 22)
      - ``fbrx_clk0``
-   * - 1
+   * - 1 (chain 23)
      - ``fbrx_clk1``
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
 by location after placement, and a table written by the flow in runs/ gives
 each chain's domain and length. A chain may invert its data, since the kit's
-scan flop has only an inverting output. Synchronizer flops and the lanes'
-asynchronously reset flops are not on any chain.
+scan flop has only an inverting output. Each chain reaches its port through an
+AND gate with ``scan_en``, so every ``scan_out`` bit is low in ``func``.
+Synchronizer flops and the lanes' asynchronously reset flops are not on any
+chain.
 
 The two lane chains are clocked from the lane clock pins, so the chip must
 drive ``fbrx_clk0`` and ``fbrx_clk1`` from the scan clock in ``shift``.

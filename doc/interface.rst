@@ -69,16 +69,16 @@ Ports
      - east
      - ``hclk``
      - AHB-Lite slave outputs
-   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[23:0]``
      - in
      - north, east third
      - per chain
      - scan controls and chain inputs
-   * - ``scan_out[15:0]``
+   * - ``scan_out[23:0]``
      - out
      - north, east third
      - per chain
-     - chain outputs (tied low in the RTL until the chains are stitched)
+     - chain outputs, low in ``func`` (tied low in the RTL until the chains are stitched)
 
 Pin order: drive bits run from bit 0 at the west end to bit 631 at the east
 end of the south edge. Code bits run west to east in bit order. Lane 0 pins sit

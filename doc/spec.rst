@@ -581,9 +581,11 @@ datapath, remap tables, capture, each solver lane, solver centre, selector and
 register bank. Each opens only while its unit has work or is in reset, so
 that a muted block with the solver paused stops every branch but the trunk.
 
-Sixteen scan chains: 13 in the core domain, 1 in the fabric domain and 1 in
-each lane domain, none longer than 1,000 flops, stitched by location after
-global placement. No chain ends on a synchronizer's first stage.
+24 scan chains: 21 in the core domain, 1 in the fabric domain and 1 in each
+lane domain, none longer than 1,000 flops, stitched by location after global
+placement (DR-23). No chain ends on a synchronizer's first stage. Each chain
+end passes an AND gate with ``scan_en`` to its port, so the scan outputs are
+low in ``func`` as they are in the RTL.
 
 The floorplan, the clock trees, the power grid and the threshold plan follow
 the architecture: a 2:1 die; a south band with decoder stages 3 and 4 and the

@@ -130,7 +130,9 @@ foreach chain_flops $chains domain $chain_domains {
 
 # STITCH
 # The RTL holds every scan output low through a tie; the tie is taken off and the
-# port's own driver, or the port itself, takes the chain's last QN.
+# port's own driver, or the port itself, takes the chain's end. The end passes an
+# AND gate with scan_en, so that the port stays low in functional mode as the RTL
+# has it, and never shows a flop that no reset reaches.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -170,6 +172,8 @@ proc drive_port {name net} {
     odb::dbNet_destroy $old
   }
 }
+set scan_en [port_net scan_en]
+$scan_en setDoNotTouch 0
 set table {}
 set chain 0
 foreach chain_flops $chains domain $chain_domains {
@@ -182,7 +186,15 @@ foreach chain_flops $chains domain $chain_domains {
       [$flop findITerm QN] connect $previous
     }
   }
-  drive_port "scan_out\[$chain\]" $previous
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_en
+  [$gate findITerm Y] connect $gated
+  set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  $gate setLocation [$pin_box xMin] [expr {[$pin_box yMin] - round(2 * $row_height * $dbu)}]
+  $gate setPlacementStatus PLACED
+  drive_port "scan_out\[$chain\]" $gated
   lappend table [list $chain $domain [llength $chain_flops] [[lindex $chain_flops 0] getName] [[lindex $chain_flops end] getName]]
   incr chain
 }
@@ -190,9 +202,9 @@ foreach chain_flops $chains domain $chain_domains {
 # SCAN ENABLE TREE
 # scan_en is under case analysis in the functional constraints, so it is
 # buffered here: loads in serpentine order share a buffer in groups of
-# scan_en_fanout, level by level, up to one root buffer at the port.
-set scan_en [port_net scan_en]
-$scan_en setDoNotTouch 0
+# scan_en_fanout, and the buffers above them in groups of scan_en_branch_fanout,
+# level by level, up to one root buffer at the port. The upper levels span most
+# of the die, so they take few loads on a strong buffer.
 set loads {}
 foreach iterm [$scan_en getITerms] {
   if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
@@ -201,7 +213,7 @@ foreach iterm [$scan_en getITerms] {
   lappend loads $iterm
 }
 set leaf [$db findMaster $scan_en_buffer]
-set root [$db findMaster $scan_en_root_buffer]
+set branch [$db findMaster $scan_en_branch_buffer]
 set level 0
 set buffers 0
 while {[llength $loads] > 1} {
@@ -210,11 +222,12 @@ while {[llength $loads] > 1} {
     dict set by_inst [$iterm getInst] $iterm
   }
   set ordered [by_serpentine [dict keys $by_inst]]
-  set groups [expr {int(ceil(double([llength $ordered]) / $scan_en_fanout))}]
-  set master [expr {$groups == 1 ? $root : $leaf}]
+  set fanout [expr {$level == 0 ? $scan_en_fanout : $scan_en_branch_fanout}]
+  set groups [expr {int(ceil(double([llength $ordered]) / $fanout))}]
+  set master [expr {$level == 0 ? $leaf : $branch}]
   set next {}
   for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $ordered [expr {$group * $scan_en_fanout}] [expr {($group + 1) * $scan_en_fanout - 1}]]
+    set members [lrange $ordered [expr {$group * $fanout}] [expr {($group + 1) * $fanout - 1}]]
     set net [odb::dbNet_create $block "scan_en_${level}_$group"]
     set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$group"]
     set sum_x 0
@@ -239,6 +252,62 @@ while {[llength $loads] > 1} {
 }
 global_connect
 puts "SCAN: scan_en drives $buffers buffers on $level levels"
+
+# PORT BUFFERS
+# Every port that meets logic gets a buffer of its own beside its pin, so that
+# the outside sees one known load or driver. Clock ports get theirs from the
+# tree builder. The lane inputs' buffers are alike, so their capture arrivals
+# stay together.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+proc buffered {iterm} {
+  return [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]
+}
+set port_master [$db findMaster $port_buffer_cell]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength [lsearch -all -inline -not [lmap iterm $iterms {buffered $iterm}] 1]] == 0} {
+      continue
+    }
+  } elseif {[llength $iterms] == 1 && [buffered [lindex $iterms 0]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master "port_buffer_$port_buffers"]
+  set inner [odb::dbNet_create $block "port_net_$port_buffers"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+puts "PORTS: $port_buffers ports buffered"
 
 # DESIGN RULES AND LEGALIZATION
 # The placer's own repair left high-fanout nets, the new scan nets and the

@@ -68,11 +68,14 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DF
 set clock_wire_layer    M5
 
 # SCAN
-set scan_core_chains    13
+set scan_core_chains    21
 set scan_max_length     1000
 set scan_flop_map       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set scan_skip_pattern   {*sync_q*}
 set scan_bin_size       10.0                 ;# serpentine bin for chain order
 set scan_en_fanout      24
 set scan_en_buffer      BUFx4_ASAP7_75t_R
-set scan_en_root_buffer BUFx12f_ASAP7_75t_R
+set scan_en_branch_fanout 8
+set scan_en_branch_buffer BUFx12f_ASAP7_75t_R
+set scan_out_gate       AND2x2_ASAP7_75t_R
+set port_buffer_cell    BUFx4_ASAP7_75t_R

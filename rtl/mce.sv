@@ -40,8 +40,8 @@ module mce #(
   // SCAN
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out
 );
 
   // RESET SYNCHRONIZERS

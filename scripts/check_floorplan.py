@@ -9,6 +9,7 @@ from collections import defaultdict
 WELLTAP = "CORE WELLTAP"
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+SCAN_OUT_GATE = re.compile(r"^AND2")     # scan_en gates each chain end to its port
 
 
 class Failed(Exception):
@@ -510,7 +511,7 @@ def check_chains(check, design, masters, settings):
                     master = design["components"][inst]["master"]
                     if inst in scan_flops and pin == "SI":
                         successors.append(inst)
-                    elif BUFFER.match(master) or INVERTER.match(master):
+                    elif BUFFER.match(master) or INVERTER.match(master) or (SCAN_OUT_GATE.match(master) and pin == "A"):
                         out = net_of.get((inst, output_pin(design["components"][inst], masters)))
                         if out:
                             frontier.append(out)

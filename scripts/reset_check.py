@@ -13,7 +13,7 @@ SAMPLE_NS = 0.5
 SAMPLE_PHASE_NS = 0.2      # clear of every clock edge below
 
 # Control outputs and their widths.
-OUTPUTS = [("drive_data", 632), ("hreadyout", 1), ("hresp", 1), ("hrdata", 32), ("scan_out", 16)]
+OUTPUTS = [("drive_data", 632), ("hreadyout", 1), ("hresp", 1), ("hrdata", 32), ("scan_out", 24)]
 
 BENCH = """`timescale 1ns/1ps
 module reset_check_tb;
@@ -67,7 +67,7 @@ module reset_check_tb;
   logic         hreadyout;
   logic         hresp;
   logic [31:0]  hrdata;
-  logic [15:0]  scan_out;
+  logic [23:0]  scan_out;
 
   mce dut (
     .clk_core    (clk_core),

@@ -12,6 +12,9 @@ from project_check import CannotRun, Verdict, read_expected
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+# The chain end passes an AND gate whose other input is scan_en, which holds the
+# output low in functional mode.
+GATE = re.compile(r"^AND2")
 WINDOW = 128               # pattern bits that must arrive intact behind each chain's first
 SEED = 7
 
@@ -21,9 +24,9 @@ module scan_shift_tb;
   localparam int CYCLES = {cycles};
 
   logic        clock;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
-  logic [15:0] pattern [0:CYCLES-1];
+  logic [{top}:0] scan_in;
+  logic [{top}:0] scan_out;
+  logic [{top}:0] pattern [0:CYCLES-1];
 
   initial clock = 1'b0;
   always #5.0 clock = ~clock;
@@ -107,7 +110,7 @@ def trace_chains(netlist, count):
                     _, master, pins = instances[index]
                     if index in scan_flops and pin == "SI":
                         successors.append((index, inverted))
-                    elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins:
+                    elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master) or GATE.match(master)) and "Y" in pins:
                         frontier.append((pins["Y"], inverted + (1 if INVERTER.match(master) else 0)))
             if len(successors) > 1:
                 error = f"forks after {length} flops"
@@ -158,12 +161,12 @@ def write_bench(args):
     cycles = longest + WINDOW + 32
     os.makedirs(args.out, exist_ok=True)
     generator = random.Random(SEED)
-    pattern = [generator.getrandbits(16) for _ in range(cycles)]
+    pattern = [generator.getrandbits(args.chains) for _ in range(cycles)]
     pattern_path = os.path.abspath(os.path.join(args.out, "pattern.hex"))
     with open(pattern_path, "w") as file:
-        file.write("".join(f"{word:04x}\n" for word in pattern))
+        file.write("".join(f"{word:0{(args.chains + 3) // 4}x}\n" for word in pattern))
     with open(os.path.join(args.out, "scan_shift_tb.sv"), "w") as file:
-        file.write(BENCH.format(cycles=cycles, pattern=pattern_path))
+        file.write(BENCH.format(cycles=cycles, pattern=pattern_path, top=args.chains - 1))
     with open(os.path.join(args.out, "files.f"), "w") as file:
         file.write(os.path.abspath(os.path.join(args.out, "scan_shift_tb.sv")) + "\n")
         file.write(f"-f {os.path.abspath(args.cells)}\n")
@@ -209,7 +212,7 @@ def judge(args):
     cycles = plan["cycles"]
     rows = {}
     for line in lines:
-        match = re.fullmatch(r"SHIFT (\d+) ([01xzXZ]{16})", line.strip())
+        match = re.fullmatch(r"SHIFT (\d+) ([01xzXZ]+)", line.strip())
         if match:
             rows[int(match.group(1))] = match.group(2).lower()
     if args.status == 124:
@@ -218,6 +221,8 @@ def judge(args):
         verdict.cannot_run(f"the simulator exited with {args.status} after {len(rows)} of {cycles} cycles (see {args.log})")
     elif "SHIFT DONE" not in (line.strip() for line in lines) or sorted(rows) != list(range(cycles)):
         verdict.cannot_run(f"the log holds {len(rows)} of {cycles} shift cycles")
+    elif any(len(row) != len(plan["chains"]) for row in rows.values()):
+        verdict.cannot_run(f"the log's scan_out words are not {len(plan['chains'])} bits wide")
     if verdict.unrun:
         return verdict.finish(args.pending, expect)
 
@@ -226,7 +231,7 @@ def judge(args):
     print(f"{'chain':>5} {'flops':>6} {'inverts':>8} {'arrives':>8} {'inverted':>9}  result")
     for chain in plan["chains"]:
         k = chain["chain"]
-        outputs = "".join(rows[n][15 - k] for n in range(cycles))
+        outputs = "".join(rows[n][len(plan["chains"]) - 1 - k] for n in range(cycles))
         inputs = [(pattern[n] >> k) & 1 for n in range(cycles)]
         found = measure(outputs, inputs, cycles)
         parity = (chain["length"] + chain["inversions"]) % 2
@@ -281,7 +286,7 @@ def main():
     bench.add_argument("--cells", required=True, help="file list of the cell models")
     bench.add_argument("--model", action="append", default=[], help="a macro model")
     bench.add_argument("--table", help="the chain table of the stitch")
-    bench.add_argument("--chains", type=int, default=16)
+    bench.add_argument("--chains", type=int, default=24)
     bench.add_argument("--limit", type=int, default=1000, help="most flops in a chain")
     bench.add_argument("--out", required=True)
     result = steps.add_parser("judge", help="read the simulation log")

@@ -110,8 +110,8 @@ module mce_tb;
   logic [31:0]  hrdata;
   logic         scan_en;
   logic         test_mode;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
 
   assign hready = hreadyout;   // single slave, so the bus ready is its own
 
