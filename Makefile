@@ -102,8 +102,9 @@ ci: synth ci-flow eqcheck early check-floorplan
 
 # SIGN-OFF
 # The flow runs through detailed route to the merged GDS, which the command reads with the final DEF.
+# The run records its figures in runs/signoff.csv, which is committed with the layout that made them.
 signoff: synth gds eqcheck
-	signoff run signoff/mce.toml -j 4 --out $(BUILD)/signoff
+	signoff run signoff/mce.toml -j 4 --record --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/lanes $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-early-synth $(BUILD)/signoff

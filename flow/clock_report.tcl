@@ -183,9 +183,28 @@ foreach {clock inputs outputs} {
 }
 
 # LANE TREES AND CAPTURE SPREAD
-# A capture flop takes its D straight from a lane pin. Data minus clock is
-# formed late against late and early against early, and the spread of each over
-# the lane's capture flops is judged.
+# A capture flop takes its D from a lane pin through the pin's buffer and any
+# hold buffers. Data minus clock is formed late against late and early against
+# early, and the spread of each over the lane's capture flops is judged.
+proc capture_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[capture_pins $next]
+      }
+    }
+  }
+  return $found
+}
 puts $report ""
 puts $report [format "%-10s %9s %9s %9s %9s" lane insertion "capture" "late spr" "early spr"]
 foreach lane {0 1} {
@@ -197,11 +216,7 @@ foreach lane {0 1} {
     if {![string match "fbrx${lane}_*" [$bterm getName]]} {
       continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} {
-        continue
-      }
+    foreach inst [capture_pins [$bterm getNet]] {
       set data [get_pins "[$inst getName]/D"]
       set clock_pin [get_pins "[$inst getName]/CLK"]
       set data_late [expr {max([get_property $data arrival_max_rise], [get_property $data arrival_max_fall])}]

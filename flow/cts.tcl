@@ -207,6 +207,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/lane_hold.tcl
 estimate_parasitics -placement
 write_stage_summary $results/before_repair.rpt "CTS before repair"
 

@@ -9,7 +9,7 @@ FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
 .PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image layout-image-routed scan-table cts clock-report \
-  clock-report-routed route-global route final gds
+  clock-report-routed clock-report-signoff route-global route final gds
 
 # $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
@@ -68,7 +68,7 @@ ci-flow: place
 # The stages below run outside CI.
 
 # CLOCK TREE
-CTS_SCRIPTS := $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/corners.tcl flow/timing_summary.tcl flow/cts.tcl
+CTS_SCRIPTS := $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/corners.tcl flow/timing_summary.tcl flow/lane_hold.tcl flow/cts.tcl
 
 $(FLOW_BUILD)/cts/inputs.sha256: FORCE $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
 	$(call content_stamp,$(CTS_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/scan_stitch/scan_stitch.odb,cts)
@@ -80,7 +80,7 @@ cts: $(FLOW_BUILD)/cts/cts.odb
 	cat $(FLOW_BUILD)/cts/cts.rpt
 
 # GLOBAL ROUTE
-ROUTE_GLOBAL_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/timing_summary.tcl flow/route_global.tcl
+ROUTE_GLOBAL_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/timing_summary.tcl flow/lane_hold.tcl flow/route_global.tcl
 
 $(FLOW_BUILD)/route_global/inputs.sha256: FORCE $(FLOW_BUILD)/cts/cts.odb
 	$(call content_stamp,$(ROUTE_GLOBAL_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/cts/cts.odb,route_global)
@@ -113,6 +113,7 @@ route: $(FLOW_BUILD)/route/route.odb
 CELL_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*.gds)
 FINAL_DEF := $(FLOW_BUILD)/final/mce.def
 FINAL_GDS := $(FLOW_BUILD)/final/mce.gds
+FINAL_NETLIST := $(FLOW_BUILD)/final/mce.v
 
 $(FLOW_BUILD)/final/inputs.sha256: FORCE $(FLOW_BUILD)/route/route.odb
 	$(call content_stamp,$(FLOW_COMMON) flow/final.tcl $(FLOW_BUILD)/route/route.odb,final)
@@ -131,6 +132,8 @@ $(FINAL_GDS): $(FLOW_BUILD)/final/gds.sha256 $(FINAL_DEF)
 	  > $(FLOW_BUILD)/final/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
 	grep '^GDS:' $(FLOW_BUILD)/final/gds.log
 	mv $@.new $@
+
+$(FINAL_NETLIST): $(FINAL_DEF)
 
 final: $(FINAL_DEF)
 
@@ -155,6 +158,23 @@ clock-report: $(CLOCK_DATABASE)
 
 clock-report-routed:
 	$(MAKE) clock-report CLOCK_DATABASE=$(FLOW_BUILD)/route/route.odb CLOCK_PARASITICS=$(FLOW_BUILD)/route/route.spef
+
+# Every corner and mode of the routed layout on its extraction. The joined
+# report is the per-lane skew report of the hand-off.
+CLOCK_SIGNOFF := $(FLOW_BUILD)/clocks
+
+# $(call clock_measure_mode,CORNER,MODE)
+clock_measure_mode = mkdir -p $(CLOCK_SIGNOFF)/$(2)_$(1) && FLOW_CORNER=$(1) FLOW_PARASITICS=$(FLOW_BUILD)/route/route.spef \
+  FLOW_DIR=flow FLOW_RESULTS=$(CLOCK_SIGNOFF)/$(2)_$(1) FLOW_INPUT=$(FLOW_BUILD)/route/route.odb FLOW_SDC=constraints/$(2).sdc \
+  FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(call layout_script,flow/clock_report.tcl,$(CLOCK_SIGNOFF)/$(2)_$(1)/clock_report.log)
+
+clock-report-signoff: $(FINAL_DEF)
+	rm -f $(CLOCK_SIGNOFF)/clock_report.rpt
+	status=0; for mode in func shift; do for corner in SS TT FF; do \
+	  $(call clock_measure_mode,$$corner,$$mode) || status=1; \
+	  { echo "mode $$mode"; cat $(CLOCK_SIGNOFF)/$${mode}_$$corner/clock_report.rpt || echo "FAIL no report"; echo; } \
+	    >> $(CLOCK_SIGNOFF)/clock_report.rpt; \
+	done; done; grep -E '^(mode|corner|PASS|FAIL)' $(CLOCK_SIGNOFF)/clock_report.rpt; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases
@@ -184,3 +204,4 @@ layout-image-routed: $(FINAL_DEF)
 # SCAN CHAIN TABLE
 scan-table: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
 	cp $(FLOW_BUILD)/scan_stitch/scan_chains.rst runs/scan-chains.rst
+-include flow/views.mk

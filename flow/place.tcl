@@ -15,6 +15,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL PLACEMENT
 # scan_en is left alone here: its tree is built when the chains are stitched.
 set_dont_touch [get_nets scan_en]
+# The fetch unit's activation muxes (OA332 and AO332 cells, eight inputs each)
+# packed one M4 gcell edge past the router's adjusted capacity, so the AO33x
+# and OA33x cells get one site of padding on each side.
+set padded {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(AO|OA)33} [$master getName]]} {
+      lappend padded [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $padded -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
 # GUIDES OFF

@@ -11,6 +11,7 @@ read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/lane_hold.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
@@ -35,7 +36,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
 detailed_placement
-tee -variable incremental_log {global_route -end_incremental -congestion_report_file $results/congestion_incremental.rpt}
+tee -variable incremental_log [list global_route -end_incremental -congestion_report_file $results/congestion_incremental.rpt]
 regexp {(\d+) gcell edges exceed} $incremental_log -> overflow
 check_placement
 estimate_parasitics -global_routing

@@ -14,12 +14,17 @@ CHECK_MODELS := $(addprefix --model ,models/fakeram_256x64.sv models/fakeram7_12
 CHECK_PENDING := --pending signoff/pending
 SIM_SECONDS := 900
 
-.PHONY: project-checks check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes \
+.PHONY: signoff-checks project-checks check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes \
   check-cases check-scan-case check-reset-case check-slvt-case check-utilization-case
 
 project-checks: check-cases check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes
 
-signoff: project-checks
+# At sign-off the checks read the final netlist and DEF, and the clock report
+# covers every corner and mode of the routed layout.
+signoff: signoff-checks
+
+signoff-checks: gds
+	$(MAKE) -k project-checks check-idle-power clock-report-signoff CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
 
 $(CHECK_CELLS): scripts/sim_cells.py
 	python3 scripts/sim_cells.py $(@D)
