@@ -909,15 +909,31 @@ Only L = 8 fits these bands and rows, and even there the rows leave the west
 and east strips no width, so the lane front ends and the register bank have to
 sit in the middle or south band at the die edge. For any other L the rows and
 bands are redrawn before the outline is fixed, because the 54% and the 2:1
-shape are requirements and the arrangement is not. The outline is recomputed
-from each synthesis and fixed at RTL freeze.
+shape are requirements and the arrangement is not.
 
-The flow does this from the netlist. At L = 6 (81,453 cells, 12,014 um2, with
-1,291 um2 of scan twins, 11,597 um2 of macros and about 259 um2 of taps) the
-54% core is 46,595 um2, and the die is 311.04 x 155.52 um with a core of
-306.72 x 151.20 um. Three lane pairs west of the central channel and two east
-of it, with the capture pairs, need a core at least 305.88 um wide, so the
-rows fit. The pair channels come to 15.46 um between pin edges.
+The outline is fixed at RTL freeze from the synthesized netlist of the freeze
+commit. At L = 6 that netlist has 81,237 cells of 11,991.5 um2. Scan twins add
+1,291.2 um2 (17,712 flops), the 17 macros take 11,597.0 um2 and the taps about
+259 um2, so 25,139 um2 must fill 54% of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core at 54%
+     - 46,554 um2
+   * - die (2:1, height on a 1.08 um step)
+     - 311.04 x 155.52 um, 48,373 um2
+   * - core (2.16 um margins)
+     - 306.72 x 151.20 um, 46,376 um2
+   * - utilization with scan twins and taps
+     - 54.1%
+
+Three lane pairs west of the central channel and two east of it, with the
+capture pairs, need a core at least 305.88 um wide, so the rows fit. The
+floorplan holds this outline, and stops on a later netlist that would fill it
+more than 4 points away from 54%.
 
 Reset length
 ------------

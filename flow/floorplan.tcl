@@ -54,13 +54,20 @@ set m $core_margin
 set a $die_aspect
 set die_h [expr {(($a + 1) * 2 * $m + sqrt(pow(($a + 1) * 2 * $m, 2) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
 set die_h [expr {round($die_h / $outline_step) * $outline_step}]
-set area_h $die_h
-while {$a * $die_h - 2 * $m < $core_width_min} {
-  set die_h [expr {$die_h + $outline_step}]
+puts [format "OUTLINE: this netlist alone would give a die %.2f um high" $die_h]
+
+# FIXED OUTLINE
+# The outline was fixed at RTL freeze from the netlist of that commit. A later
+# netlist that would move the utilization off the target by more than the
+# tolerance stops here, since the outline no longer fits it.
+set die_w $die_width
+set die_h $die_height
+set fixed_utilization [expr {$need / (($die_w - 2 * $m) * ($die_h - 2 * $m))}]
+if {abs($fixed_utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "the fixed outline would be %.1f%% full, against %.0f%%" [expr {100 * $fixed_utilization}] [expr {100 * $target_utilization}]]
 }
-set die_w [expr {$a * $die_h}]
-if {$die_h > $area_h} {
-  puts [format "OUTLINE: the macro plan raises the die height from %.2f to %.2f um" $area_h $die_h]
+if {$die_w - 2 * $m < $core_width_min} {
+  error [format "the macro plan needs a core %.2f um wide, the fixed outline gives %.2f" $core_width_min [expr {$die_w - 2 * $m}]]
 }
 set core_w [expr {$die_w - 2 * $m}]
 set core_h [expr {$die_h - 2 * $m}]

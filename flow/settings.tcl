@@ -11,6 +11,8 @@ set timing_corner       SS
 set target_utilization  0.54
 set utilization_tolerance 0.04               ;# placement repairs and the scan_en tree add cells
 set die_aspect          2.0                  ;# width over height
+set die_width           311.04               ;# um, fixed at RTL freeze
+set die_height          155.52
 set core_margin         2.16                 ;# rows and M4 tracks start together
 set outline_step        1.08                 ;# die height snaps to four rows
 set macro_grid_x        0.054                ;# one site
