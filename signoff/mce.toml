@@ -79,5 +79,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # POWER
+# Full load is the workload's solve, between the times that the bench prints.
 [power]
 workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
