@@ -171,9 +171,10 @@ clock_measure_mode = mkdir -p $(CLOCK_SIGNOFF)/$(2)_$(1) && FLOW_CORNER=$(1) FLO
 clock-report-signoff: $(FINAL_DEF)
 	rm -f $(CLOCK_SIGNOFF)/clock_report.rpt
 	status=0; for mode in func shift; do for corner in SS TT FF; do \
-	  $(call clock_measure_mode,$$corner,$$mode) || status=1; \
-	  { echo "mode $$mode"; cat $(CLOCK_SIGNOFF)/$${mode}_$$corner/clock_report.rpt || echo "FAIL no report"; echo; } \
-	    >> $(CLOCK_SIGNOFF)/clock_report.rpt; \
+	  $(call clock_measure_mode,$${corner},$${mode}) || status=1; \
+	  report=$(CLOCK_SIGNOFF)/$${mode}_$${corner}/clock_report.rpt; \
+	  test -s $$report || { status=1; echo "FAIL no report at $$report" > $$report; }; \
+	  { echo "mode $$mode"; cat $$report; echo; } >> $(CLOCK_SIGNOFF)/clock_report.rpt; \
 	done; done; grep -E '^(mode|corner|PASS|FAIL)' $(CLOCK_SIGNOFF)/clock_report.rpt; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
