@@ -257,7 +257,8 @@ puts "SCAN: scan_en drives $buffers buffers on $level levels"
 # Every port that meets logic gets a buffer of its own beside its pin, so that
 # the outside sees one known load or driver. Clock ports get theirs from the
 # tree builder. The lane inputs' buffers are alike, so their capture arrivals
-# stay together.
+# stay together. Setup repair removed ten of them on the AHB address decode, so
+# they are held against removal and resizing.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -304,6 +305,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr port_buffers
 }
 global_connect

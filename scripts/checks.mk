@@ -21,8 +21,6 @@ project-checks: check-cases check-scan check-reset check-reset-rtl check-slvt ch
 
 # At sign-off the checks read the final netlist and DEF, and the clock report
 # covers every corner and mode of the routed layout.
-signoff: signoff-checks
-
 signoff-checks: gds
 	$(MAKE) -k project-checks check-idle-power clock-report-signoff CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
 
@@ -75,7 +73,7 @@ check-lanes:
 check-cases: check-scan-case check-reset-case check-slvt-case check-utilization-case
 
 check-scan-case: $(CHECK_CELLS)
-	python3 scripts/scan_shift.py bench --netlist tests/cases/scan_broken/mce.v --cells $(CHECK_CELLS) \
+	python3 scripts/scan_shift.py bench --netlist tests/cases/scan_broken/mce.v --chains 16 --cells $(CHECK_CELLS) \
 	  --out $(CHECKS)/cases/scan_broken
 	status=0; $(call simulate,$(CHECKS)/cases/scan_broken/files.f,scan_shift_tb,$(CHECKS)/cases/scan_broken/sim.log,60) \
 	  || status=$$?; \
