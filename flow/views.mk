@@ -102,7 +102,8 @@ VIEW_FILES := $(addprefix $(VIEWS)/,mce.gds mce.lef mce.v mce.spef mce_pins.csv)
 #   htrans[0]   SEQ and NONSEQ are treated alike, so only htrans[1] is read
 #   scan_en     held by case analysis, at 0 in func and at 1 in shift
 #   test_mode   held at 1 by case analysis in shift, and given no delay in func
-VIEW_UNTIMED := func='haddr[[]0]' func='haddr[[]1]' func='htrans[[]0]' func=scan_en \
+#   scan_out    each chain end is gated by scan_en, so the ports stay low in func
+VIEW_UNTIMED := func='haddr[[]0]' func='haddr[[]1]' func='htrans[[]0]' func=scan_en func='scan_out[[]*]' \
   shift='haddr[[]0]' shift='haddr[[]1]' shift='htrans[[]0]' shift=scan_en shift=test_mode
 
 check-views: $(VIEW_FILES)

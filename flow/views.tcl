@@ -37,7 +37,19 @@ if {$view eq "abstract"} {
   if {$view eq "model"} {
     write_timing_model -corner $corners -library_name mce_${mode}_$corners -cell_name mce $output
   } else {
-    write_sdc -no_timestamp -digits 4 $output
+    write_sdc -no_timestamp -digits 4 $output.written
+
+    # The writer names the first corner's library in every set_driving_cell,
+    # which would keep the slow buffer at the fast corner. The name is dropped
+    # so that each corner takes the buffer from its own library.
+    set file [open $output.written]
+    set text [read $file]
+    close $file
+    regsub -all -line {^(set_driving_cell.*) -library [^ ]+} $text {\1} text
+    set file [open $output w]
+    puts -nonewline $file $text
+    close $file
+    file delete $output.written
   }
 } else {
   error "unknown view '$view'"
