@@ -8,7 +8,7 @@ VIEW_PARASITICS := $(FLOW_BUILD)/route/route.spef
 VIEW_NETLIST := $(FLOW_BUILD)/final/mce.v
 VIEW_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/views.tcl
 VIEW_MODES := func shift
-VIEW_MODELS := func:SS func:TT func:FF shift:SS
+VIEW_MODELS := func:SS func:TT func:FF shift:SS shift:FF
 VIEW_CONSTRAINT_CORNERS := SS TT FF
 
 .PHONY: views check-views check-views-case
