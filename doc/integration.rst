@@ -256,42 +256,139 @@ netlist, and the idle power from its idle run.
 Hand-off views
 ==============
 
-None of these views has been built yet. The flow has not reached routing, so
-there is no routed database to write them from.
+``make views`` writes the hand-off views into ``build/views/`` from the routed
+database, its extraction and the final DEF, and checks them against that DEF.
+A view is written again only when its inputs change in content.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-     - status
-   * - GDS
-     - the routed block merged with the kit's cell layouts
-     - not yet built
-   * - LEF
-     - abstract with pins, M9 supply straps and obstructions, written by the
-       flow from the routed database
-     - not yet built
-   * - Liberty
-     - one timing view per corner (SS at 0.63 V and 100 C, TT, FF), each
-       written by the flow from the routed database in a run of its own
-     - not yet built
-   * - netlist
-     - the routed Verilog netlist with scan stitched
-     - not yet built
-   * - SPEF
-     - extracted parasitics per corner
-     - not yet built
-   * - SDC
-     - one per mode (``func``, ``shift``), arranged by clock and interface
-     - written, not yet used at sign-off
-   * - pin order
-     - the pin table above, with positions in the LEF
-     - not yet built
-   * - per-lane skew report
-     - lane insertion and the spread of data-minus-clock arrivals at the 25
-       capture flops, per corner
-     - not yet run
-   * - idle-power report
-     - idle against full-load standard-cell power
-     - not yet run
+     - use
+   * - ``mce.gds``
+     - the routed block merged with the kit's cell layouts, the fakeram
+       macros as empty cells
+     - the chip's GDS merge
+   * - ``mce.lef``
+     - abstract with every pin, the M9 supply straps, and every layer that
+       the block uses (M1 to M9 and the threshold implants) blocked over the
+       whole die
+     - floorplan and routing of the chip
+   * - ``mce.v``
+     - the final netlist with scan stitched, without taps, fill and decap
+       cells
+     - the chip's netlist and gate-level simulation
+   * - ``mce.spef``
+     - the flow's extraction of the routed block
+     - flat timing of the chip
+   * - ``mce_func.sdc``, ``mce_shift.sdc``
+     - the block's constraints for each mode, resolved on the routed design
+     - timing the block alone or flat in the chip
+   * - ``mce_func_SS.lib``, ``mce_func_TT.lib``, ``mce_func_FF.lib``
+     - timing model of the block in ``func``
+     - chip timing with the block as one cell
+   * - ``mce_shift_SS.lib``, ``mce_shift_FF.lib``
+     - timing model of the block in ``shift``
+     - chip timing of the scan shift
+   * - ``mce_pins.csv``
+     - every port with its direction, edge, layer and position
+     - the chip's pin plan
+
+Timing models
+-------------
+
+Each model is written in a session of its own with only its corner loaded,
+the extraction read and every clock propagated. With several corners loaded,
+the fast model would take the slow corner's figures. The constraints are a
+copy of the mode's own without ``set_driving_cell``, so no arc holds the
+``BUFx2_ASAP7_75t_R`` that the block assumes at its inputs and the chip's
+timing adds its own driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - library corner
+   * - ``mce_func_SS.lib``, ``mce_shift_SS.lib``
+     - SS, 0.63 V, 100 C
+   * - ``mce_func_TT.lib``
+     - TT, 0.70 V, 25 C
+   * - ``mce_func_FF.lib``, ``mce_shift_FF.lib``
+     - FF, 0.77 V, 0 C
+
+Every corner reads the same extraction, because the platform has one set of
+RC rules, and the fakeram macros have a single view that serves every corner.
+Figures that rest on them are estimates, the macro paths most of all.
+
+Each clock pin carries its insertion delay as the clock tree path, which is
+the figure that the chip balances its tree to (section Port timing). The
+block's derates are in the models' setup and hold checks but not in the
+insertion delays or the clock-to-output arcs, so the chip's own derates apply
+to those. Clock uncertainty is the chip's to add.
+
+Some ports carry no arc in a mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - reason
+   * - ``haddr[1:0]``
+     - both
+     - accesses are words, so the two low address bits are not decoded
+   * - ``htrans[0]``
+     - both
+     - SEQ and NONSEQ are treated alike
+   * - ``scan_en``, ``test_mode``
+     - both
+     - held by case analysis
+   * - ``scan_out[23:0]``
+     - ``func``
+     - each chain end is gated by ``scan_en``, so the ports stay low
+
+Constraints
+-----------
+
+Each SDC is written after the mode's own constraints are read on the routed
+design with SS, TT and FF loaded. The budgets that count from the mean clock
+arrival then name the register clock pin nearest that mean at all three
+corners (``-reference_pin``), and the file needs none of the sign-off
+helpers. Because that register is chosen at the three corners together, a
+budget can sit a few picoseconds from the mode's own constraints at one
+corner alone. The driving cells name no library, so each corner takes
+``BUFx2_ASAP7_75t_R`` from its own.
+
+Pin order
+---------
+
+``mce_pins.csv`` lists every port once, counter-clockwise from the south-west
+corner: the south edge from west to east, the east edge from south to north,
+the north edge from east to west and the west edge from north to south. VDD
+and VSS come last, because their M9 straps cover the block. The LEF gives the
+straps' positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``order``
+     - place in the edge order, from 1
+   * - ``name``
+     - port name, one bit a row
+   * - ``direction``
+     - ``input``, ``output`` or ``inout``
+   * - ``side``
+     - ``south``, ``east``, ``north``, ``west``, or ``top`` for the supplies
+   * - ``layer``
+     - pin layer (M4 on the east and west edges, M5 on the south and north
+       edges)
+   * - ``position_um``
+     - centre of the pin along its edge in microns, in x on the south and
+       north edges and in y on the east and west edges
+
+The per-lane skew report comes from the flow's clock report on the routed
+database and the idle-power report from the bench's idle run. Neither is
+written by ``make views``.
