@@ -355,7 +355,7 @@ Each SDC is written after the mode's own constraints are read on the routed
 design with SS, TT and FF loaded. The budgets that count from the mean clock
 arrival then name the register clock pin nearest that mean at all three
 corners (``-reference_pin``), and the file needs none of the sign-off
-helpers. Because that register is chosen at the three corners together, a
+procedures. Because that register is chosen at the three corners together, a
 budget can sit a few picoseconds from the mode's own constraints at one
 corner alone. The driving cells name no library, so each corner takes
 ``BUFx2_ASAP7_75t_R`` from its own.

@@ -56,7 +56,7 @@ $(VIEWS)/mce_pins.csv: $(VIEW_WORK)/mce_pins.csv.sha256 $(FINAL_DEF)
 # CONSTRAINTS FOR INTEGRATION
 # Written after the mode's own constraints are read on the routed design, so
 # that each budget names the register nearest the mean clock arrival and no
-# longer needs the sign-off helpers.
+# longer needs the sign-off procedures.
 # $(call view_constraints,MODE)
 define view_constraints
 $(VIEW_WORK)/mce_$(1).sdc.sha256: FORCE $(VIEW_DATABASE) $(VIEW_PARASITICS)

@@ -326,7 +326,7 @@ def check_sdc(path, source_path, design, netlist):
     problems = []
     for line in constraints["statements"]:
         if re.search(r"\b(source|at_mean_arrival|mean_clock_arrival)\b|/opt/", line):
-            problems.append(f"still needs the sign-off helpers: {line[:80]}")
+            problems.append(f"still needs the sign-off procedures: {line[:80]}")
         if line.startswith("set_driving_cell") and " -library " in line:
             problems.append(f"names one corner's library: {line[:80]}")
     if set(constraints["clocks"]) != set(source["clocks"]):
