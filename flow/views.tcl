@@ -12,10 +12,10 @@ if {$view eq "abstract"} {
   read_db $::env(FLOW_INPUT)
   write_abstract_lef -bloat_occupied_layers $output
 } elseif {$view in {model constraints}} {
-
   # DESIGN, CONSTRAINTS AND PARASITICS
-  # A timing model is written with one corner loaded. With several, the fast
-  # model takes the slow clock-to-output times and hides hold misses at the top.
+  # A timing model is written with one corner loaded, because a second corner
+  # in the session leaks into it: beside SS, the FF model took the SS minimum
+  # period.
   set corners $::env(FLOW_CORNERS)
   set mode $::env(FLOW_MODE)
   if {$view eq "model" && [llength $corners] != 1} {
