@@ -4,7 +4,7 @@ Hand-off views
 
 ``make views`` wrote the hand-off views of the LANES = 6 block from the routed
 database that the flow finished at 04:23 UTC on the layout sources of commit
-69188c0, with the view scripts of commit 6a16608. The flow's stage stamps
+69188c0, with the view scripts of commit 97c6fff. The flow's stage stamps
 match that checkout for every stage from the floorplan to the final DEF.
 
 .. list-table::
