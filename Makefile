@@ -104,8 +104,9 @@ ci: synth ci-flow eqcheck early check-floorplan
 # The flow runs through detailed route to the merged GDS, which the command reads with the final DEF.
 # The run records its figures in runs/signoff.csv, which is committed with the layout that made them.
 # The project's own checks run beside it, and the target fails if either does.
+SIGNOFF_JOBS ?= 8
 signoff: synth gds eqcheck
-	signoff run signoff/mce.toml -j 4 --record --out $(BUILD)/signoff & run=$$!; \
+	signoff run signoff/mce.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff & run=$$!; \
 	  checks=0; $(MAKE) signoff-checks || checks=1; \
 	  status=0; wait $$run || status=1; \
 	  test $$checks -eq 0 || echo "make signoff: a project check failed (build/checks)"; \
@@ -115,3 +116,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/lanes $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-early-synth $(BUILD)/signoff
 
 -include scripts/checks.mk
+-include scripts/power.mk

@@ -1,0 +1,59 @@
+include tools/sim_tools.mk
+include tools/flow_tools.mk
+
+# IDLE POWER
+# Activity of the bench's workload and idle runs on the final netlist, and power at the typical
+# corner with the layout's extracted parasitics. Each workload slice and the idle window is a run
+# of its own, so that the four runs share four threads.
+POWER_NETLIST ?= build/flow/final/mce.v
+POWER_SPEF ?= build/flow/route/route.spef
+POWER_SLICES ?= 3
+POWER_SLICE_NS ?= 20000
+POWER_SECONDS ?= 5400
+POWER := build/idle-power
+POWER_CHECKS := build/checks/idle-power
+POWER_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+POWER_MODELS := $(addprefix --model ,models/fakeram_256x64.sv models/fakeram7_128x64.sv)
+POWER_CASE := tests/cases/idle_power_high
+
+# $(call power_run,NETLIST,SDC,SPEF,SAIF,LOG)
+power_run = POWER_NETLIST=$(1) POWER_SDC=$(2) POWER_SPEF=$(3) POWER_ACTIVITY=$(4) \
+  POWER_SCOPE=TOP/$(POWER_BENCH_TOP)/dut $(call layout_script,scripts/idle_power.tcl,$(5))
+
+.PHONY: check-idle-power check-idle-power-case
+
+$(POWER)/cells/cells.f: scripts/sim_cells.py
+	python3 scripts/sim_cells.py $(@D)
+
+check-idle-power: $(POWER)/cells/cells.f
+	python3 scripts/idle_power.py bench --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --cells $< $(POWER_MODELS) \
+	  --harness tools/activity_harness.cpp --out $(POWER)
+	$(call activity_bench,$(POWER)/rtl.f,$(POWER_BENCH_TOP),$(POWER)/harness.cpp,$(POWER)/rtl,$(POWER)/rtl.log,1800) \
+	  || { grep -v '^ *>' $(POWER)/rtl.log | tail -20; echo "FAIL idle power: cannot run: the RTL bench does not build"; exit 1; }
+	$(call activity_bench,$(POWER)/netlist.f,$(POWER_BENCH_TOP),$(POWER)/harness.cpp,$(POWER)/netlist,$(POWER)/netlist.log,1800) \
+	  || { grep -v '^ *>' $(POWER)/netlist.log | tail -20; echo "FAIL idle power: cannot run: the netlist bench does not build"; exit 1; }
+	python3 scripts/idle_power.py activity --out $(POWER) --slices $(POWER_SLICES) --slice-ns $(POWER_SLICE_NS) \
+	  --workers 4 --seconds $(POWER_SECONDS)
+	mkdir -p $(POWER_CHECKS)
+	workload=0; idle=0; \
+	  $(call power_run,$(POWER)/inputs/mce.v,constraints/func.sdc,$(POWER)/inputs/mce.spef,$(POWER)/workload.saif,$(POWER_CHECKS)/workload.log) \
+	  || workload=$$?; \
+	  $(call power_run,$(POWER)/inputs/mce.v,constraints/func.sdc,$(POWER)/inputs/mce.spef,$(POWER)/idle.saif,$(POWER_CHECKS)/idle.log) \
+	  || idle=$$?; \
+	  python3 scripts/idle_power.py judge --activity $(POWER)/activity.json --workload $(POWER_CHECKS)/workload.log \
+	  --idle $(POWER_CHECKS)/idle.log --status $$workload $$idle --report $(POWER_CHECKS)/report.txt --pending signoff/pending
+
+# BROKEN CASE
+# A free-running clock tree under idle data, which must fail on the ratio.
+check-idle-power-case:
+	mkdir -p $(POWER_CHECKS)/case
+	workload=0; idle=0; \
+	  $(call power_run,$(POWER_CASE)/mce.v,$(POWER_CASE)/case.sdc,$(POWER_CASE)/mce.spef,$(POWER_CASE)/workload.saif,$(POWER_CHECKS)/case/workload.log) \
+	  || workload=$$?; \
+	  $(call power_run,$(POWER_CASE)/mce.v,$(POWER_CASE)/case.sdc,$(POWER_CASE)/mce.spef,$(POWER_CASE)/idle.saif,$(POWER_CHECKS)/case/idle.log) \
+	  || idle=$$?; \
+	  python3 scripts/idle_power.py judge --activity $(POWER_CASE)/activity.json --workload $(POWER_CHECKS)/case/workload.log \
+	  --idle $(POWER_CHECKS)/case/idle.log --status $$workload $$idle --report $(POWER_CHECKS)/case/report.txt \
+	  --expect $(POWER_CASE)/expected.txt
+
+check-cases: check-idle-power-case
