@@ -1,7 +1,3 @@
-// Activity harness of the idle-power check (scripts/idle_power.py): it runs the bench
-// and writes SAIF over one window, given by +activity_file, +activity_from_ns and
-// +activity_to_ns, and stops at +stop_ns. The check puts the bench's top module in
-// place of @TOP@ and the design's instance in place of @DUT@.
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -9,6 +5,7 @@
 #include <memory>
 #include <string>
 
+// The check writes the bench top and the instance name in place of @TOP@ and @DUT@
 #include "V@TOP@.h"
 #include "verilated.h"
 #include "verilated_saif_c.h"
