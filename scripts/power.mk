@@ -57,3 +57,19 @@ check-idle-power-case:
 	  --expect $(POWER_CASE)/expected.txt
 
 check-cases: check-idle-power-case
+
+# CODE PIN TO DRIVE PIN
+# The workload runs of the idle-power check print the bench's latency figure, on the RTL and on
+# each slice of the final netlist.
+.PHONY: check-latency check-latency-case
+
+check-latency: check-idle-power
+	mkdir -p $(POWER_CHECKS)
+	python3 scripts/latency.py rtl=$(POWER)/runs/rtl-test-workload.log \
+	  $$(for log in $(POWER)/runs/workload-*.log; do echo netlist=$$log; done) \
+	  --pending signoff/pending | tee build/checks/latency.txt
+
+check-latency-case:
+	python3 scripts/latency.py case=tests/cases/latency_long/workload.txt --expect tests/cases/latency_long/expected.txt
+
+check-cases: check-latency-case

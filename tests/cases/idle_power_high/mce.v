@@ -1,6 +1,3 @@
-// Broken case of the idle-power check: eight toggle flops whose clock tree runs free while the
-// data is idle, so that idle power stays near half of the full load. Its SAIF, SPEF and
-// activity summary are written for this case alone and name only these nets.
 module mce (clk_core, data_in, data_out);
   input clk_core;
   input [7:0] data_in;
