@@ -389,6 +389,23 @@ straps' positions.
      - centre of the pin along its edge in microns, in x on the south and
        north edges and in y on the east and west edges
 
-The per-lane skew report comes from the flow's clock report on the routed
-database and the idle-power report from the bench's idle run. Neither is
-written by ``make views``.
+Two reports go with the views. ``make views`` writes neither of them, and
+``make signoff`` writes both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - written by
+     - contents
+   * - ``build/flow/clocks/clock_report.rpt``
+     - ``make clock-report-signoff``
+     - per-lane skew report: each clock's insertion delay and skew over its
+       sinks, and for each lane the insertion from its clock pin and the
+       spread of data-minus-clock arrivals at its 25 capture flops, at SS,
+       TT and FF in ``func`` and ``shift``
+   * - ``build/checks/idle-power/report.txt``
+     - ``make check-idle-power``
+     - idle-power report: power at TT with the routed parasitics, for the
+       activity of the bench's ``workload`` and ``idle`` runs on the final
+       netlist, and idle standard-cell power as a share of the full load's
