@@ -26,16 +26,22 @@ module mce_multiplier #(
   assign b_low  = {1'b0, b[15:0]};
 
   // PARTIAL PRODUCTS
+  // Below bit 16 the sum is the low product alone and never carries, so its bits under DROP are not stored.
+  localparam int LOW_DEAD = (DROP < 16) ? DROP : 16;
+
+  logic        [31:0]                  low_low;
   logic signed [AH_WIDTH+BH_WIDTH-1:0] high_high_q;
   logic signed [AH_WIDTH+16:0]         high_low_q;
   logic signed [BH_WIDTH+16:0]         low_high_q;
-  logic        [31:0]                  low_low_q;
+  logic        [31:LOW_DEAD]           low_low_q;
+
+  assign low_low = a[15:0] * b[15:0];
 
   always_ff @(posedge clk) begin
     high_high_q <= a_high * b_high;
     high_low_q  <= a_high * b_low;
     low_high_q  <= a_low * b_high;
-    low_low_q   <= a[15:0] * b[15:0];
+    low_low_q   <= low_low[31:LOW_DEAD];
   end
 
   // ALIGNED TERMS
@@ -44,7 +50,7 @@ module mce_multiplier #(
   logic signed [P_WIDTH-1:0] term_cross_b;
   logic signed [P_WIDTH-1:0] term_high;
 
-  assign term_low     = {{(P_WIDTH-32){1'b0}}, low_low_q};
+  assign term_low     = {{(P_WIDTH-32){1'b0}}, low_low_q, {LOW_DEAD{1'b0}}};
   assign term_cross_a = P_WIDTH'(high_low_q) <<< 16;
   assign term_cross_b = P_WIDTH'(low_high_q) <<< 16;
   assign term_high    = P_WIDTH'(high_high_q) <<< 32;

@@ -426,24 +426,29 @@ module mce_solver #(
 
   logic [1:0] step_kind_d         [STEP_DELAY + 1];
   logic [3:0] step_slot_d         [STEP_DELAY + 1];
-  logic       step_last_d         [STEP_DELAY + 1];
   logic [3:0] step_lane_d         [STEP_DELAY + 1];
-  logic       step_pass_first_d   [STEP_DELAY + 1];
-  logic       step_final_column_d [STEP_DELAY + 1];
-  logic       step_end_d          [STEP_DELAY + 1];
-  logic       step_fresh_d        [STEP_DELAY + 1];
-  logic       step_read_bank_d    [STEP_DELAY + 1];
   logic [6:0] step_column_d       [STEP_DELAY + 1];
+
+  // One-bit flags shift as packed vectors, so that the RTL and the netlist give each stage the same index.
+  logic [STEP_DELAY:1] step_last_d;
+  logic [STEP_DELAY:1] step_pass_first_d;
+  logic [STEP_DELAY:1] step_final_column_d;
+  logic [STEP_DELAY:1] step_end_d;
+  logic [STEP_DELAY:1] step_fresh_d;
+  logic [STEP_DELAY:1] step_read_bank_d;
+
+  always_ff @(posedge centre_clk) begin
+    step_last_d         <= {step_last_d[STEP_DELAY-1:1], walk_last};
+    step_pass_first_d   <= {step_pass_first_d[STEP_DELAY-1:1], walk_column_q == 7'd0 && walk_slot_q == 4'd0};
+    step_final_column_d <= {step_final_column_d[STEP_DELAY-1:1], walk_column_q == 7'd70};
+    step_end_d          <= {step_end_d[STEP_DELAY-1:1], walk_end};
+    step_fresh_d        <= {step_fresh_d[STEP_DELAY-1:1], fresh_q};
+    step_read_bank_d    <= {step_read_bank_d[STEP_DELAY-1:1], bank_q};
+  end
 
   assign step_kind_d[0]         = walk_kind_q;
   assign step_slot_d[0]         = walk_slot_q;
-  assign step_last_d[0]         = walk_last;
   assign step_lane_d[0]         = walk_lane_q;
-  assign step_pass_first_d[0]   = walk_column_q == 7'd0 && walk_slot_q == 4'd0;
-  assign step_final_column_d[0] = walk_column_q == 7'd70;
-  assign step_end_d[0]          = walk_end;
-  assign step_fresh_d[0]        = fresh_q;
-  assign step_read_bank_d[0]    = bank_q;
   assign step_column_d[0]       = walk_column_q;
 
   for (genvar stage = 1; stage <= STEP_DELAY; stage++) begin : g_step_delay
@@ -457,13 +462,7 @@ module mce_solver #(
 
     always_ff @(posedge centre_clk) begin
       step_slot_d[stage]         <= step_slot_d[stage - 1];
-      step_last_d[stage]         <= step_last_d[stage - 1];
       step_lane_d[stage]         <= step_lane_d[stage - 1];
-      step_pass_first_d[stage]   <= step_pass_first_d[stage - 1];
-      step_final_column_d[stage] <= step_final_column_d[stage - 1];
-      step_end_d[stage]          <= step_end_d[stage - 1];
-      step_fresh_d[stage]        <= step_fresh_d[stage - 1];
-      step_read_bank_d[stage]    <= step_read_bank_d[stage - 1];
       step_column_d[stage]       <= step_column_d[stage - 1];
     end
   end
@@ -612,15 +611,19 @@ module mce_solver #(
 
   logic [1:0] return_kind_d  [RETURN_DELAY + 1];
   logic [3:0] return_slot_d  [RETURN_DELAY + 1];
-  logic       return_last_d  [RETURN_DELAY + 1];
   logic [3:0] return_lane_d  [RETURN_DELAY + 1];
-  logic       return_end_d   [RETURN_DELAY + 1];
+
+  logic [RETURN_DELAY:1] return_last_d;
+  logic [RETURN_DELAY:1] return_end_d;
+
+  always_ff @(posedge centre_clk) begin
+    return_last_d <= {return_last_d[RETURN_DELAY-1:1], cast_last_q};
+    return_end_d  <= {return_end_d[RETURN_DELAY-1:1], cast_end_q};
+  end
 
   assign return_kind_d[0] = cast_kind_q;
   assign return_slot_d[0] = cast_slot_q;
-  assign return_last_d[0] = cast_last_q;
   assign return_lane_d[0] = cast_lane_q;
-  assign return_end_d[0]  = cast_end_q;
 
   for (genvar stage = 1; stage <= RETURN_DELAY; stage++) begin : g_return_delay
     always_ff @(posedge centre_clk) begin
@@ -633,9 +636,7 @@ module mce_solver #(
 
     always_ff @(posedge centre_clk) begin
       return_slot_d[stage] <= return_slot_d[stage - 1];
-      return_last_d[stage] <= return_last_d[stage - 1];
       return_lane_d[stage] <= return_lane_d[stage - 1];
-      return_end_d[stage]  <= return_end_d[stage - 1];
     end
   end
 

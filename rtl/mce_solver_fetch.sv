@@ -219,12 +219,13 @@ module mce_solver_fetch #(
 
   // SCALED CELLS
   // A cell is scaled while observed and bounded. Column j is rewritten only after its own steps have read it.
+  // The column bound keeps synthesis from taking a write above cell 70 as free.
   logic [70:0] scaled_q;
 
   always_ff @(posedge clk) begin
     if (observe_step_q[4]) begin
       scaled_q <= observed & ~redecode_x;
-    end else if (bound_write) begin
+    end else if (bound_write && bound_column <= 7'd70) begin
       scaled_q[bound_column] <= observed[bound_column] && bound_value;
     end
   end

@@ -101,8 +101,8 @@ module mce_solver_lane #(
   // ROW STATE
   logic signed [31:0] g_q            [ROWS];
   logic signed [39:0] row_sum_q      [ROWS];
-  logic               x_row_q        [ROWS];
-  logic               observed_row_q [ROWS];
+  logic [ROWS-1:0]    x_row_q;
+  logic [ROWS-1:0]    observed_row_q;
   logic        [30:0] delta_q;
   logic        [8:0]  entry_count_q;
   logic               write_bank_q;
