@@ -133,13 +133,16 @@ def read_windows(binary, runs, period, folder, seconds):
     return windows
 
 
-def plan_slices(window, count, length):
-    """Slices of a window: the whole of it in COUNT pieces, or COUNT samples of LENGTH spread over it."""
+def plan_slices(window, count, length, span_ns=0):
+    """Slices of a window: the whole of it in COUNT pieces, or COUNT samples of LENGTH spread over its
+    first SPAN_NS (all of it for 0)."""
     start, end = window["from_ns"], window["to_ns"]
     span = end - start
     if length <= 0 or count * length >= span:
         edges = [start + span * k // count for k in range(count + 1)]
         return [(edges[k], edges[k + 1]) for k in range(count)]
+    if 0 < span_ns < span:
+        span = max(span_ns, count * length)
     slices = []
     for k in range(count):
         middle = start + span * (2 * k + 1) // (2 * count)
@@ -295,11 +298,12 @@ def record_activity(args):
 
         # The idle window is taken whole, the workload's in slices, each of them a run of its own.
         jobs = []
-        for run, count, length in ((WORKLOAD, args.slices, args.slice_ns), (IDLE, 1, 0)):
-            slices = plan_slices(windows[run], count, length)
+        for run, count, length, span in ((WORKLOAD, args.slices, args.slice_ns, args.span_ns), (IDLE, 1, 0, 0)):
+            slices = plan_slices(windows[run], count, length, span)
             for index, (first, last) in enumerate(slices):
                 name = f"{run.split('=')[-1]}-{index}"
-                check_figures = index == len(slices) - 1
+                # A slice that ends the window runs on past it, to hold the netlist's printed window to the RTL's.
+                check_figures = index == len(slices) - 1 and last == windows[run]["to_ns"]
                 stop = windows[run]["to_ns"] + MARGIN_NS if check_figures else last
                 jobs.append({"run": run, "name": name, "from_ns": first, "to_ns": last, "stop_ns": stop,
                              "check_figures": check_figures, "saif": os.path.join(runs, f"{name}.saif"),
@@ -330,13 +334,15 @@ def record_activity(args):
             for job in [job for job in jobs if job["run"] == run]:
                 timescale, window, nets = slice_activity(job, ticks_per_ns, scope)
                 total += window
+                toggles = sum(values[5] for values in nets.values())
                 for name, values in nets.items():
                     sums = merged.setdefault(name, [0] * 6)
                     for k in range(6):
                         sums[k] += values[k]
                 summary["slices"].append({"run": run, "from_ns": job["from_ns"], "to_ns": job["to_ns"],
                                           "open_ns": job["open_tick"] / ticks_per_ns,
-                                          "close_ns": job["close_tick"] / ticks_per_ns, "seconds": job["seconds"]})
+                                          "close_ns": job["close_tick"] / ticks_per_ns, "seconds": job["seconds"],
+                                          "toggles_per_ns": toggles * ticks_per_ns / window})
             path = os.path.join(args.out, f"{label}.saif")
             unmatched = write_saif(path, timescale, total, merged, instances, scope)
             toggling = sum(1 for values in merged.values() if values[5] > 0)
@@ -443,6 +449,11 @@ def judge(args):
         table.append(f"{label:<9} {window:<44} {total:>9.3f} {macros:>10.3f} {cells:>9.3f} {clock:>9.3f} "
                      f"{coverage:>9.1%}")
     table.append("")
+    for item in summary["slices"]:
+        if "toggles_per_ns" in item:
+            table.append(f"{item['run'].split('=')[-1]} slice {item['from_ns']:,} to {item['to_ns']:,} ns: "
+                         f"{item['toggles_per_ns']:,.0f} net toggles per ns")
+    table.append("")
     table.append(f"idle standard-cell power: {idle_cells:.3f} mW, {ratio:.1f}% of the full load's "
                  f"{full_load:.3f} mW (limit {args.limit:.0f}%)")
     table.append(f"clock network: {rows[1][5]:.3f} mW idle, {100.0 * rows[1][5] / idle_cells if idle_cells else 0:.0f}% "
@@ -481,6 +492,8 @@ def main():
     activity.add_argument("--out", required=True)
     activity.add_argument("--slices", type=int, default=3, help="runs that share the workload window")
     activity.add_argument("--slice-ns", type=int, default=20000, help="length of each workload slice; 0: the whole window")
+    activity.add_argument("--span-ns", type=int, default=0, help="part of the workload window, from its start, "
+                          "over which the slices are spread; 0: the whole window")
     activity.add_argument("--workers", type=int, default=4)
     activity.add_argument("--seconds", type=int, default=3600, help="time limit of one run")
     result = steps.add_parser("judge", help="read the two power reports")

@@ -5,10 +5,14 @@ include tools/flow_tools.mk
 # Activity of the bench's workload and idle runs on the final netlist, and power at the typical
 # corner with the layout's extracted parasitics. Each workload slice and the idle window is a run
 # of its own, so that the four runs share four threads.
+# The netlist runs about 1 us of bench time a minute while it writes activity, and 10 us without.
+# The workload window is the solve of one full capture, 2,048 alike updates over 1.09 ms, so three
+# 20 us slices spread over its first 240 us sample it.
 POWER_NETLIST ?= build/flow/final/mce.v
 POWER_SPEF ?= build/flow/route/route.spef
 POWER_SLICES ?= 3
 POWER_SLICE_NS ?= 20000
+POWER_SPAN_NS ?= 240000
 POWER_SECONDS ?= 5400
 POWER := build/idle-power
 POWER_CHECKS := build/checks/idle-power
@@ -32,7 +36,7 @@ check-idle-power: $(POWER)/cells/cells.f
 	  || { grep -v '^ *>' $(POWER)/rtl.log | tail -20; echo "FAIL idle power: cannot run: the RTL bench does not build"; exit 1; }
 	$(call activity_bench,$(POWER)/netlist.f,$(POWER_BENCH_TOP),$(POWER)/harness.cpp,$(POWER)/netlist,$(POWER)/netlist.log,1800) \
 	  || { grep -v '^ *>' $(POWER)/netlist.log | tail -20; echo "FAIL idle power: cannot run: the netlist bench does not build"; exit 1; }
-	python3 scripts/idle_power.py activity --out $(POWER) --slices $(POWER_SLICES) --slice-ns $(POWER_SLICE_NS) \
+	python3 scripts/idle_power.py activity --out $(POWER) --slices $(POWER_SLICES) --slice-ns $(POWER_SLICE_NS) --span-ns $(POWER_SPAN_NS) \
 	  --workers 4 --seconds $(POWER_SECONDS)
 	mkdir -p $(POWER_CHECKS)
 	workload=0; idle=0; \
