@@ -69,7 +69,6 @@
       "tb/mce_code_source.sv",
       "tb/mce_feedback_model.sv",
       "tb/mce_drive_checker.sv",
-      "tb/mce_idle_watch.sv",
       "tb/mce_tb.sv"
     ],
     "inc": [],

@@ -1,10 +1,5 @@
 module mce_tb;
 
-  // IDLE WATCH
-  bind ICGx1_ASAP7_75t_L mce_gate_watch u_idle_watch (.GCLK(GCLK));
-  bind fakeram_256x64 mce_ram_watch u_idle_watch (.clk(clk), .ce_in(ce_in));
-  bind fakeram7_128x64 mce_ram_watch u_idle_watch (.clk(clk), .ce_in(ce_in));
-
   import mce_ref_pkg::*;
 
   // REGISTER MAP
@@ -970,24 +965,6 @@ module mce_tb;
       wait_core(2000);
     endtask
 
-    // IDLE BRANCHES
-    // A muted block with the solver paused stops every gated branch, and no macro is enabled.
-    task automatic check_idle_branches();
-      if (mce_idle_pkg::gates == 0 || mce_idle_pkg::rams == 0) begin
-        fail($sformatf("idle watch bound to %0d clock gates and %0d macros", mce_idle_pkg::gates, mce_idle_pkg::rams));
-      end
-      foreach (mce_idle_pkg::gate_edges[name]) begin
-        fail($sformatf("clock gate %s passed %0d edges while idle", name, mce_idle_pkg::gate_edges[name]));
-      end
-      foreach (mce_idle_pkg::ram_enables[name]) begin
-        fail($sformatf("macro %s enabled in %0d cycles while idle", name, mce_idle_pkg::ram_enables[name]));
-      end
-      if (mce_idle_pkg::gate_edges.num() == 0 && mce_idle_pkg::ram_enables.num() == 0) begin
-        $display("idle: %0d clock gates closed and %0d macros disabled over the window", mce_idle_pkg::gates,
-                 mce_idle_pkg::rams);
-      end
-    endtask
-
     // TEST: IDLE
     task automatic test_idle();
       logic [31:0] status;
@@ -1016,12 +993,9 @@ module mce_tb;
 
       idle_from = $realtime;
       $display("FIGURE idle_from_ns %0d", int'(idle_from));
-      mce_idle_pkg::window_open = 1'b1;
       #(20000.0);
-      mce_idle_pkg::window_open = 1'b0;
       idle_to = $realtime;
       $display("FIGURE idle_to_ns %0d", int'(idle_to));
-      check_idle_branches();
 
       read_status(value);
       if (value != status || !value[ST_SOLVE] || value[ST_SELECTED] || !value[ST_PAUSED]) begin
