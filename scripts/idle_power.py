@@ -189,7 +189,7 @@ def slice_activity(job, ticks_per_ns, scope):
     corrected = {}
     for name, (t0, t1, tz, tx, tb, tc) in nets.items():
         t0 -= open_tick
-        tc -= start_nets[name][6]
+        tc -= start_nets[name][5]
         if t0 < 0 or tc < 0 or t0 + t1 + tz + tx != window:
             raise CannotRun(f"{job['saif']}: the times of {name} do not add up to the window")
         corrected[name] = [t0, t1, tz, tx, tb, tc]
