@@ -121,7 +121,7 @@ been carried out on the design.
        datapath is placed in the middle band.
      - ``signoff run --early`` for taps, and the floorplan check for
        channels and region fill
-     - passed: taps of all 87,139 placed cells (early sign-off), channels and south band (floorplan check), commit f0a5cec
+     - passed: taps of all 87,139 placed cells (early sign-off), channels and south band (floorplan check), commit f0a5cec; taps and legal placement of the routed layout (sign-off placement check, commit be4f4e7, record 011)
    * - DR-10
      - Hold at a capture flop needs 300 + 0.95 d ≥ 1.05 I + t_hold + 8 ps.
        With d = 45 ps and the 350 ps insertion that the requirements allow,
@@ -131,7 +131,7 @@ been carried out on the design.
        the specification, section Sizes and margins.
      - sign-off hold on the lane inputs at SS and FF, and the lane spread
        script
-     - lane trees 94.8 and 116.0 ps at SS, spread 4.5 and 3.4 ps (record 007); sign-off hold on the lane inputs passes in the functional mode and fails in shift by 35.6 ps (record 008)
+     - passed: lane trees 106.6 and 106.1 ps at SS, capture spread at most 4.3 ps at every corner and mode, and sign-off hold on the lane inputs met in func and shift at SS, TT and FF (commit be4f4e7, record 011); in record 008 shift hold had failed by 35.6 ps
    * - DR-11
      - An RVT BUFx12 tree with its root clock gate comes to about 400 ps at
        SS against 350 ps. Gated branches of 210 um and 40 um differ by two or
@@ -140,7 +140,7 @@ been carried out on the design.
      - LVT clock buffers and gates, RVT flops, clock wires estimated on M5,
        and short gated branches padded to the decoder branch.
      - insertion and skew script after clock tree synthesis at SS
-     - 329.1 ps insertion and 35.4 ps skew at SS (routed, own script, record 007)
+     - passed: 310.5 ps insertion and 29.3 ps skew at SS over all 16,507 sinks, macros included (routed and extracted, own script, commit be4f4e7, record 011)
    * - DR-12
      - A mute inside a capture drives zeros, but the solver re-decoded the
        stored code as if it had been driven.

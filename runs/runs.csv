@@ -19,3 +19,7 @@ route-global,5513727,6,100065,14468.2,19.8,0.0,20.0,1,,"trial with the macro pai
 place,41b152f,6,93981,13904.7,-13.3,-77.9,-4.9,0,,"macro pairs 2.16 um apart; pair channels 14.17 um; floorplan check passes but for the listed chain length (record 008)"
 route,89a3e66,6,98769,14419.3,27.0,0.0,13.4,0,0,"detailed route with no router violation and no antenna fault; hold is the worst of SS and FF on the flow's extraction (record 008)"
 signoff,7b18446,6,91944,14220.3,32.6,,-35.6,,0,"first full sign-off on the final DEF and merged GDS: func setup +32.6 ps at SS and hold +3.6 ps at FF; shift hold -35.6 ps on the lane inputs; DRC clean beyond 55026 stock markers; LVS, routing, grid and IR (1.68%) pass; bench test ahb fails (record 008)"
+route,69188c0,6,100841,,20.9,0.0,,0,0,"24 scan chains, port buffers held, shift hold bound in the repairs, AO33/OA33 padding; tightest gcell area 88% (record 010)"
+signoff,1fcf925,6,94016,14343.1,25.5,,12.5,,0,"make signoff on eight jobs: 26 passed; record failed on its own stale row; open: rtl with 10,311 registers unpaired, mutants 25 of 30 (record 010)"
+route,503fb04,6,100584,14523.7,15.1,0.0,13.7,0,0,"RTL change for the sign-off register check; flow figures at SS and FF on the flow's extraction (record 011)"
+signoff,be4f4e7,6,93759,14324.6,23.6,,13.7,,0,"make signoff on eight jobs: SIGNOFF OPEN, 27 passed, mutants 25 of 30 open; rtl pairs every register after the RTL change of 503fb04; DRC clean beyond 53240 stock markers; IR 1.70% (record 011)"
