@@ -19,6 +19,12 @@ match that checkout for every stage from the floorplan to the final DEF.
    * - ``build/flow/final/mce.def``
      - ``42ccf0c9164af761``
 
+After the RTL change of commit 503fb04, ``make views`` wrote the views again
+from the layout of commit be4f4e7 (``route.odb`` ``2750f0fade219335``,
+``route.spef`` ``d5e4cdc653aa4664``, ``mce.def`` ``ea420df45cf10063``), and
+the view check passed on every file. The sizes and figures below are those of
+the first run.
+
 From an empty ``build/views/`` the target took 1 min 24 s on four threads.
 Each timing-model session took 12 to 13 s and 1.2 GB, each SDC session (three
 corners) 14 s and 2.2 GB, the abstract 0.3 s, the pin table 0.7 s and the
