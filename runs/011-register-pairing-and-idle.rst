@@ -100,7 +100,23 @@ its 90-minute limit, and was stopped. The solve repeats one update of 526
 cycles 2,048 times, so the slices now lie in its first 240 us. The idle window
 is taken whole.
 
-@@POWER_RESULT@@
+On the final layout the idle standard-cell power is 6.8% of the full load's,
+against 15%. The three workload slices toggle within 6% of each other::
+
+    run       window                                        total mW  macros mW  cells mW  clock mW annotated
+    workload  65,217 to 1,155,273 ns, 3 slices of 20 us       89.200     46.400    42.800     8.510    100.0%
+    idle      67,453 to 87,453 ns                              7.770      4.880     2.890     1.020    100.0%
+
+    workload slice 95,217 to 115,217 ns: 13,126 net toggles per ns
+    workload slice 175,217 to 195,217 ns: 13,885 net toggles per ns
+    workload slice 255,217 to 275,217 ns: 13,570 net toggles per ns
+    idle slice 67,453 to 87,453 ns: 512 net toggles per ns
+
+    PASS idle_power: idle standard-cell power is 2.890 mW, 6.8% of the full load's 42.800 mW, within the 15% limit
+
+A third of the idle power is the clock network, whose trunk keeps running in
+the plan's idle state. The check's first full run failed on a fault of its
+own (see Sign-off below), and the figure comes from the run after its fix.
 
 The latency check reads the bench's latency figure from the RTL's workload run
 and from each netlist slice. Every run gives 4 cycles from code pin to drive
@@ -162,8 +178,8 @@ again on the same layout with ``make check-idle-power check-latency``.
 Not run
 =======
 
-- The idle-power figure samples 60 us of the 1.09 ms solve, and no run
-  compared the slices' activity with the rest of the window.
+- The idle-power figure samples 60 us of the 1.09 ms solve. No run covered
+  the rest of the window.
 - In a two-state build of the bench with the project's own cell models
   (outside sign-off), test ``ahb`` fails on the lane alignment check ("lane 1
   is 8 words away from lane 0") on the RTL, with and without this record's

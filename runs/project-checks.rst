@@ -191,3 +191,61 @@ What is not checked
   size, so scan flops and resized cells count at their layout size.
 - Both LANES builds take about 13 minutes together, which keeps the test out
   of CI.
+
+On the final layout
+===================
+
+``make signoff`` on commit be4f4e7 ran every project check on the final
+netlist and DEF beside the sign-off command (record 011). The idle-power and
+latency checks were run again on the same layout after commit 3b3ff3a, with
+``make check-idle-power check-latency``. The clock report, idle-power and latency checks are newer than the table
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (key)
+     - figure
+     - limit
+     - result
+   * - scan flush (``scan_shift``)
+     - 24 chains, 17,712 flops, flushed in 944 cycles
+     - every chain intact
+     - pass
+   * - chain length (``scan_chain_length``)
+     - longest chain 784 flops
+     - 1,000 flops
+     - pass
+   * - reset, netlist and RTL (``reset_outputs``, ``reset_outputs_rtl``)
+     - every control output known from 3.7 ns, ``drive_data`` all zeros
+     - no unknown bit after 16 ns
+     - pass
+   * - SLVT share (``slvt_share``)
+     - 8.1% (7,579 of 93,759 cells)
+     - 28%
+     - pass
+   * - utilization (``utilization``)
+     - 54.1% starting, 56.3% with every placed cell
+     - 54% within 4 points
+     - pass
+   * - LANES 6 and 9 (``lanes_bench``)
+     - all 11 runs pass at each lane count
+     - every run passes
+     - pass
+   * - clock report
+     - clk_core 310.5 ps insertion and 29.3 ps skew at SS, lanes 106.6 and
+       106.1 ps, capture spread at most 4.3 ps, at every corner and mode
+     - 350, 80, 350 and 40 ps
+     - pass
+   * - idle power (``idle_power``)
+     - 2.89 mW idle against 42.80 mW at full load, 6.8%
+     - 15%
+     - pass
+   * - code pin to drive pin (``code_to_drive_latency``)
+     - 4 cycles on the RTL and on each netlist slice
+     - 4 cycles
+     - pass
+
+Three more broken cases joined the four above: ``views_bad`` for the view
+check, ``idle_power_high`` (a free-running clock tree under idle data, 48.1%
+against 15%) and ``latency_long`` (a run that prints 5 cycles).

@@ -11,61 +11,93 @@ source-synchronous feedback lanes.
 
 ![Routed layout](doc/layout-routed.png)
 
-The design is **not signed off**: the first whole sign-off run failed, and its
-misses are listed in `signoff/pending`. The layout figures below come from that
-run (commit `7b18446`, layout of commit `89a3e66`, record `runs/008`), the
-bench figures from commit `7aba46d`, and the synthesis figures from commit
-`9f51b0b`.
+The design is **not signed off**. The whole sign-off run gives SIGNOFF OPEN:
+every check passes but the mutant bar, which stays listed in
+`signoff/pending`. The figures below come from that run (`make signoff` on
+commit `be4f4e7`, record `runs/011`, figures in `runs/signoff.csv`), and the
+clock and project-check figures from the same run's `make signoff-checks`. The idle-power and latency checks stopped
+there on a fault of the idle-power script, and were run again on the same
+layout after its fix (commit `3b3ff3a`).
+
+The RTL was frozen at commit `44882b7`, with the outline derived in the
+specification (section Sizes and margins): a 2:1 die of 311.04 x 155.52 um
+(48,373 um2) and a core of 306.72 x 151.20 um (46,376 um2), which the
+synthesized cells with scan, the taps and the 17 macros fill to 54%. Commit `503fb04`
+changed the RTL once after the freeze, for the sign-off register check
+(record 011). It changes no port behaviour, and the outline stands.
 
 ## Targets
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, functional mode | slack ≥ 0 | +32.6 ps | sign-off, routed and extracted | met |
-| hold at SS and FF, functional mode | slack ≥ 0 | +20.2 ps at SS, +3.6 ps at FF | sign-off | met |
-| hold in scan shift mode | slack ≥ 0 | -35.6 ps on 50 lane inputs | sign-off | open |
-| SLVT share of cells | ≤ 28% | 9.2% (8.4% on a trial routed netlist) | project check, synthesized netlist | met on that netlist |
-| clk_core insertion delay | ≤ 350 ps | 329.1 ps at SS (sign-off's mean arrival 261 ps) | own script, routed (runs/007) | met |
-| clk_core skew | ≤ 80 ps | 35.4 ps at SS (sign-off 28.4 ps) | as above | met |
-| lane insertion from its clock pin | ≤ 350 ps | 94.8 and 116.0 ps | own script, routed (runs/007) | met |
-| lane data-minus-clock spread | ≤ 40 ps | 4.5 and 3.4 ps | as above | met |
-| idle power against full-load cell power | ≤ 15% | not measured | | open |
-| code pin to drive pin | ≤ 4 cycles | 4 | bench, `+test=workload` | met |
-| static IR drop per rail | ≤ 2.5% | 1.68% VDD, 1.35% VSS | sign-off | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 | +23.6 ps in `func`, +631 ps in `shift` | sign-off, routed and extracted | met |
+| hold at SS and FF | slack ≥ 0 | +39.5 ps at SS, +13.7 ps at FF, the same in `func` and `shift` | sign-off, both modes | met |
+| SLVT share of cells | ≤ 28% | 8.1% of 93,759 cells | project check, final netlist | met |
+| clk_core insertion delay | ≤ 350 ps | 310.5 ps at SS (sign-off mean arrival 274 ps) | own script, every corner and mode | met |
+| clk_core skew, every sink and macro | ≤ 80 ps | 29.3 ps at SS (sign-off 25.2 ps) | as above | met |
+| lane insertion from its clock pin | ≤ 350 ps | 106.6 and 106.1 ps at SS | as above | met |
+| lane data-minus-clock spread at its 25 capture flops | ≤ 40 ps | at most 4.3 ps | as above | met |
+| idle power against full-load standard-cell power | ≤ 15% | 6.8% (2.89 of 42.80 mW) | project check, final netlist, TT, routed parasitics | met |
+| code pin to drive pin | ≤ 4 cycles | 4 on the RTL and the final netlist | bench and project check | met |
+| static IR drop per rail | ≤ 2.5% | 1.70% | sign-off | met |
 | cycles per update × L / 8 | ≤ 520 | 526 × 6 / 8 = 394.5 | bench, `+test=workload` | met |
-| size | about 52,000 cells | 81,513 cells, 17 macros | synthesis at LANES 6 (runs/synthesis-lanes) | plan corrected |
+| starting utilization | 54% | 54.1% with taps and macros | project check, final DEF | met |
+| line and branch coverage | ≥ 90% | 99.1% of lines, 96.2% of branches | sign-off | met |
+| mutants caught, all and control | ≥ 85%, ≥ 70% | 83.3% (25 of 30), 85% (17 of 20) | sign-off | open |
+| size | about 52,000 cells | 81,314 synthesized cells, 17 macros | synthesis at LANES 6 | see Status |
 
 ## Status
 
 Closed:
 
-- Specification, interface and review record (`doc/`), and a bit-exact
-  reference model with its study (`model/`, `runs/model-study.rst`).
-- Full RTL at LANES 6 (`rtl/`), with the top-level testbench (`tb/`).
-- Constraints for both modes (`constraints/`), synthesis, floorplan, power
-  grid, scan swap and stitching, placement, clock trees, global and detailed
-  routing and the GDS merge (`flow/`), all scripted.
-- Equivalence of the stitched placement netlist to the RTL, clock trees within
-  their targets, a route with no violation, DRC beyond the stock markers, LVS
-  and IR drop.
-- The bench passes all eleven runs at LANES 6 and at LANES 9.
+- Specification, interface, integration notes and review record (`doc/`),
+  and a bit-exact reference model with its study (`model/`,
+  `runs/model-study.rst`).
+- RTL at LANES 6 (`rtl/`), frozen, and the top-level testbench (`tb/`), which
+  passes all eleven runs at LANES 6 and at LANES 9.
+- Constraints for `func` and `shift` (`constraints/`), and a scripted flow
+  from synthesis through floorplan, power grid, scan swap and stitching (24
+  chains, at most 784 flops), placement, clock trees, global and detailed
+  routing to the merged GDS (`flow/`).
+- Every sign-off check but the mutant bar, at SS, TT and FF in both modes:
+  timing, port budgets, clocks, slew and capacitance, crossings,
+  equivalence, the register check against the RTL, gate-level runs,
+  coverage, placement, routing, DRC beyond the stock markers, LVS, power and
+  IR drop.
+- The project's own checks on the final netlist and DEF: scan flush,
+  four-state reset check on the netlist and the RTL, SLVT share, utilization,
+  the bench at LANES 6 and 9, the clock report at every corner and mode
+  (per-lane skew report), idle power and code-to-drive latency. Each fails on
+  its broken case in `tests/cases/`.
+- Hand-off views (`make views`).
 
-Open (each is listed in `signoff/pending` with its figure):
+Open (each is listed in `signoff/pending`):
 
-- The core scan chains hold 1,267 flops each against the plan's 1,000,
-  because the block has more flops than 13 core chains can take.
-- Scan shift hold on the lane inputs, one `scan_en` net's slew, and the
-  unbuffered ports.
-- Eleven `scan_out` bits are unknown in functional mode after reset.
-- The sign-off `rtl` check does not match the lane multipliers' registers,
-  although the equivalence check passes.
-- Five surviving mutants (83% of the full draw caught, against 85%): three
-  change no port by hand analysis but are unproved, two change only power.
-- Coverage has not been measured, the idle-power report has not been made,
-  and the RTL is not frozen.
+- The mutant bar: the benches catch 25 of 30 drawn mutants (83.3%) against
+  85%, and 17 of 20 in control logic (85%) against 70%. Three survivors change
+  no port by hand analysis but are not proved within the check's time, also
+  at patience 8. Two change only power (the capture buffer's host access held
+  on, a lane clock gate held open). A bench watch of every clock gate and
+  macro over the idle window caught both, but sign-off bars a bench that
+  reaches inside the design, so it was taken out (record 011).
 - The locked planned size of 104,000 cells is twice the requirements'
-  estimate of 52,000 cells; the synthesized 81,513 cells exceed 1.5 times
-  that estimate.
+  estimate of about 52,000 cells, so the size check passes only against the
+  locked figure. The synthesized 81,314 cells at LANES 6 exceed 1.5 times the
+  estimate (`runs/synthesis-lanes.rst`).
+
+Known weaknesses:
+
+- The idle-power figure samples three 20 us slices in the first 240 us of the
+  1.09 ms solve, since the netlist writes activity at about 1 us of bench time
+  a minute. Their toggle rates agree within 6%, but no run covered the rest
+  of the window.
+- No landed test checks that every clock gate is closed and every macro
+  disabled while idle. That was seen once on the RTL with the watch above.
+- Figures that touch the fakeram macros (their timing, power and IR) rest on
+  typical-only views and are estimates.
+- In a two-state build of the bench outside sign-off, with the project's own
+  cell models, test `ahb` fails on the lane alignment check. Sign-off's build
+  and the LANES bench pass it, and the cause was not found.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -75,12 +107,21 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs the sign-off command's lock, design and bench checks, then `make ci`:
-synthesis, the flow through global placement with scan stitching,
-equivalence of that netlist to the RTL, the early sign-off on the placed DEF,
-and the floorplan and scan check. `make signoff` rebuilds everything from a
-clean checkout to GDS and runs the whole sign-off and the project's own
-checks.
+It runs the sign-off command's lock, design, bench, coverage and mutants
+checks, the reference model's tests, the project checks on their broken cases,
+and `make ci`: synthesis, the flow through global placement with scan
+stitching, equivalence of that netlist to the RTL, the early sign-off on the
+placed DEF, and the floorplan and scan check. On a clean clone of commit
+`be4f4e7` it passed in 29 minutes.
+
+| target | what it does |
+|---|---|
+| `make signoff` | rebuilds everything from a clean checkout to the merged GDS, runs the whole sign-off with `--record` (figures into `runs/signoff.csv`) and, beside it, the project checks on the final netlist and DEF (`make signoff-checks`) |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner, pin order |
+| `make clock-report-signoff` | per-lane skew report, `build/flow/clocks/clock_report.rpt` |
+| `make check-idle-power` | idle-power report, `build/checks/idle-power/report.txt` |
+| `make project-checks` | scan flush, reset checks, SLVT share, utilization, bench at LANES 6 and 9 |
+| `make check-cases` | each project check on its broken case in `tests/cases/` |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME/platforms/asap7`), OpenROAD, Yosys, Verilator, KLayout, Python 3
@@ -99,9 +140,9 @@ tools, their versions and which of them runs each step are in
 | `tb/` | top-level testbench |
 | `model/` | reference model, study, vector generator and their tests |
 | `constraints/` | SDC per mode |
-| `flow/` | layout stages, settings and make rules |
+| `flow/` | layout stages, settings, view writer and make rules |
 | `scripts/` | project checks and report scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `tests/cases/` | test inputs written by the project, and broken cases |
-| `runs/` | run table (`runs.csv`) and run records |
-| `tools/` | tool commands, synthesis script, hooks and versions |
+| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`) and run records |
+| `tools/` | tool commands, synthesis script, hooks, versions and log excerpts |
