@@ -14,7 +14,7 @@ source-synchronous feedback lanes.
 The design is **not signed off**. The whole sign-off run gives SIGNOFF OPEN:
 every check passes but the mutant bar, which stays listed in
 `signoff/pending`. The figures below come from that run (`make signoff` on
-commit `be4f4e7`, record `runs/011`, figures in `runs/signoff.csv`), and the
+commit `be4f4e7`, record 011, figures in `runs/signoff.csv`), and the
 clock and project-check figures from the same run's `make signoff-checks`. The idle-power and latency checks stopped
 there on a fault of the idle-power script, and were run again on the same
 layout after its fix (commit `3b3ff3a`).
@@ -51,8 +51,8 @@ changed the RTL once after the freeze, for the sign-off register check
 Closed:
 
 - Specification, interface, integration notes and review record (`doc/`),
-  and a bit-exact reference model with its study (`model/`,
-  `runs/model-study.rst`).
+  and a bit-exact reference model with its study (`model/`, and the run
+  record of the model study).
 - RTL at LANES 6 (`rtl/`), frozen, and the top-level testbench (`tb/`), which
   passes all eleven runs at LANES 6 and at LANES 9.
 - Constraints for `func` and `shift` (`constraints/`), and a scripted flow
@@ -83,7 +83,7 @@ Open (each is listed in `signoff/pending`):
 - The locked planned size of 104,000 cells is twice the requirements'
   estimate of about 52,000 cells, so the size check passes only against the
   locked figure. The synthesized 81,314 cells at LANES 6 exceed 1.5 times the
-  estimate (`runs/synthesis-lanes.rst`).
+  estimate (run record on synthesis by lane count).
 
 Known weaknesses:
 
