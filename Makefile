@@ -17,7 +17,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth lanes eqcheck early early-synth ci signoff clean FORCE
+.PHONY: all synth lanes equivalence early early-synth ci signoff clean FORCE
 FORCE:
 
 all: synth lanes ci
@@ -67,7 +67,7 @@ lanes: $(BUILD)/lanes/summary.txt
 # EQUIVALENCE
 # The last netlist of the CI flow is proved when the flow gives one, else the synthesized netlist.
 # A stitched netlist drives the scan outputs, which the RTL ties low, so both designs lose them.
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 EQ_NETLIST := $(or $(FLOW_CI_NETLIST),$(SYNTH_NETLIST))
 EQ_SCAN := $(if $(FLOW_CI_NETLIST),scan_out)
 EQ_CONSTANTS := $(if $(FLOW_CI_NETLIST),{scan_en: 0})
@@ -87,7 +87,7 @@ $(EQ_DIR)/proved.txt: $(EQ_DIR)/inputs.sha256 $(EQ_NETLIST) $(SYNTH_NETLIST)
 	tail -3 $(EQ_DIR)/check.log
 	echo "$(EQ_NETLIST) proved equal to the RTL" > $@
 
-eqcheck: $(EQ_DIR)/proved.txt
+equivalence: $(EQ_DIR)/proved.txt
 
 # EARLY SIGN-OFF
 early: $(FLOW_PLACED_DEF)
@@ -98,14 +98,14 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/mce.toml -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
 # CONTINUOUS INTEGRATION
-ci: synth ci-flow eqcheck early check-floorplan
+ci: synth ci-flow equivalence early check-floorplan
 
 # SIGN-OFF
 # The flow runs through detailed route to the merged GDS, which the command reads with the final DEF.
 # The run records its figures in runs/signoff.csv, which is committed with the layout that made them.
 # The project's own checks run beside it, and the target fails if either does.
 SIGNOFF_JOBS ?= 8
-signoff: synth gds eqcheck
+signoff: synth gds equivalence
 	signoff run signoff/mce.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff & run=$$!; \
 	  checks=0; $(MAKE) signoff-checks || checks=1; \
 	  status=0; wait $$run || status=1; \

@@ -2,7 +2,7 @@
 Equivalence check
 ===================
 
-``make eqcheck`` proves the last netlist of the CI flow equal to the RTL. With
+``make equivalence`` proves the last netlist of the CI flow equal to the RTL. With
 the flow in place that is the placed netlist after scan stitching, proved with
 ``scan_en`` held at 0 and ``scan_out`` taken off both designs. Without it, the
 synthesized netlist is proved. Only a proof passes the target.
