@@ -112,7 +112,7 @@ checks, the reference model's tests, the project checks on their broken cases,
 and `make ci`: synthesis, the flow through global placement with scan
 stitching, equivalence of that netlist to the RTL, the early sign-off on the
 placed DEF, and the floorplan and scan check. On a clean clone of commit
-`be4f4e7` it passed in 29 minutes.
+`e0a1708` it passed in 34 minutes.
 
 | target | what it does |
 |---|---|
