@@ -691,20 +691,28 @@ module mce_tb;
       found = code_found && lane_found[0] && lane_found[1];
     endtask
 
-    // Every pair of an aligned capture holds a code and the sample of that same code.
+    // Every pair of an aligned capture holds a code and the sample of that same code. Each lane
+    // is held to the group that its codes give. Under sparse codes a lane's window may hold only
+    // muted samples, which match the stream at several groups, so the group that the search
+    // finds first is used only to say how far a lane is off.
     task automatic check_aligned(input string what);
       bit found;
+      longint aligned_codes;
+      longint aligned_group;
       locate_capture(found);
       if (!found) begin
         return;
       end
-      if (16 * found_group[0] - longint'(feedback.loop_delay) != found_code_start + DECODER_CODES) begin
-        fail($sformatf("%s: samples are %0d codes away from their codes (D %0d p %0d)", what,
-                       16 * found_group[0] - longint'(feedback.loop_delay) - found_code_start - DECODER_CODES,
-                       align_delay, align_position));
-      end
-      if (found_group[1] != found_group[0]) begin
-        fail($sformatf("%s: lane 1 is %0d words away from lane 0", what, found_group[1] - found_group[0]));
+      aligned_codes = found_code_start + DECODER_CODES;
+      aligned_group = (aligned_codes + longint'(feedback.loop_delay)) / 16;
+      for (int lane = 0; lane < 2; lane++) begin
+        if ((aligned_codes + longint'(feedback.loop_delay)) % 16 != 0 || !lane_window_matches(lane, aligned_group)) begin
+          fail($sformatf("%s: lane %0d samples are %0d codes away from their codes (D %0d p %0d)", what, lane,
+                         16 * found_group[lane] - longint'(feedback.loop_delay) - aligned_codes,
+                         align_delay, align_position));
+        end else begin
+          found_group[lane] = aligned_group;
+        end
       end
     endtask
 
