@@ -22,7 +22,7 @@ project-checks: check-cases check-scan check-reset check-reset-rtl check-slvt ch
 # At sign-off the checks read the final netlist and DEF, and the clock report
 # covers every corner and mode of the routed layout.
 signoff-checks: gds
-	$(MAKE) -k project-checks check-idle-power check-latency clock-report-signoff CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
+	$(MAKE) -k project-checks check-idle-power check-idle-gates check-latency clock-report-signoff CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF)
 
 $(CHECK_CELLS): scripts/sim_cells.py
 	python3 scripts/sim_cells.py $(@D)

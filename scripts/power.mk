@@ -62,6 +62,21 @@ check-idle-power-case:
 
 check-cases: check-idle-power-case
 
+# IDLE STATE OF THE CLOCK GATES AND MACROS
+# The idle window's activity of the final netlist, with each cell's pins, from the idle-power check:
+# no clock gate may pass an edge and no macro may be enabled there.
+.PHONY: check-idle-gates check-idle-gates-case
+
+check-idle-gates: check-idle-power
+	python3 scripts/idle_gates.py --netlist $(POWER)/inputs/mce.v --saif $(POWER)/idle.saif \
+	  --report $(POWER_CHECKS)/idle-gates.txt --pending signoff/pending
+
+check-idle-gates-case:
+	python3 scripts/idle_gates.py --netlist tests/cases/idle_gates_open/mce.v --saif tests/cases/idle_gates_open/idle.saif \
+	  --expect tests/cases/idle_gates_open/expected.txt
+
+check-cases: check-idle-gates-case
+
 # CODE PIN TO DRIVE PIN
 # The workload runs of the idle-power check print the bench's latency figure, on the RTL and on
 # each slice of the final netlist.
