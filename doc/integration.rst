@@ -409,3 +409,8 @@ Two reports go with the views. ``make views`` writes neither of them, and
      - idle-power report: power at TT with the routed parasitics, for the
        activity of the bench's ``workload`` and ``idle`` runs on the final
        netlist, and idle standard-cell power as a share of the full load's
+   * - ``build/checks/idle-power/idle-gates.txt``
+     - ``make check-idle-gates``
+     - each clock gate's output and each macro's enable over the bench's idle
+       window on the final netlist, from the idle-power check's activity; every
+       one must stay low

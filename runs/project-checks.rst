@@ -196,7 +196,9 @@ On the final layout
 ===================
 
 ``make signoff`` on commit be4f4e7 ran every project check on the final
-netlist and DEF beside the sign-off command (record 011). The idle-power and
+netlist and DEF beside the sign-off command (record 011), and again on a clean
+clone of commit 97391db, with the same layout and the same figures (record
+012). The idle-power and
 latency checks were run again on the same layout after commit 3b3ff3a, with
 ``make check-idle-power check-latency``. The clock report, idle-power and latency checks are newer than the table
 above.
@@ -245,7 +247,14 @@ above.
      - 4 cycles on the RTL and on each netlist slice
      - 4 cycles
      - pass
+   * - idle gates (``idle_gates``)
+     - 14 clock gates passed no edge and 17 macros stayed disabled over the
+       20 us idle window (record 012, commit ee28656, on this layout)
+     - no edge, no enable
+     - pass
 
 Three more broken cases joined the four above: ``views_bad`` for the view
 check, ``idle_power_high`` (a free-running clock tree under idle data, 48.1%
 against 15%) and ``latency_long`` (a run that prints 5 cycles).
+``idle_gates_open`` (a lane gate held open and a capture macro held in read)
+joined them with the idle-gate check (record 012).

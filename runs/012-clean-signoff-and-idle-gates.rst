@@ -1,0 +1,115 @@
+===========================================================
+012: clean-checkout sign-off, lane alignment check, idle gates
+===========================================================
+
+Record 011 left the sign-off OPEN on the mutant bar alone, with two known
+weaknesses of the project's own testing: test ``ahb`` failed in a two-state
+build of the bench outside sign-off, for a cause not found, and no landed test
+showed that the clock gates close and the macros stop in the idle state. This
+record covers the cause and fix of the first, a project check for the second,
+and a whole ``make signoff`` on a clean clone of commit 97391db, which has the
+RTL, constraints and flow of record 011. Figures that touch the fakeram macros
+rest on their typical-only views, so they are estimates.
+
+Lane alignment in the bench
+===========================
+
+The two-state build is the RTL bench of the idle-power check, without its
+activity output. Test ``ahb`` failed there at its fourth capture::
+
+    ERROR 149469.5 ns ahb: capture for a solve: lane 1 is 8 words away from lane 0
+
+That capture runs under sparse codes, with 10 unmuted cycles in 1,000. An
+unmuted drive cycle changes two consecutive ADC samples, and both fall in one
+lane's half of a sample word. In this run every unmuted cycle of the capture
+window fell in lane 0's half, so lane 1's 512 words held only the muted
+sample. Such a window matches the ADC stream at every group near it. The
+bench searched for each lane's window from eight groups past the expected one
+downward and took the first match, so it found lane 1 at the first group it
+tried, eight words from lane 0, although the design had captured it aligned.
+Sign-off's build draws other random codes, and in its runs each lane window
+held unmuted samples.
+
+The check now holds each lane to the group that its codes give (commit
+97391db): the code window is found as before, and each lane's 512 words must
+equal the ADC stream at the group of those codes. The search remains only to
+say how far a misaligned lane is off. All eleven runs pass in the two-state
+build and in sign-off's bench (``signoff run --only design,bench``, 17 of 17
+items). A copy of the RTL in which lane 1 takes its one-word-delayed data at
+offset 0 fails test ``align`` on every case::
+
+    ERROR 5489.5 ns align: loop delay 41, p 15, start 0: lane 1 samples are -16 codes away from their codes (D 16 p 15)
+
+Clock gates and macros while idle
+=================================
+
+The specification (section Clock gates, scan, floorplan and power) stops
+every gated branch of a muted block with the solver paused. Record 011 showed
+it with a bench watch inside the design, which sign-off's design check does
+not allow in a bench, so the watch was taken out.
+
+``scripts/idle_gates.py`` (``make check-idle-gates``, commit ee28656) reads
+the activity that the idle-power check writes for the bench's idle window on
+the final netlist, with each cell's pins, and the netlist that it ran. Every
+clock-gate cell's ``GCLK`` and every macro's ``ce_in`` must stay low for the
+whole window. It cannot pass when a gate or macro of the netlist has no
+activity, or when a line of the activity file is not read. On the final layout
+of this run::
+
+    14 clock gates and 17 macros watched, 0 not idle
+    PASS idle_gates: none of the 14 clock gates passed an edge and none of the 17 macros was enabled over the idle window (20,000,000 ticks of 1ps)
+
+Its broken case, ``tests/cases/idle_gates_open``, has a lane gate held open
+and a capture macro held in read, as mutants 13 and 2 of the mutant check
+give, and fails on both. The check reads the netlist's idle window alone, so
+it does not count toward the mutant bar: the two power mutants still survive
+in sign-off, whose benches see only ports.
+
+Sign-off on a clean clone
+=========================
+
+``make signoff`` (eight jobs) ran on a fresh clone of commit 97391db with an
+empty build folder, from synthesis to the merged GDS and through every
+project check. The flow part was made by a first run on commit 92638dc,
+stopped once the bench change was committed; the bench is not an input of
+any flow stage, so the second run reused those stages and reran everything
+that reads the bench. The sign-off took 78 minutes with the project checks
+beside it::
+
+    PASS  slack        45 of 45 items passed, 820 s
+    PASS  rtl          7 of 7 items passed, 1139 s
+    PASS  bench        17 of 17 items passed, 1705 s
+    PASS  coverage     3 of 3 items passed, 1824 s
+    PASS  gatesim      22 of 22 items passed, 3180 s
+    PASS  drc          3 of 3 items passed, 3300 s
+    OPEN  mutants      1 of 2 items passed, 3599 s
+    PASS  ir           2 of 2 items passed, 4703 s
+    SIGNOFF OPEN mce (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The final DEF and netlist are byte for byte those of record 011's build, and
+the GDS has the same geometry (KLayout's layout compare; only the structure
+dates differ). ``--record`` wrote the same 21 figures to ``runs/signoff.csv``
+that record 011 had written, so the file did not change: setup +23.6 ps in
+``func`` at SS, hold +13.7 ps, 81,314 synthesized and 93,759 placed cells.
+Coverage is 99.06% of lines and 96.25% of branches. The mutant check drew
+the same mutants and left the same five survivors (2, 8, 13, 19 and 25; 25 of
+30 caught), and 17 of 20 in control logic.
+
+Every project check passed in the same run: scan flush of 24 chains (longest
+784 flops), both reset checks, SLVT share 8.1%, utilization 54.1%, the bench
+at LANES 6 and 9, the clock report at every corner and mode, idle power 6.8%
+(2.890 of 42.800 mW) and 4 cycles from code pin to drive pin. The idle-gate
+check is newer than the clone's commit and ran on the same build after it,
+with ``make -o check-idle-power check-idle-gates``.
+
+Not run
+=======
+
+- The idle-power figure still samples 60 us of the 1.09 ms solve, and the
+  idle-gate check covers the 20 us idle window of one bench run.
+- No fourth attempt at the mutant bar: the three survivors that change no
+  port were traced by hand again (the command-gap arm only sets a gap that the
+  next decode clears; a stale start flag is masked by the lane enable, which
+  the reset holds low; the write decode cannot see an empty target in the
+  write phase), and the other two change only the idle activity that the new
+  check reads.

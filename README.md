@@ -13,11 +13,11 @@ source-synchronous feedback lanes.
 
 The design is **not signed off**. The whole sign-off run gives SIGNOFF OPEN:
 every check passes but the mutant bar, which stays listed in
-`signoff/pending`. The figures below come from that run (`make signoff` on
-commit `be4f4e7`, record 011, figures in `runs/signoff.csv`), and the
-clock and project-check figures from the same run's `make signoff-checks`. The idle-power and latency checks stopped
-there on a fault of the idle-power script, and were run again on the same
-layout after its fix (commit `3b3ff3a`).
+`signoff/pending`. The figures below come from `make signoff` on a clean
+clone of commit `97391db` (record 012), which also ran every project check
+beside it. Its layout is byte for byte that of the run on commit `be4f4e7`
+(record 011), and `runs/signoff.csv` holds the same figures from both. The
+idle-gate check is newer and ran on the same build at commit `ee28656`.
 
 The RTL was frozen at commit `44882b7`, with the outline derived in the
 specification (section Sizes and margins): a 2:1 die of 311.04 x 155.52 um
@@ -67,8 +67,9 @@ Closed:
 - The project's own checks on the final netlist and DEF: scan flush,
   four-state reset check on the netlist and the RTL, SLVT share, utilization,
   the bench at LANES 6 and 9, the clock report at every corner and mode
-  (per-lane skew report), idle power and code-to-drive latency. Each fails on
-  its broken case in `tests/cases/`.
+  (per-lane skew report), idle power, clock gates and macros stopped over the
+  idle window, and code-to-drive latency. Each fails on its broken case in
+  `tests/cases/`.
 - Hand-off views (`make views`).
 
 Open (each is listed in `signoff/pending`):
@@ -79,7 +80,9 @@ Open (each is listed in `signoff/pending`):
   at patience 8. Two change only power (the capture buffer's host access held
   on, a lane clock gate held open). A bench watch of every clock gate and
   macro over the idle window caught both, but sign-off bars a bench that
-  reaches inside the design, so it was taken out (record 011).
+  reaches inside the design, so it was taken out (record 011). The
+  project's idle-gate check now reads that idle state from the final
+  netlist (record 012), which the mutant bar does not count.
 - The locked planned size of 104,000 cells is twice the requirements'
   estimate of about 52,000 cells, so the size check passes only against the
   locked figure. The synthesized 81,314 cells at LANES 6 exceed 1.5 times the
@@ -91,13 +94,11 @@ Known weaknesses:
   1.09 ms solve, since the netlist writes activity at about 1 us of bench time
   a minute. Their toggle rates agree within 6%, but no run covered the rest
   of the window.
-- No landed test checks that every clock gate is closed and every macro
-  disabled while idle. That was seen once on the RTL with the watch above.
+- The idle-gate check reads the 20 us idle window of one bench run on the
+  final netlist. It shows the idle state that the two power mutants break,
+  but sign-off's mutant bar counts only the benches, which see ports.
 - Figures that touch the fakeram macros (their timing, power and IR) rest on
   typical-only views and are estimates.
-- In a two-state build of the bench outside sign-off, with the project's own
-  cell models, test `ahb` fails on the lane alignment check. Sign-off's build
-  and the LANES bench pass it, and the cause was not found.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -120,6 +121,7 @@ placed DEF, and the floorplan and scan check. On a clean clone of commit
 | `make views` | hand-off views in `build/views/`: GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner, pin order |
 | `make clock-report-signoff` | per-lane skew report, `build/flow/clocks/clock_report.rpt` |
 | `make check-idle-power` | idle-power report, `build/checks/idle-power/report.txt` |
+| `make check-idle-gates` | clock gates and macros over the idle window, `build/checks/idle-power/idle-gates.txt` (runs the idle-power check first) |
 | `make project-checks` | scan flush, reset checks, SLVT share, utilization, bench at LANES 6 and 9 |
 | `make check-cases` | each project check on its broken case in `tests/cases/` |
 
