@@ -112,4 +112,6 @@ Not run
   next decode clears; a stale start flag is masked by the lane enable, which
   the reset holds low; the write decode cannot see an empty target in the
   write phase), and the other two change only the idle activity that the new
-  check reads.
+  check reads. The check's proofs ran under a CPU limit of 20 s each, the
+  same in record 011's trial at patience 8 as at the default (the command
+  lines beside their logs), and ended undecided at this size.
