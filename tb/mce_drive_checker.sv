@@ -30,6 +30,7 @@ module mce_drive_checker (
   longint       edges;
   int           edges_since_release;
   bit           reset_fell;
+  realtime      reset_fall_time;
   longint       last_old_only;
   longint       last_muted;
 
@@ -58,6 +59,7 @@ module mce_drive_checker (
     edges = 0;
     edges_since_release = 0;
     reset_fell = 1'b0;
+    reset_fall_time = 0.0;
     last_old_only = -1;
     last_muted = -1;
     for (int i = 0; i < 8; i++) begin
@@ -121,6 +123,7 @@ module mce_drive_checker (
     forever begin
       @(negedge rst_core_n);
       reset_fell = 1'b1;
+      reset_fall_time = $realtime;
       swap_expected = 1'b0;
     end
   end
@@ -129,18 +132,25 @@ module mce_drive_checker (
     forever begin
       @(posedge clk_core);
       recent[int'(edges % 8)] = {code_valid, code_data};
-      if (rst_core_n !== 1'b1 || reset_fell) begin
-        reset_class[int'(edges % 8)] = 2'd2;
+      // A reset that falls in the time step of the edge may or may not act at that edge. The edge
+      // counts as possibly reset, and the reset is taken at the next edge.
+      if (reset_fell && reset_fall_time == $realtime) begin
+        reset_class[int'(edges % 8)] = 2'd1;
         edges_since_release = 0;
-        if (reset_fell) begin
-          identity_table(active);
-          load_patterns(active, 1'b0);
-        end
       end else begin
-        edges_since_release++;
-        reset_class[int'(edges % 8)] = (edges_since_release <= 4) ? 2'd1 : 2'd0;
+        if (rst_core_n !== 1'b1 || reset_fell) begin
+          reset_class[int'(edges % 8)] = 2'd2;
+          edges_since_release = 0;
+          if (reset_fell) begin
+            identity_table(active);
+            load_patterns(active, 1'b0);
+          end
+        end else begin
+          edges_since_release++;
+          reset_class[int'(edges % 8)] = (edges_since_release <= 4) ? 2'd1 : 2'd0;
+        end
+        reset_fell = 1'b0;
       end
-      reset_fell = 1'b0;
       edges++;
       #(sample_delay);
       if (enabled && edges >= 8) begin
