@@ -40,6 +40,31 @@ offset 0 fails test ``align`` on every case::
 
     ERROR 5489.5 ns align: loop delay 41, p 15, start 0: lane 1 samples are -16 codes away from their codes (D 16 p 15)
 
+Other seeds
+===========
+
+Sign-off runs each test with one seed. We ran the two-state build of every
+test with seeds 2 to 7, which also move the fabric and lane clock phases. All
+66 runs passed but one::
+
+    ERROR 7686.2 ns drive: drive bus not zero in core reset after edge 7685
+
+Test ``reset_core`` with seed 3 lowered ``rst_core_n`` at 7,685.510 ns, in the
+same time step as a rising ``clk_core`` edge. The drive checker saw the reset
+low at that edge and required a cleared drive bus after it, while the
+design's flops had taken the edge before the reset reached them. A reset that
+falls on an edge may or may not act there, so the checker now counts that edge
+as possibly reset and takes the reset at the next one (commit 2945573). The
+run passes, and a copy of the RTL whose drive register has no reset still
+fails both ``reset_core`` runs at the following edge::
+
+    ERROR 7687.2 ns drive: drive bus not zero in core reset after edge 7686
+
+With the change, the three reset tests passed with seeds 2 to 16 (45 runs) and
+the other eight tests with seeds 8 to 10 (24 runs), all in the two-state
+build. These runs are a probe and stay out of sign-off, whose bench keeps its
+eleven runs.
+
 Clock gates and macros while idle
 =================================
 
