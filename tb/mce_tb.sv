@@ -477,6 +477,15 @@ module mce_tb;
       write_shadow_cell(second, table_io[second]);
     endtask
 
+    function automatic bit drives_differ(remap_t first, remap_t second);
+      for (int level = 0; level <= CELLS; level++) begin
+        if (activation(level, first) != activation(level, second)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // TABLES
     function automatic void random_table(output remap_t table_out, input int disabled);
       int order [CELLS];
@@ -1305,6 +1314,11 @@ module mce_tb;
       for (int position = 0; position < 16; position++) begin
         table_first = shadow_model;
         exchange_cells(table_first);
+        // A pair drawn twice in a row undoes the last exchange, and two retired cells drive nothing,
+        // so the exchange is drawn again until the swap changes the drive bus.
+        while (!drives_differ(table_first, drive_check.active)) begin
+          exchange_cells(table_first);
+        end
         drive_check.expect_swap(table_first, 1'b0);
         fork
           begin
