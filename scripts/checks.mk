@@ -62,11 +62,14 @@ check-utilization:
 	python3 scripts/utilization.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --settings flow/settings.tcl \
 	  $(CHECK_PENDING) | tee $(CHECKS)/utilization.txt
 
-# LANE COUNTS IN THE BENCH
-# Builds the bench twice, about seven minutes each on four threads.
+# LANE COUNTS AND SEEDS IN THE BENCH
+# Builds the bench twice, about seven minutes each on four threads. Each build also runs every test
+# with the seeds below, which draw other codes, transfers and clock phases than sign-off's runs.
+BENCH_SEEDS ?= 2 3 4 5 6 7
 check-lanes:
 	mkdir -p $(CHECKS)
-	python3 scripts/lanes_bench.py --lanes 6 9 --out build/lanes-bench --threads 4 $(CHECK_PENDING) | tee $(CHECKS)/lanes.txt
+	python3 scripts/lanes_bench.py --lanes 6 9 --seeds $(BENCH_SEEDS) --out build/lanes-bench --threads 4 \
+	  $(CHECK_PENDING) | tee $(CHECKS)/lanes.txt
 
 # BROKEN CASES
 # Each case must fail its check, and for the reason that it was built with.

@@ -95,6 +95,11 @@ def build(design, models, lanes, root, threads):
 
 # RUNS
 
+def with_seed(plusargs, seed):
+    words = [word for word in plusargs.split() if not word.startswith("+seed=")]
+    return " ".join(words + [f"+seed={seed}"])
+
+
 def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
@@ -140,6 +145,7 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="+", default=[6, 9])
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--seeds", type=int, nargs="*", default=[], help="each run again with these seeds")
     parser.add_argument("--run-seconds", type=int, default=300, help="time limit of one run")
     parser.add_argument("--pending")
     args = parser.parse_args()
@@ -151,7 +157,8 @@ def main():
         with open(args.config, "rb") as file:
             config = tomllib.load(file)
         models = [path for macro in config.get("macro", []) for path in macro.get("model", [])]
-        plusargs = design["bench"]["plusargs"] or [""]
+        runs = list(design["bench"]["plusargs"] or [""])
+        plusargs = list(dict.fromkeys(runs + [with_seed(words, seed) for seed in args.seeds for words in runs]))
         period = design["clocks"][0]["period_ns"]
         missing = [path for path in models + design["files"] + design["bench"]["files"] if not os.path.isfile(path)]
         if missing:
@@ -184,9 +191,9 @@ def main():
                     error = f"FIGURE solver_lanes is {figure}"
                 results.append((lanes, name, error, figure, seconds))
 
-    print(f"{'LANES':>5}  {'run':<28} {'seconds':>7}  result")
+    print(f"{'LANES':>5}  {'run':<34} {'seconds':>7}  result")
     for lanes, name, error, figure, seconds in results:
-        print(f"{lanes:>5}  {name or '(no plusargs)':<28} {seconds:>7.1f}  {error or 'BENCH PASS'}")
+        print(f"{lanes:>5}  {name or '(no plusargs)':<34} {seconds:>7.1f}  {error or 'BENCH PASS'}")
     for lanes in args.lanes:
         mine = [result for result in results if result[0] == lanes]
         failed = [result for result in mine if result[2]]
