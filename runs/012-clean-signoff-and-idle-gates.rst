@@ -62,8 +62,33 @@ fails both ``reset_core`` runs at the following edge::
 
 With the change, the three reset tests passed with seeds 2 to 16 (45 runs) and
 the other eight tests with seeds 8 to 10 (24 runs), all in the two-state
-build. These runs are a probe and stay out of sign-off, whose bench keeps its
-eleven runs.
+build. Every test with seeds 11 to 30 then passed but one::
+
+    ERROR 150457.9 ns reset_fabric: swap after a fabric reset never reached the drive bus
+
+The test swaps the tables sixteen times, each time with a fabric reset at
+another point of the swap command. Each new table exchanges the entries of
+two random cells of the shadow table, which the previous pass had already
+changed by another exchange. With seed 19, pass 14 drew the same pair as the
+exchange just before it, so the new table equalled the active one. The design
+installed it (the active table read back as expected), but a swap to an equal
+table never shows on the drive bus, which is what the bench waits for. The
+exchange is now drawn again until the new table drives the bus differently
+from the active one (commit 4a2f9f0), and the run passes. Exchanging two
+retired cells would have had the same effect.
+
+With both changes, every test passed with seeds 2 to 40 in the two-state
+build (429 runs).
+
+The LANES bench check now also runs every test with seeds 2 to 7 in its
+Verilator builds at LANES 6 and 9 (commit 0e5411e). That build did not show
+the reset race: before the drive checker change, ``reset_core`` with seed 3
+passed there. A copy of the RTL whose drive register has no reset fails it in
+the seeded runs as in the others::
+
+    6  test=reset_core,seed=2                 3.6  BENCH FAIL 1 errors: ERROR 7686.2 ns drive: drive bus not zero in core reset after edge 7685
+
+Sign-off's bench keeps its eleven runs with their own seeds.
 
 Clock gates and macros while idle
 =================================
