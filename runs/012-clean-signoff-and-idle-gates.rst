@@ -152,6 +152,24 @@ at LANES 6 and 9, the clock report at every corner and mode, idle power 6.8%
 check is newer than the clone's commit and ran on the same build after it,
 with ``make -o check-idle-power check-idle-gates``.
 
+The final bench in sign-off
+==========================
+
+The two bench changes came after the clean-clone run, so sign-off's bench,
+gate-level, coverage and mutant checks ran again on commit 0e5411e, on the
+same synthesized netlist and layout (``--only lock,design,bench,gatesim,coverage,mutants``,
+eight jobs, 40 minutes)::
+
+    PASS  bench        17 of 17 items passed, 469 s
+    PASS  coverage     3 of 3 items passed, 470 s
+    PASS  gatesim      22 of 22 items passed, 2228 s
+    OPEN  mutants      1 of 2 items passed, 2409 s
+
+Coverage stayed at 99.06% of lines and 96.25% of branches, and the mutant
+check left the same five survivors (25 of 30, and 17 of 20 in control logic).
+The LANES bench check with its new seeded runs passed 76 runs at each lane
+count.
+
 Not run
 =======
 

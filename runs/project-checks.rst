@@ -231,7 +231,8 @@ above.
      - 54% within 4 points
      - pass
    * - LANES 6 and 9 (``lanes_bench``)
-     - all 11 runs pass at each lane count
+     - all 11 runs pass at each lane count, and each again with seeds 2 to 7
+       (76 runs a lane count, record 012)
      - every run passes
      - pass
    * - clock report

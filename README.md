@@ -17,7 +17,10 @@ every check passes but the mutant bar, which stays listed in
 clone of commit `97391db` (record 012), which also ran every project check
 beside it. Its layout is byte for byte that of the run on commit `be4f4e7`
 (record 011), and `runs/signoff.csv` holds the same figures from both. The
-idle-gate check is newer and ran on the same build at commit `ee28656`.
+idle-gate check is newer and ran on the same build at commit `ee28656`. Two
+later bench fixes found by runs with other seeds changed no figure: sign-off's
+bench, gate-level, coverage and mutant checks ran again on commit `0e5411e`
+with the same results.
 
 The RTL was frozen at commit `44882b7`, with the outline derived in the
 specification (section Sizes and margins): a 2:1 die of 311.04 x 155.52 um
@@ -54,7 +57,8 @@ Closed:
   and a bit-exact reference model with its study (`model/`, and the run
   record of the model study).
 - RTL at LANES 6 (`rtl/`), frozen, and the top-level testbench (`tb/`), which
-  passes all eleven runs at LANES 6 and at LANES 9.
+  passes all eleven runs at LANES 6 and at LANES 9, each also with seeds 2
+  to 7.
 - Constraints for `func` and `shift` (`constraints/`), and a scripted flow
   from synthesis through floorplan, power grid, scan swap and stitching (24
   chains, at most 784 flops), placement, clock trees, global and detailed
@@ -66,7 +70,7 @@ Closed:
   IR drop.
 - The project's own checks on the final netlist and DEF: scan flush,
   four-state reset check on the netlist and the RTL, SLVT share, utilization,
-  the bench at LANES 6 and 9, the clock report at every corner and mode
+  the bench at LANES 6 and 9 with other seeds, the clock report at every corner and mode
   (per-lane skew report), idle power, clock gates and macros stopped over the
   idle window, and code-to-drive latency. Each fails on its broken case in
   `tests/cases/`.
@@ -122,7 +126,7 @@ placed DEF, and the floorplan and scan check. On a clean clone of commit
 | `make clock-report-signoff` | per-lane skew report, `build/flow/clocks/clock_report.rpt` |
 | `make check-idle-power` | idle-power report, `build/checks/idle-power/report.txt` |
 | `make check-idle-gates` | clock gates and macros over the idle window, `build/checks/idle-power/idle-gates.txt` (runs the idle-power check first) |
-| `make project-checks` | scan flush, reset checks, SLVT share, utilization, bench at LANES 6 and 9 |
+| `make project-checks` | scan flush, reset checks, SLVT share, utilization, bench at LANES 6 and 9 with seeds 1 to 7 |
 | `make check-cases` | each project check on its broken case in `tests/cases/` |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
