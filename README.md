@@ -117,7 +117,7 @@ checks, the reference model's tests, the project checks on their broken cases,
 and `make ci`: synthesis, the flow through global placement with scan
 stitching, equivalence of that netlist to the RTL, the early sign-off on the
 placed DEF, and the floorplan and scan check. On a clean clone of commit
-`e0a1708` it passed in 34 minutes.
+`83c9c3f` it passed in 22 minutes, with the sign-off step beside the others.
 
 | target | what it does |
 |---|---|
