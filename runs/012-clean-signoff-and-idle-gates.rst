@@ -174,7 +174,13 @@ Not run
 =======
 
 - The idle-power figure still samples 60 us of the 1.09 ms solve, and the
-  idle-gate check covers the 20 us idle window of one bench run.
+  idle-gate check covers the 20 us idle window of one bench run. A run of the
+  check with its slices spread over the whole solve (``POWER_SPAN_NS=0``, a
+  3-hour limit a run, on the clean clone's layout) finished the slices at
+  237 to 257 us and 600 to 620 us, whose nets toggled 13,731 and 13,951 times
+  a ns, against 13,126 to 13,885 in the judged slices. The slice at 964 to
+  984 us did not end within the limit, so the check failed as unable to run
+  and gave no power figure.
 - No fourth attempt at the mutant bar: the three survivors that change no
   port were traced by hand again (the command-gap arm only sets a gap that the
   next decode clears; a stale start flag is masked by the lane enable, which

@@ -96,8 +96,9 @@ Known weaknesses:
 
 - The idle-power figure samples three 20 us slices in the first 240 us of the
   1.09 ms solve, since the netlist writes activity at about 1 us of bench time
-  a minute. Their toggle rates agree within 6%, but no run covered the rest
-  of the window.
+  a minute. Their toggle rates agree within 6%. Two slices in the middle of
+  the solve toggled at the same rate (record 012), but a slice near its end
+  did not finish within three hours, so no power figure covers the rest.
 - The idle-gate check reads the 20 us idle window of one bench run on the
   final netlist. It shows the idle state that the two power mutants break,
   but sign-off's mutant bar counts only the benches, which see ports.
