@@ -13,14 +13,11 @@ source-synchronous feedback lanes.
 
 The design is **not signed off**. The whole sign-off run gives SIGNOFF OPEN:
 every check passes but the mutant bar, which stays listed in
-`signoff/pending`. The figures below come from `make signoff` on a clean
-clone of commit `97391db` (record 012), which also ran every project check
-beside it. Its layout is byte for byte that of the run on commit `be4f4e7`
-(record 011), and `runs/signoff.csv` holds the same figures from both. The
-idle-gate check is newer and ran on the same build at commit `ee28656`. Two
-later bench fixes found by runs with other seeds changed no figure: sign-off's
-bench, gate-level, coverage and mutant checks ran again on commit `0e5411e`
-with the same results.
+`signoff/pending` as a fault of the sign-off command (see Status). The
+figures below come from `make signoff` on a clean clone of commit `e331e04`
+(record 013), which also ran every project check beside it. Its layout is
+byte for byte that of the runs on commits `be4f4e7` and `97391db` (records
+011 and 012), and `runs/signoff.csv` holds the same figures from all three.
 
 The RTL was frozen at commit `44882b7`, with the outline derived in the
 specification (section Sizes and margins): a 2:1 die of 311.04 x 155.52 um
@@ -79,14 +76,17 @@ Closed:
 Open (each is listed in `signoff/pending`):
 
 - The mutant bar: the benches catch 25 of 30 drawn mutants (83.3%) against
-  85%, and 17 of 20 in control logic (85%) against 70%. Three survivors change
-  no port by hand analysis but are not proved within the check's time, also
-  at patience 8. Two change only power (the capture buffer's host access held
-  on, a lane clock gate held open). A bench watch of every clock gate and
-  macro over the idle window caught both, but sign-off bars a bench that
-  reaches inside the design, so it was taken out (record 011). The
-  project's idle-gate check now reads that idle state from the final
-  netlist (record 012), which the mutant bar does not count.
+  85%, and 17 of 20 in control logic (85%) against 70%. Two survivors change
+  only power (the capture buffer's host access held on, a lane clock gate's
+  test pin held at 1). The command's help sets such mutants aside, but on
+  this design it neither sets them aside nor decides their proofs, which run
+  under a 20 s CPU limit that `patience = 8` does not lengthen (record 013).
+  The row therefore starts with `tool:`, and the project's idle-gate check
+  stands in for those two (record 012). The other three survivors change no
+  port by hand analysis and end undecided on the same limit. A bench watch of
+  every clock gate and macro caught the two power mutants (27 of 30), but
+  sign-off bars a bench that reaches inside the design, so it was taken out
+  (record 011).
 - The locked planned size of 104,000 cells is twice the requirements'
   estimate of about 52,000 cells, so the size check passes only against the
   locked figure. The synthesized 81,314 cells at LANES 6 exceed 1.5 times the
