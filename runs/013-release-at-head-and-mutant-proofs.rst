@@ -71,8 +71,74 @@ only for a writable target, so the empty target never reaches that decode.
 Mutants 8 and 19 were traced in record 012. No test can catch them through
 the ports, and their proofs end on the same limit.
 
+Idle power over the whole solve
+===============================
+
+The idle-power check judges three 20 us workload slices in the first 240 us
+of the 1.09 ms solve. In record 012 a run with the slices spread over the
+whole solve finished those at 237 us and 600 us, and the one at 964 us ran
+past its 3-hour limit about two minutes short of its end. That slice was run
+again alone, with a 5-hour limit, on record 012's netlist bench (the bench of
+commit ee28656, whose workload test is unchanged since; the netlist is the
+final one of this record's run). It reached the slice after 148 minutes and
+ended 20 minutes later.
+
+Each slice's activity was then written as an annotated SAIF with the check's
+own functions and read into the check's power script at TT with the routed
+parasitics, one slice at a time. The conversion was run by hand from the
+project's root, so ``make`` does not rebuild these figures::
+
+    import sys
+    sys.path.insert(0, "scripts")
+    import idle_power
+    from netlist import read_netlist
+
+    log, saif, netlist, out = sys.argv[1:5]
+    lines = [line.strip() for line in open(log)]
+    job = {"saif": saif, "open_tick": idle_power.harness_value(lines, "OPEN"),
+           "close_tick": idle_power.harness_value(lines, "CLOSE")}
+    ticks = idle_power.harness_value(lines, "TICKS_PER_NS")
+    scope = ["TOP", "mce_tb", "dut"]
+    timescale, window, nets = idle_power.slice_activity(job, ticks, scope)
+    instances, _ = read_netlist(netlist, "mce")
+    idle_power.write_saif(out, timescale, window, nets, instances, scope)
+    print(sum(values[5] for values in nets.values()) * ticks / window)
+
+The power runs used ``scripts/idle_power.tcl`` with ``constraints/func.sdc``
+and the check's copies of the netlist and parasitics::
+
+    slice                 net toggles per ns  total mW  macros mW  cells mW  clock mW  idle against it
+    judged, 3 x 20 us     13,126 to 13,885      89.200     46.400    42.800     8.510  6.8%
+    236,893 to 256,893    13,731                89.500     46.400    43.100     8.520  6.7%
+    600,245 to 620,245    13,951                89.700     46.300    43.400     8.510  6.7%
+    963,597 to 983,597    13,520                89.300     46.400    42.900     8.510  6.7%
+
+The standard-cell power of the three spread slices lies within 1.4% of the
+judged figure, so the idle share of 6.8% holds across the solve. Each slice
+is still only 20 us of it.
+
+Test command on a clean clone
+=============================
+
+``bash .ci/run`` on a clean clone of commit 1639748, with an empty home folder
+and a search path that finds the distribution's ``python3`` first, failed in
+its model tests::
+
+    error: externally-managed-environment
+    === reference model tests: FAILED
+    3 passed, 1 failed
+
+That Python has numpy but no pytest, and refuses ``pip install`` outside a
+virtual environment. The step now installs the distribution's pytest package
+when pip fails (commit 36e24f9). With pytest removed, the step installed it
+and passed 37 tests, and the whole command then passed on a clean clone of
+36e24f9 in 1,191 s.
+
 Not run
 =======
 
 - No further attempt at the mutant bar. It stays open with its figure of 25
   of 30.
+- The late slice was not judged by ``make check-idle-power``, whose slices
+  stay in the first 240 us, because a spread run takes about three hours a
+  slice.

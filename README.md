@@ -94,11 +94,11 @@ Open (each is listed in `signoff/pending`):
 
 Known weaknesses:
 
-- The idle-power figure samples three 20 us slices in the first 240 us of the
+- The idle-power check samples three 20 us slices in the first 240 us of the
   1.09 ms solve, since the netlist writes activity at about 1 us of bench time
-  a minute. Their toggle rates agree within 6%. Two slices in the middle of
-  the solve toggled at the same rate (record 012), but a slice near its end
-  did not finish within three hours, so no power figure covers the rest.
+  a minute. Slices at 237, 600 and 964 us, run by hand outside the check,
+  gave standard-cell power within 1.4% of the judged figure and an idle
+  share of 6.7% each (record 013). Each slice still covers only 20 us.
 - The idle-gate check reads the 20 us idle window of one bench run on the
   final netlist. It shows the idle state that the two power mutants break,
   but sign-off's mutant bar counts only the benches, which see ports.
@@ -118,7 +118,7 @@ checks, the reference model's tests, the project checks on their broken cases,
 and `make ci`: synthesis, the flow through global placement with scan
 stitching, equivalence of that netlist to the RTL, the early sign-off on the
 placed DEF, and the floorplan and scan check. On a clean clone of commit
-`83c9c3f` it passed in 22 minutes, with the sign-off step beside the others.
+`36e24f9` it passed in 20 minutes, with the sign-off step beside the others.
 
 | target | what it does |
 |---|---|
