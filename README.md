@@ -43,7 +43,7 @@ changed the RTL once after the freeze, for the sign-off register check
 | cycles per update × L / 8 | ≤ 520 | 526 × 6 / 8 = 394.5 | bench, `+test=workload` | met |
 | starting utilization | 54% | 54.1% with taps and macros | project check, final DEF | met |
 | line and branch coverage | ≥ 90% | 99.1% of lines, 96.2% of branches | sign-off | met |
-| mutants caught, all and control | ≥ 85%, ≥ 70% | 83.3% (25 of 30), 85% (17 of 20) | sign-off | open |
+| mutants caught, all and control | ≥ 85%, ≥ 70% | 83.3% (25 of 30), 85% (17 of 20) | sign-off | open, a fault of the check (see Status) |
 | size | about 52,000 cells | 81,314 synthesized cells, 17 macros | synthesis at LANES 6 | see Status |
 
 ## Status
