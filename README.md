@@ -13,7 +13,7 @@ source-synchronous feedback lanes.
 
 The design is **not signed off**. The whole sign-off run gives SIGNOFF OPEN:
 every check passes but the mutant bar, which stays listed in
-`signoff/pending` as a fault of the sign-off command (see Status). The
+`signoff/pending` with a `tool:` reason (see Status). The
 figures below come from `make signoff` on a clean clone of commit `e331e04`
 (record 013), which also ran every project check beside it. Its layout is
 byte for byte that of the runs on commits `be4f4e7` and `97391db` (records
@@ -43,7 +43,7 @@ changed the RTL once after the freeze, for the sign-off register check
 | cycles per update × L / 8 | ≤ 520 | 526 × 6 / 8 = 394.5 | bench, `+test=workload` | met |
 | starting utilization | 54% | 54.1% with taps and macros | project check, final DEF | met |
 | line and branch coverage | ≥ 90% | 99.1% of lines, 96.2% of branches | sign-off | met |
-| mutants caught, all and control | ≥ 85%, ≥ 70% | 83.3% (25 of 30), 85% (17 of 20) | sign-off | open, a fault of the check (see Status) |
+| mutants caught, all and control | ≥ 85%, ≥ 70% | 83.3% (25 of 30), 85% (17 of 20) | sign-off | open; two survivors are of kinds that the check sets aside (see Status) |
 | size | about 52,000 cells | 81,314 synthesized cells, 17 macros | synthesis at LANES 6 | see Status |
 
 ## Status
