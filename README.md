@@ -79,11 +79,13 @@ Open (each is listed in `signoff/pending`):
   85%, and 17 of 20 in control logic (85%) against 70%. Two survivors change
   only power (the capture buffer's host access held on, a lane clock gate's
   test pin held at 1). The command's help sets such mutants aside, but on
-  this design it neither sets them aside nor decides their proofs, which run
-  under a 20 s CPU limit that `patience = 8` does not lengthen (record 013).
-  The row therefore starts with `tool:`, and the project's idle-gate check
-  stands in for those two (record 012). The other three survivors change no
-  port by hand analysis and end undecided on the same limit. A bench watch of
+  this design its analysis of them stops on a 25 s CPU limit and their proofs
+  on a 20 s limit, and `patience = 8` lengthens neither, although the help
+  says that it multiplies every time-out (records 013 and 014, the second
+  with the same result at commit `6a459bf`). The row therefore starts with
+  `tool:`, and the project's idle-gate check stands in for those two (record
+  012). The other three survivors, and the three of the control draw, change
+  no port by hand analysis and end undecided on the same limit. A bench watch of
   every clock gate and macro caught the two power mutants (27 of 30), but
   sign-off bars a bench that reaches inside the design, so it was taken out
   (record 011).
