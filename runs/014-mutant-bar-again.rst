@@ -105,6 +105,16 @@ found. Mutants 8, 19 and 25 of the first draw are traced in records 012 and
 
 The control bar passes at 17 of 20, so these change no verdict.
 
+Test command on a clean clone
+=============================
+
+``bash .ci/run`` passed on a clean clone of commit b08706b, which carries
+this record's pending row, with an empty home folder (4 passed, 0 failed, 15
+minutes 46 seconds). Its sign-off step read the new row::
+
+    OPEN  mutants      1 of 2 items passed, 944 s
+    SIGNOFF PARTIAL mce (not signed off): 4 passed; open: mutants; ...
+
 Not run
 =======
 

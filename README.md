@@ -120,7 +120,8 @@ checks, the reference model's tests, the project checks on their broken cases,
 and `make ci`: synthesis, the flow through global placement with scan
 stitching, equivalence of that netlist to the RTL, the early sign-off on the
 placed DEF, and the floorplan and scan check. On a clean clone of commit
-`36e24f9` it passed in 20 minutes, with the sign-off step beside the others.
+`b08706b` it passed in 16 minutes, with the sign-off step beside the others
+(record 014).
 
 | target | what it does |
 |---|---|
