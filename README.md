@@ -107,7 +107,9 @@ Known weaknesses:
 - Figures that touch the fakeram macros (their timing, power and IR) rest on
   typical-only views and are estimates.
 
-The block is flat, so flat timing across a hierarchy does not apply.
+The block is flat, so flat timing across a hierarchy does not apply. The flow
+has no post-route ECO stage, because sign-off finds no timing, slew,
+capacitance, fanout or router violation on the routed database (record 013).
 
 ## Use
 
