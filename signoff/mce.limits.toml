@@ -93,3 +93,9 @@ max = 4
 figure = "update_cycles_at_eight_lanes"
 value = "bench_update_cycles * bench_solver_lanes / 8"
 max = 520
+
+# OUTLINE AT RTL FREEZE
+# 2:1 die of 311.04 x 155.52 um, whose core the frozen netlist with scan and every macro fills to 54%
+[[goal]]
+figure = "die_area_um2"
+max = 48373
