@@ -168,14 +168,20 @@ clock_measure_mode = mkdir -p $(CLOCK_SIGNOFF)/$(2)_$(1) && FLOW_CORNER=$(1) FLO
   FLOW_DIR=flow FLOW_RESULTS=$(CLOCK_SIGNOFF)/$(2)_$(1) FLOW_INPUT=$(FLOW_BUILD)/route/route.odb FLOW_SDC=constraints/$(2).sdc \
   FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(call layout_script,flow/clock_report.tcl,$(CLOCK_SIGNOFF)/$(2)_$(1)/clock_report.log)
 
+# The stamp of the inputs is written only when every session passed, and lets
+# the hand-off views take the report without running it again.
+CLOCK_REPORT_INPUTS := flow/clock_report.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc \
+  $(FLOW_BUILD)/route/route.odb $(FLOW_BUILD)/route/route.spef
+
 clock-report-signoff: $(FINAL_DEF)
-	rm -f $(CLOCK_SIGNOFF)/clock_report.rpt
+	rm -f $(CLOCK_SIGNOFF)/clock_report.rpt $(CLOCK_SIGNOFF)/inputs.sha256
 	status=0; for mode in func shift; do for corner in SS TT FF; do \
 	  $(call clock_measure_mode,$${corner},$${mode}) || status=1; \
 	  report=$(CLOCK_SIGNOFF)/$${mode}_$${corner}/clock_report.rpt; \
 	  test -s $$report || { status=1; echo "FAIL no report at $$report" > $$report; }; \
 	  { echo "mode $$mode"; cat $$report; echo; } >> $(CLOCK_SIGNOFF)/clock_report.rpt; \
-	done; done; grep -E '^(mode|corner|PASS|FAIL)' $(CLOCK_SIGNOFF)/clock_report.rpt; exit $$status
+	done; done; grep -E '^(mode|corner|PASS|FAIL)' $(CLOCK_SIGNOFF)/clock_report.rpt; \
+	  test $$status -eq 0 && sha256sum $(CLOCK_REPORT_INPUTS) > $(CLOCK_SIGNOFF)/inputs.sha256; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases

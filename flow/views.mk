@@ -8,10 +8,10 @@ VIEW_PARASITICS := $(FLOW_BUILD)/route/route.spef
 VIEW_NETLIST := $(FLOW_BUILD)/final/mce.v
 VIEW_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/views.tcl
 VIEW_MODES := func shift
-VIEW_MODELS := func:SS func:TT func:FF shift:SS shift:FF
+VIEW_MODELS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
 VIEW_CONSTRAINT_CORNERS := SS TT FF
 
-.PHONY: views check-views check-views-case
+.PHONY: views view-files view-reports views-commit check-views check-views-committed check-views-case
 
 $(VIEW_PARASITICS): $(VIEW_DATABASE)
 $(VIEW_NETLIST): $(FINAL_DEF)
@@ -96,6 +96,34 @@ VIEW_FILES := $(addprefix $(VIEWS)/,mce.gds mce.lef mce.v mce.spef mce_pins.csv)
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/mce_$(mode).sdc) \
   $(foreach model,$(VIEW_MODELS),$(VIEWS)/mce_$(subst :,_,$(model)).lib)
 
+view-files: $(VIEW_FILES)
+
+# REPORTS
+# The per-lane skew report and the idle-power report are copied from their
+# checks, which are run again only when the stamp that each left no longer
+# matches its inputs.
+$(VIEWS)/mce_clock_report.rpt: FORCE $(FINAL_DEF)
+	sha256sum $(CLOCK_REPORT_INPUTS) | cmp -s - $(CLOCK_SIGNOFF)/inputs.sha256 || $(MAKE) clock-report-signoff
+	cp $(CLOCK_SIGNOFF)/clock_report.rpt $@.new
+	mv $@.new $@
+
+$(VIEWS)/mce_idle_power.txt: FORCE $(FINAL_DEF)
+	sha256sum $(POWER_INPUTS) | cmp -s - $(POWER_CHECKS)/inputs.sha256 || $(MAKE) check-idle-power
+	cp $(POWER_CHECKS)/report.txt $@.new
+	mv $@.new $@
+
+VIEW_REPORTS := $(VIEWS)/mce_clock_report.rpt $(VIEWS)/mce_idle_power.txt
+
+view-reports: $(VIEW_REPORTS)
+
+# COMMITTED VIEWS
+# The views that the chip team reads first are kept in views/, and sign-off
+# compares the LEF, the SDCs and the pin order there with those just built.
+VIEW_COMMITTED := mce.lef mce_func.sdc mce_shift.sdc mce_pins.csv mce_clock_report.rpt mce_idle_power.txt
+
+views-commit: $(addprefix $(VIEWS)/,$(VIEW_COMMITTED))
+	cp $^ views/
+
 # VIEW CHECK
 # Ports that carry no arc in a mode, and why:
 #   haddr[1:0]  accesses are words, so the two low address bits are not decoded
@@ -113,6 +141,12 @@ check-views: $(VIEW_FILES)
 	  $(foreach model,$(VIEW_MODELS),--liberty $(word 1,$(subst :, ,$(model)))=$(VIEWS)/mce_$(subst :,_,$(model)).lib) \
 	  $(addprefix --untimed ,$(VIEW_UNTIMED)) | tee $(VIEW_WORK)/check.txt
 
+# The committed LEF, SDCs and pin order against the layout just built.
+check-views-committed: $(VIEW_FILES)
+	python3 scripts/check_views.py --def $(FINAL_DEF) --lef views/mce.lef --pins views/mce_pins.csv \
+	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=views/mce_$(mode).sdc --source-sdc $(mode)=constraints/$(mode).sdc) \
+	  --netlist $(VIEWS)/mce.v | tee $(VIEW_WORK)/check-committed.txt
+
 # The broken case must fail the check, and for the reasons that it was built with.
 check-views-case:
 	python3 scripts/check_views.py --def tests/cases/views_bad/mce.def --lef tests/cases/views_bad/mce.lef \
@@ -123,4 +157,4 @@ check-views-case:
 
 check-cases: check-views-case
 
-views: check-views-case check-views
+views: check-views-case check-views check-views-committed view-reports

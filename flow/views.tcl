@@ -5,12 +5,29 @@ set_thread_count $threads
 set view $::env(FLOW_VIEW)
 set output $::env(FLOW_OUTPUT)
 
+# The writer's two leading comments name its version and every library file,
+# which would make the committed views differ from machine to machine.
+proc strip_writer_header {text} {
+  regsub -all -line {^# (generated-by|libraries): .*\n} $text {} text
+  return $text
+}
+
+proc rewrite {path text} {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
 # ABSTRACT
 # Every layer that the block uses is blocked over the whole die, so the chip
 # routes over it only on layers that the block leaves free.
 if {$view eq "abstract"} {
   read_db $::env(FLOW_INPUT)
-  write_abstract_lef -bloat_occupied_layers $output
+  write_abstract_lef -bloat_occupied_layers $output.written
+  set file [open $output.written]
+  rewrite $output [strip_writer_header [read $file]]
+  close $file
+  file delete $output.written
 } elseif {$view in {model constraints}} {
   # DESIGN, CONSTRAINTS AND PARASITICS
   # A timing model is written with one corner loaded, because a second corner
@@ -46,9 +63,7 @@ if {$view eq "abstract"} {
     set text [read $file]
     close $file
     regsub -all -line {^(set_driving_cell.*) -library [^ ]+} $text {\1} text
-    set file [open $output w]
-    puts -nonewline $file $text
-    close $file
+    rewrite $output [strip_writer_header $text]
     file delete $output.written
   }
 } else {

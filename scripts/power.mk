@@ -17,7 +17,8 @@ POWER_SECONDS ?= 5400
 POWER := build/idle-power
 POWER_CHECKS := build/checks/idle-power
 POWER_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-POWER_MODELS := $(addprefix --model ,models/fakeram_256x64.sv models/fakeram7_128x64.sv)
+POWER_MODEL_FILES := models/fakeram_256x64.sv models/fakeram7_128x64.sv
+POWER_MODELS := $(addprefix --model ,$(POWER_MODEL_FILES))
 POWER_CASE := tests/cases/idle_power_high
 
 # $(call power_run,NETLIST,SDC,SPEF,SAIF,LOG)
@@ -29,7 +30,14 @@ power_run = POWER_NETLIST=$(1) POWER_SDC=$(2) POWER_SPEF=$(3) POWER_ACTIVITY=$(4
 $(POWER)/cells/cells.f: scripts/sim_cells.py
 	python3 scripts/sim_cells.py $(@D)
 
+# The stamp of the inputs is written only when the check passed, and lets the
+# hand-off views take the report without running it again.
+POWER_INPUTS := $(POWER_NETLIST) $(POWER_SPEF) $(RTL_FILES) tb/*.sv $(POWER_MODEL_FILES) design.json constraints/func.sdc \
+  scripts/idle_power.py scripts/idle_power.tcl scripts/sim_cells.py scripts/power.mk tools/activity_harness.cpp \
+  tools/sim_tools.mk tools/flow_tools.mk
+
 check-idle-power: $(POWER)/cells/cells.f
+	rm -f $(POWER_CHECKS)/inputs.sha256
 	python3 scripts/idle_power.py bench --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --cells $< $(POWER_MODELS) \
 	  --harness tools/activity_harness.cpp --out $(POWER)
 	$(call activity_bench,$(POWER)/rtl.f,$(POWER_BENCH_TOP),$(POWER)/harness.cpp,$(POWER)/rtl,$(POWER)/rtl.log,1800) \
@@ -46,6 +54,7 @@ check-idle-power: $(POWER)/cells/cells.f
 	  || idle=$$?; \
 	  python3 scripts/idle_power.py judge --activity $(POWER)/activity.json --workload $(POWER_CHECKS)/workload.log \
 	  --idle $(POWER_CHECKS)/idle.log --status $$workload $$idle --report $(POWER_CHECKS)/report.txt --pending signoff/pending
+	sha256sum $(POWER_INPUTS) > $(POWER_CHECKS)/inputs.sha256
 
 # BROKEN CASE
 # A free-running clock tree under idle data, which must fail on the ratio.

@@ -78,6 +78,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/mce.lef"
+built = "build/views/mce.lef"
+
+[[rebuilt]]
+committed = "views/mce_func.sdc"
+built = "build/views/mce_func.sdc"
+
+[[rebuilt]]
+committed = "views/mce_shift.sdc"
+built = "build/views/mce_shift.sdc"
+
+[[rebuilt]]
+committed = "views/mce_pins.csv"
+built = "build/views/mce_pins.csv"
+
 # POWER
 # Full load is the workload's solve, between the times that the bench prints.
 [power]
