@@ -212,3 +212,4 @@ layout-image-routed: $(FINAL_DEF)
 scan-table: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
 	cp $(FLOW_BUILD)/scan_stitch/scan_chains.rst runs/scan-chains.rst
 -include flow/views.mk
+-include flow/closure.mk
