@@ -104,12 +104,14 @@ ci: synth ci-flow equivalence early check-floorplan
 # The flow runs through detailed route to the merged GDS, which the command reads with the final DEF.
 # The run records its figures in runs/signoff.csv, which is committed with the layout that made them.
 # The hand-off views are written first, since the command compares the committed ones with them.
-# The project's own checks and the rest of the views run beside it, and the target fails if any does.
+# The project's own checks and the rest of the views run beside it, the closure excerpts after it,
+# and the target fails if any of them does.
 SIGNOFF_JOBS ?= 8
 signoff: synth gds equivalence view-files
 	signoff run signoff/mce.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff & run=$$!; \
 	  checks=0; $(MAKE) signoff-checks || checks=1; $(MAKE) views || checks=1; \
 	  status=0; wait $$run || status=1; \
+	  $(MAKE) closure-excerpts || checks=1; \
 	  test $$checks -eq 0 || echo "make signoff: a project check or a view failed (build/checks, build/views)"; \
 	  test $$status -eq 0 -a $$checks -eq 0
 
