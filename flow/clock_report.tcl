@@ -53,14 +53,18 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict lappend sinks [get_name $clock] $pin
   }
 }
+set macro_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  incr macro_count
+  set clock_pin_count 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
       continue
     }
+    incr clock_pin_count
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     dict set macro_pins [get_full_name $pin] 1
     set clocks [get_property $pin clocks]
@@ -70,6 +74,9 @@ foreach inst [$block getInsts] {
     foreach clock $clocks {
       dict lappend sinks [get_name $clock] $pin
     }
+  }
+  if {$clock_pin_count == 0} {
+    lappend failures "macro [$inst getName] has no pin of type CLOCK, so it is no sink"
   }
 }
 
@@ -89,20 +96,48 @@ proc extreme {rows index op} {
   set values [lmap row $rows {lindex $row $index}]
   return [tcl::mathfunc::$op {*}$values]
 }
+proc average {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
 set report [open $results/clock_report.rpt w]
 puts $report "corner $timing_corner, parasitics from $parasitics, times in ps"
 puts $report ""
-puts $report [format "%-10s %6s %9s %9s %9s %9s %9s %9s" clock sinks "late min" "late max" skew "early min" "ocv span" "max slew"]
+puts $report [format "%-10s %6s %9s %9s %9s %9s %9s %9s %9s" clock sinks "late min" "late mean" "late max" skew "early min" "ocv span" "max slew"]
 set arrival_rows [dict create]
 foreach clock [lsort [dict keys $sinks]] {
   set rows [arrivals [dict get $sinks $clock]]
   dict set arrival_rows $clock $rows
   set late_min [extreme $rows 0 min]
+  set late_mean [average [lmap row $rows {lindex $row 0}]]
   set late_max [extreme $rows 0 max]
   set early_min [extreme $rows 1 min]
   set slew_max [extreme $rows 2 max]
-  puts $report [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $clock [llength $rows] \
-    $late_min $late_max [expr {$late_max - $late_min}] $early_min [expr {$late_max - $early_min}] $slew_max]
+  puts $report [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $clock [llength $rows] \
+    $late_min $late_mean $late_max [expr {$late_max - $late_min}] $early_min [expr {$late_max - $early_min}] $slew_max]
+}
+
+# MEAN INSERTION
+# The same sinks, each taken midway between its early and late arrival. The
+# derates are symmetric, so this is the underated arrival that the chip's tree
+# balances against.
+set sunk_macro_pins [dict create]
+puts $report ""
+puts $report "sinks are every register clock pin and the clock pins of all $macro_count macros"
+puts $report [format "%-10s %9s %9s" clock "mean mid" macros]
+foreach clock [lsort [dict keys $arrival_rows]] {
+  set rows [dict get $arrival_rows $clock]
+  set macro_rows 0
+  foreach row $rows {
+    set name [get_full_name [lindex $row 3]]
+    if {[dict exists $macro_pins $name]} {
+      dict set sunk_macro_pins $name 1
+      incr macro_rows
+    }
+  }
+  puts $report [format "%-10s %9.1f %9d" $clock [average [lmap row $rows {expr {([lindex $row 0] + [lindex $row 1]) / 2}}]] $macro_rows]
+}
+if {[dict size $sunk_macro_pins] != [dict size $macro_pins]} {
+  lappend failures "[dict size $macro_pins] macro clock pins, [dict size $sunk_macro_pins] of them among the sinks"
 }
 
 # CLK_CORE INSERTION AND SKEW
@@ -270,6 +305,76 @@ if {[regexp -line {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)\s+(?:-c
   puts $report "the constraints set no slew limit on clock paths"
 }
 
+# PORT MARGINS
+# Worst setup and hold slack of the paths from each input group and to each
+# output group, against the mode's port budgets. Some groups carry no timed
+# path on purpose: scan_en and test_mode are held by case analysis, the reset
+# releases have no hold relation, and in func every scan_out is gated low by
+# scan_en. Any other group without a timed path fails.
+set mode [file rootname [file tail $::env(FLOW_SDC)]]
+set untimed [dict create \
+  func {{scan controls setup} {scan controls hold} {resets hold} {scan outputs setup} {scan outputs hold}} \
+  shift {{scan controls setup} {scan controls hold} {resets hold}}]
+if {![dict exists $untimed $mode]} {
+  lappend failures "no untimed port groups are known for mode $mode"
+  dict set untimed $mode {}
+}
+set port_groups {
+  codes           -from {code_data[*] code_valid}
+  {lane 0}        -from {fbrx0_data[*] fbrx0_valid}
+  {lane 1}        -from {fbrx1_data[*] fbrx1_valid}
+  {AHB inputs}    -from {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
+  {scan inputs}   -from {scan_in[*]}
+  {scan controls} -from {scan_en test_mode}
+  resets          -from {rst_core_n hresetn}
+  {drive bus}     -to {drive_data[*]}
+  {AHB outputs}   -to {hreadyout hresp hrdata[*]}
+  {scan outputs}  -to {scan_out[*]}
+}
+proc worst_path {direction ports path_delay} {
+  set worst {}
+  foreach end [find_timing_paths $direction $ports -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {[llength $worst] == 0 || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return $worst
+}
+puts $report ""
+puts $report "port margins in mode $mode, worst slack of the paths from or to each group"
+puts $report [format "%-14s %6s %14s %14s" group ports setup hold]
+set worst_lines {}
+foreach {group direction names} $port_groups {
+  set ports [get_ports -quiet $names]
+  if {[llength $ports] == 0} {
+    lappend failures "port group $group matches no port"
+    continue
+  }
+  set columns {}
+  foreach {check path_delay} {setup max hold min} {
+    set worst [worst_path $direction $ports $path_delay]
+    if {[llength $worst] == 0} {
+      lappend columns "no timed path"
+      if {"$group $check" ni [dict get $untimed $mode]} {
+        lappend failures "port group $group has no timed $check path"
+      }
+      continue
+    }
+    lassign $worst slack from to
+    lappend columns [format %.1f $slack]
+    lappend worst_lines [format "  %-20s %s -> %s" "$group $check" $from $to]
+    if {$slack < 0} {
+      lappend failures [format "port group $group misses $check by %.1f ps" [expr {-$slack}]]
+    }
+  }
+  puts $report [format "%-14s %6d %14s %14s" $group [llength $ports] {*}$columns]
+}
+puts $report "worst paths"
+foreach line $worst_lines {
+  puts $report $line
+}
+
 # TIMING AT THIS CORNER
 write_stage_summary $results/timing.rpt "timing $timing_corner"
 
@@ -278,12 +383,12 @@ foreach failure $failures {
   puts $report "FAIL $failure"
 }
 if {[llength $failures] == 0} {
-  puts $report "PASS every clock target"
+  puts $report "PASS every clock target and port margin"
 }
 close $report
 set file [open $results/clock_report.rpt]
 puts [read $file]
 close $file
 if {[llength $failures] > 0} {
-  error "[llength $failures] clock targets missed"
+  error "[llength $failures] clock targets or port margins missed"
 }
