@@ -12,7 +12,9 @@ SRAM macros, where L is the ``LANES`` value that the block is built with.
 
 These notes say what the chip must provide around the block. The behaviour
 seen at the ports and registers is given in full in the interface description,
-and the reasons in the specification.
+and the reasons in the specification. The figures are those of the routed
+layout at ``LANES`` = 6, which every sign-off check passes but the mutant bar,
+so the block is not signed off (section Open items).
 
 Clocks
 ======
@@ -41,14 +43,156 @@ handled inside the block. The chip's constraints treat them as asynchronous at
 the block's pins.
 
 The lane clocks must be frequency-locked to ``clk_core`` (2 GS/s is a quarter
-of the DAC rate), and only their phase is free. The core pops each lane FIFO on
-a fixed cadence, so any lasting frequency offset drifts the fill until the
-cadence stops with an overflow or underflow error. In practice the ADC and the
-DAC clocks must come from the same synthesizer.
+of the DAC rate), and only their phase is free. Each lane writes one word into
+its 16-word FIFO every 2 ns and the core pops one every 2 ns. The cadence
+starts once both FIFOs hold 8 words. With the lanes starting four words apart
+the fuller FIFO peaks at 15 words, one short of overflow, and the other keeps
+at least seven between pops (estimates from the specification, section Sizes
+and margins). Any lasting frequency offset drifts the fill until the cadence
+stops with an overflow or underflow error. In practice the ADC and the DAC
+clocks must come from the same synthesizer.
 
 Codes and drive bits are timed against the ``clk_core`` that the block
 receives. The upstream and downstream logic must use that divided clock, or its
 phase at the block's pin, and not the undivided DAC clock.
+
+Insertion delay
+---------------
+
+The table gives each clock's arrival at its sinks, counted from the clock's
+edge at the block's pin behind the ``BUFx2_ASAP7_75t_R`` driver that the
+constraints place at every input (the timing models leave that driver out).
+The sinks are every register clock pin and the clock pins of all 17 SRAM
+macros, which are all ``clk_core`` sinks. Clock gates are part of the trees
+and are not sinks. Minimum, mean and maximum are late arrivals, which carry
+the block's 5% late derate. The mid mean averages each sink's early and late
+arrival, so the symmetric derates cancel. It is the figure that the chip's
+trees balance against and that the port budgets count from (section Port
+timing).
+
+The figures come from the clock report on the routed layout with the flow
+extraction (``make clock-report-signoff``, one session a corner and mode).
+``func`` and ``shift`` gave identical arrivals at every corner. The last
+column is sign-off's mean clock arrival, from sign-off's own extraction
+(sign-off run of commit e331e04, record 013).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - mid mean (ps)
+     - sign-off mean (ps)
+   * - ``clk_core``
+     - SS
+     - 16,507
+     - 281.2
+     - 297.1
+     - 310.5
+     - 272.8
+     - 274.1
+   * - ``clk_core``
+     - TT
+     - 16,507
+     - 210.9
+     - 221.3
+     - 230.9
+     - 204.0
+     - 205.5
+   * - ``clk_core``
+     - FF
+     - 16,507
+     - 169.4
+     - 178.9
+     - 188.5
+     - 165.5
+     - 167.2
+   * - ``fbrx_clk0``
+     - SS
+     - 452
+     - 104.1
+     - 105.5
+     - 106.6
+     - 96.3
+     - 96.0
+   * - ``fbrx_clk0``
+     - TT
+     - 452
+     - 75.4
+     - 77.1
+     - 78.1
+     - 70.7
+     - 70.6
+   * - ``fbrx_clk0``
+     - FF
+     - 452
+     - 59.6
+     - 61.4
+     - 62.5
+     - 56.5
+     - 56.4
+   * - ``fbrx_clk1``
+     - SS
+     - 452
+     - 102.7
+     - 104.5
+     - 106.1
+     - 95.3
+     - 94.7
+   * - ``fbrx_clk1``
+     - TT
+     - 452
+     - 75.2
+     - 76.8
+     - 78.0
+     - 70.3
+     - 70.0
+   * - ``fbrx_clk1``
+     - FF
+     - 452
+     - 59.9
+     - 61.4
+     - 62.6
+     - 56.4
+     - 56.2
+   * - ``hclk``
+     - SS
+     - 408
+     - 226.5
+     - 232.2
+     - 234.2
+     - 213.5
+     - 219.6
+   * - ``hclk``
+     - TT
+     - 408
+     - 172.9
+     - 176.4
+     - 177.7
+     - 162.9
+     - 168.8
+   * - ``hclk``
+     - FF
+     - 408
+     - 141.6
+     - 145.1
+     - 146.8
+     - 134.4
+     - 140.1
+
+The 17 macro clock pins lie between 288.6 and 310.5 ps late at SS, so the
+latest ``clk_core`` sink is the weight macro. The mid mean is unchanged to
+0.1 ps when the macros are left out.
+
+Sign-off's mean lies within 1.7 ps of the mid mean for ``clk_core`` and both
+lane clocks, and 5.7 to 6.1 ps later for ``hclk`` at every corner. The two
+extractions differ, and we did not trace the ``hclk`` difference further. The
+Liberty models and the written SDCs are built on the flow extraction, as the
+clock report is.
 
 Resets
 ======
@@ -56,9 +200,25 @@ Resets
 ``rst_core_n`` resets the core and both lane domains, and ``hresetn`` resets
 the fabric domain. Both are active low, may be asserted at any time without a
 clock, and are released through synchronizers inside the block. Either may be
-released first. Each must be held low for at least 16 ns (derived in the
-specification, section Sizes and margins). A lane clock need not run during
-``rst_core_n``.
+released first. A lane clock need not run during ``rst_core_n``.
+
+Each reset must be held low for at least 16 ns. The specification derives the
+shortest length that lets the other side of each handshake see the reset
+(section Sizes and margins, Reset length), and 16 ns is three times the longer
+of the two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - shortest length derived
+     - minimum low time
+   * - ``rst_core_n``
+     - 5 ns, seen on ``hclk``
+     - 16 ns (16 ``clk_core``, 8 lane-clock and 4 ``hclk`` cycles)
+   * - ``hresetn``
+     - 2 ns, seen on ``clk_core``
+     - 16 ns
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +307,8 @@ Port timing
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every output has a 10 fF load.
 The Liberty views are to be written without these drivers, so that the chip's
-timing adds its own. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+timing adds its own. Setup uncertainty is 3% of each period and hold
+uncertainty 8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -171,94 +332,451 @@ timing adds its own. Setup uncertainty is 3% of each period and hold uncertainty
      - 0 to 20% of the chain's clock period
      - 0 to 2 ns
 
-In ``func`` the code and AHB budgets count from the mean arrival of the
-block's clock at its registers, which the Liberty view gives as the clock pin's
-insertion delay. The chip balances its tree to that figure. Port registers lie
-within 50 ps of the mean. The lane budget counts from the forwarded clock at
-the block's pin instead, because the clock travels with the data. The chip
-must therefore route each lane's data, valid and clock as a matched group up
-to the pins.
+In ``func`` the code, AHB and scan budgets count from the mean arrival of
+the block's clock at its registers, which the Liberty view gives as the clock
+pin's insertion delay. The chip balances its tree to that figure (section
+Insertion delay). Port registers lie within 5% of the clock period of the
+mean, and the clock report finds them at most 12.6 ps from it on
+``clk_core`` and 3.2 ps on ``hclk`` at SS. The lane budget counts from the
+forwarded clock at the block's pin instead, because the clock travels with the
+data. The chip must therefore route each lane's data, valid and clock as a
+matched group up to the pins. In ``shift`` every budget counts from the mean
+arrival of its clock.
+
+Margins at the ports
+--------------------
+
+The tables give the worst setup and hold slack, in ps, of the paths from each
+input group and to each output group against the budgets above, with the
+block's derates and uncertainty. They come from the clock report on the routed
+layout with the flow extraction, which times the port groups in the same
+session as the clocks. A group shows no timed path where that is intended:
+``scan_en`` and ``test_mode`` are held by case analysis, the two resets have
+a 1 ns maximum delay but no hold relation, and in ``func`` every ``scan_out``
+is gated low by ``scan_en``. The report fails on any other group without a
+timed path, and on a negative margin.
+
+Mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - count
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - codes (``code_data``, ``code_valid``)
+     - 113
+     - 65.8
+     - 82.6
+     - 190.5
+     - 53.0
+     - 258.9
+     - 33.0
+   * - lane 0 (``fbrx0_data``, ``fbrx0_valid``)
+     - 25
+     - 982.3
+     - 284.1
+     - 1,013.0
+     - 278.5
+     - 1,024.2
+     - 272.8
+   * - lane 1 (``fbrx1_data``, ``fbrx1_valid``)
+     - 25
+     - 980.6
+     - 285.6
+     - 1,011.6
+     - 279.7
+     - 1,024.8
+     - 274.2
+   * - AHB-Lite inputs
+     - 52
+     - 1,015.8
+     - 241.1
+     - 1,428.1
+     - 167.7
+     - 1,662.5
+     - 117.6
+   * - ``scan_in``
+     - 24
+     - 277.3
+     - 50.5
+     - 442.0
+     - 39.8
+     - 535.9
+     - 26.8
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - no timed path
+     - no timed path
+     - no timed path
+     - no timed path
+     - no timed path
+     - no timed path
+   * - ``rst_core_n``, ``hresetn``
+     - 2
+     - 628.5
+     - no timed path
+     - 746.7
+     - no timed path
+     - 812.2
+     - no timed path
+   * - ``drive_data``
+     - 632
+     - 122.8
+     - 89.7
+     - 223.8
+     - 52.5
+     - 281.1
+     - 31.8
+   * - AHB-Lite outputs
+     - 34
+     - 1,711.2
+     - 254.4
+     - 1,902.0
+     - 180.8
+     - 2,012.4
+     - 141.8
+   * - ``scan_out``
+     - 24
+     - no timed path
+     - no timed path
+     - no timed path
+     - no timed path
+     - no timed path
+     - no timed path
+
+Mode ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - count
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - codes (``code_data``, ``code_valid``)
+     - 113
+     - 7,246.0
+     - 82.8
+     - 7,370.5
+     - 53.0
+     - 7,438.9
+     - 33.0
+   * - lane 0 (``fbrx0_data``, ``fbrx0_valid``)
+     - 25
+     - 7,536.3
+     - 71.2
+     - 7,595.3
+     - 43.0
+     - 7,622.2
+     - 24.7
+   * - lane 1 (``fbrx1_data``, ``fbrx1_valid``)
+     - 25
+     - 7,536.4
+     - 71.5
+     - 7,594.7
+     - 43.5
+     - 7,624.1
+     - 25.1
+   * - AHB-Lite inputs
+     - 52
+     - 6,435.8
+     - 241.2
+     - 6,848.1
+     - 167.9
+     - 7,082.5
+     - 117.6
+   * - ``scan_in``
+     - 24
+     - 7,207.3
+     - 50.5
+     - 7,372.0
+     - 39.8
+     - 7,465.9
+     - 26.8
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - no timed path
+     - no timed path
+     - no timed path
+     - no timed path
+     - no timed path
+     - no timed path
+   * - ``rst_core_n``, ``hresetn``
+     - 2
+     - 628.5
+     - no timed path
+     - 746.7
+     - no timed path
+     - 812.2
+     - no timed path
+   * - ``drive_data``
+     - 632
+     - 7,402.8
+     - 89.7
+     - 7,503.8
+     - 52.5
+     - 7,561.1
+     - 31.8
+   * - AHB-Lite outputs
+     - 34
+     - 7,131.2
+     - 254.4
+     - 7,322.0
+     - 180.8
+     - 7,432.4
+     - 141.8
+   * - ``scan_out``
+     - 24
+     - 7,009.9
+     - 163.7
+     - 7,240.8
+     - 102.1
+     - 7,371.7
+     - 65.3
+
+The tightest setup margin is on ``code_valid`` into the enable of the decoder's
+datapath clock gate (65.8 ps at SS), and the tightest on the drive bus is
+``drive_data[518]`` (122.8 ps at SS). The smallest hold margins are at FF:
+``scan_in`` 26.8 ps, ``drive_data`` 31.8 ps and the codes 33.0 ps in both
+modes, and the lane inputs 24.7 ps in ``shift``, whose budget counts from the
+lane clock's mean arrival rather than its pin.
+
+Hold left for flat chip timing
+------------------------------
+
+Block-internal hold has been seen 4 to 6 ps worse when a block is timed flat in
+the chip than when it is timed alone with this kit. That was not measured on
+this block. The block's worst internal hold is 13.7 ps at FF, the same in
+``func`` and ``shift`` (sign-off run of commit e331e04, record 013). Its paths
+at FF are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold slack (ps)
+     - startpoint
+     - endpoint
+   * - 13.7
+     - ``u_solver.g_lane[5].u_lane.read_word_q[29]``
+     - ``u_solver.g_lane[4].u_lane.low_entry_q[2]``
+   * - 13.8
+     - ``u_ctrl.request_wdata_q[42]``
+     - capture code macro ``u_capture.u_buffer.g_macro[1].u_code.u_ram``
+   * - 13.9
+     - ``u_lane1.u_fifo.pop_word[19]``
+     - ``u_capture.u_samples.lane1_delay[1]``
+
+Flat chip timing therefore leaves 7.7 to 9.7 ps of hold margin inside the
+block. The second path ends at a fakeram macro, whose hold time is an
+estimate. The port hold margins above are larger, and the chip's own paths to
+and from the ports replace the budgets that they are measured against.
 
 Scan
 ====
 
 There are two modes. ``func`` has ``scan_en`` and ``test_mode`` at 0.
 ``shift`` has both at 1 and every clock at 10 ns (100 MHz). In ``shift``
-``scan_en`` opens every clock gate.
+``scan_en`` opens every clock gate and ``test_mode`` holds every synchronized
+reset inactive.
 
-The block has 24 chains, each in one clock domain and none longer than 1,000
-flops:
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - use
+   * - ``scan_en``
+     - in
+     - 1 shifts every chain and opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1 holds the synchronized resets inactive
+   * - ``scan_in[23:0]``
+     - in
+     - chain k starts at ``scan_in[k]``
+   * - ``scan_out[23:0]``
+     - out
+     - chain k ends at ``scan_out[k]``, low while ``scan_en`` is 0
+
+The ports sit in the east third of the north edge. The block has 24 chains,
+each in one clock domain and none longer than 1,000 flops. The chains were
+stitched by location after placement, and the scan chain table that the flow
+writes into the run records gives each chain's ends:
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-   * - 21 (chains 0 to 20)
+     - flops in each
+   * - 0 to 19
      - ``clk_core``
-   * - 1 (chain 21)
+     - 784
+   * - 20
+     - ``clk_core``
+     - 780
+   * - 21
      - ``hclk``
-   * - 1 (chain 22)
+     - 402
+   * - 22
      - ``fbrx_clk0``
-   * - 1 (chain 23)
+     - 425
+   * - 23
      - ``fbrx_clk1``
+     - 425
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched
-by location after placement, and a table written by the flow in runs/ gives
-each chain's domain and length. A chain may invert its data, since the kit's
-scan flop has only an inverting output. Each chain reaches its port through an
-AND gate with ``scan_en``, so every ``scan_out`` bit is low in ``func``.
-Synchronizer flops and the lanes' asynchronously reset flops are not on any
-chain.
+That is 17,712 scan flops, 16,460 of them on ``clk_core``. A chain may invert
+its data, since the kit's scan flop has only an inverting output. Each chain
+reaches its port through an AND gate with ``scan_en``, so every ``scan_out``
+bit is low in ``func``. Synchronizer flops and the lanes' asynchronously reset
+flops are not on any chain.
 
 The two lane chains are clocked from the lane clock pins, so the chip must
-drive ``fbrx_clk0`` and ``fbrx_clk1`` from the scan clock in ``shift``.
+drive ``fbrx_clk0`` and ``fbrx_clk1`` from the scan clock in ``shift``. The
+scan ports' budgets are in section Port timing, and their margins at every
+corner in section Margins at the ports.
 
 Power
 =====
 
-The block uses M1 to M7 for signals. Its grid has M1 and M2 rails, M5 and M6
-straps, and an M8 and M9 mesh. The M9 straps are the ``VDD`` and ``VSS`` pins,
-and the LEF gives their positions. Chip signals must not cross the block on M8
-or M9.
+The block uses M1 to M7 for signals. Its grid has M1 and M2 rails, straps on
+M5, M6 and M7, and an M8 and M9 mesh. The LEF blocks M1 to M9 over the whole
+die, so no chip signal crosses the block.
 
-The static IR drop limit of 2.5% per rail is the block's own share. It is
-measured with ideal sources on a 20 um grid over the M9 straps, so the chip
-must connect to the straps at least that densely. The chip grid's own drop up
-to the straps adds to the block's, and must fit in the chip's share of its
-total budget.
+The supply pins are the M9 straps, 14 for each rail, 1.6 um wide and running
+from y = 2.151 to 153.369 um. The straps of one rail repeat every 21.6 um and
+the two rails alternate every 10.8 um:
 
-The IR analysis counts 3 mW for each 256 x 64 macro and 2 mW for the
-128 x 64:
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - M9 straps, left edge (um)
+   * - ``VDD``
+     - x = 17.56 + 21.6k, k = 0 to 13 (the last at 298.36)
+   * - ``VSS``
+     - x = 6.76 + 21.6k, k = 0 to 13 (the last at 287.56)
+
+Static IR drop
+--------------
+
+The limit of 2.5% per rail is the block's own share of the drop. Sign-off
+measures it at 0.70 V with its sources on the M9 straps (its IR run lists all
+14 straps of each rail), so the chip must connect to every strap of both
+rails along its length. The chip grid's own drop up to the straps adds to the
+block's and must fit in the chip's share of its total budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - average drop
+     - worst point
+   * - ``VDD``
+     - 11.9 mV, 1.70%
+     - 2.69 mV
+     - supply pin of the weight macro (``u_solver.u_weights``) at x = 203.8,
+       y = 86.4 um, in the middle band beside the central channel
+   * - ``VSS``
+     - 9.7 mV, 1.39%
+     - 2.44 mV
+     - supply pin of a lane 4 macro (``u_solver.g_lane[4].u_lane.u_bank_b``)
+       at x = 107.2, y = 130.9 um, in the upper macro row
+
+These are from the sign-off run of commit e331e04, record 013. Among the
+standard cells the worst drop is 6.7 mV on ``VDD`` (x = 214.8, y = 30.0 um,
+in the channel of lane 2's macro pair) and 8.4 mV on ``VSS`` (x = 145.8,
+y = 151.7 um, in the top row).
+
+The IR run takes each instance's power from sign-off's power analysis of the
+bench's ``workload`` run on the final netlist (``func`` at TT): 137.5 mW in
+all, 96.0 mW of it in the 17 macros (4.9 to 5.8 mW each) and 41.5 mW in the
+standard cells. The macro power rests on the fakeram views, which are
+typical-only, so both worst points and most of the current are estimates.
+Power and IR drop were analysed at ``LANES`` = 6 only.
+
+The project's idle-power check measures the idle standard-cell power on the
+bench's ``idle`` run at 2.89 mW, 6.8% of the 42.80 mW under full load, from
+three 20 us slices of the solve (record 013).
+
+Lane count
+==========
+
+The block is built with ``LANES`` = 6, and ``BUILD[3:0]`` reads 6. The
+top-level bench also passes at ``LANES`` = 9 (record 013). Another value
+changes the macro count, the cell count, the update time and the outline, so
+every view must be built again. The ports stay the same.
 
 .. list-table::
    :header-rows: 1
 
    * - L
      - macros
-     - macro power (mW)
+     - macro area (um2)
+     - synthesized cells
+     - cycles an update (limit)
+     - solve (ms)
    * - 6
      - 17
-     - 50
+     - 11,597.0
+     - 81,314
+     - 526 (693)
+     - 1.08
    * - 7
      - 19
-     - 56
+     - 13,001.5
+     - 89,345
+     - 464 (594)
+     - 0.95
    * - 8
      - 21
-     - 62
+     - 14,406.0
+     - 93,802
+     - 417 (520)
+     - 0.85
    * - 9
      - 23
-     - 68
+     - 15,810.4
+     - 98,698
+     - 381 (462)
+     - 0.78
 
-The standard-cell power comes from the bench's workload run on the final
-netlist, and the idle power from its idle run.
+The block holds 4 + 2L + 1 macros: four for the capture buffer, a ping-pong
+pair for each solver lane and one for the weights. Their areas follow from the
+kit's fakeram sizes (specification, section Sizes and margins). At L = 6 the
+cell count is that of sign-off's synthesis. The counts at L = 7 to 9 come from
+synthesis at SS before the control units were committed, which moved L = 6
+from 83,357 to 81,513 cells (run record on synthesis by lane count), so they
+are estimates. The update cycles were measured on the RTL over a full
+2,048-pair solve, by the top-level bench's ``workload`` run at L = 6 and by the
+solver's own bench at the other counts. The limit is 520 x 8 / L cycles.
+
+The outline was derived only for L = 6, from the synthesized netlist at 54%
+utilization of a 2:1 core. Another L needs the same derivation. The
+specification's outlines from the planned cell counts (cores of 277 x 138,
+290 x 145 and 303 x 151 um at L = 7, 8 and 9) are estimates and too small,
+since at L = 6 the planned 262 x 131 um core became 306.72 x 151.20 um once
+the synthesized netlist was known. Timing, power, IR drop and the scan chains
+were measured at L = 6 only.
 
 Hand-off views
 ==============
 
 ``make views`` writes the hand-off views into ``build/views/`` from the routed
 database, its extraction and the final DEF, and checks them against that DEF.
-A view is written again only when its inputs change in content.
+Each view is rebuilt only when its inputs change in content. ``make signoff``
+builds them too.
 
 .. list-table::
    :header-rows: 1
@@ -288,12 +806,47 @@ A view is written again only when its inputs change in content.
    * - ``mce_func_SS.lib``, ``mce_func_TT.lib``, ``mce_func_FF.lib``
      - timing model of the block in ``func``
      - chip timing with the block as one cell
-   * - ``mce_shift_SS.lib``, ``mce_shift_FF.lib``
+   * - ``mce_shift_SS.lib``, ``mce_shift_TT.lib``, ``mce_shift_FF.lib``
      - timing model of the block in ``shift``
      - chip timing of the scan shift
    * - ``mce_pins.csv``
      - every port with its direction, edge, layer and position
      - the chip's pin plan
+   * - ``mce_clock_report.rpt``
+     - per-lane skew report, written by the clock report at SS, TT and FF in
+       ``func`` and ``shift``: each clock's insertion delay and skew over its
+       sinks, the lane trees and capture spread, and the port margins
+     - clock balancing and port timing of the chip
+   * - ``mce_idle_power.txt``
+     - idle-power report: power at TT with the routed parasitics for the
+       bench's ``workload`` and ``idle`` runs on the final netlist, and idle
+       standard-cell power as a share of the full load's
+     - the chip's power budget
+
+The two reports are copied from their checks (``make clock-report-signoff``
+and ``make check-idle-power``), which run again only when their inputs
+change in content. The LEF and the SDCs carry neither of the writer's two
+leading comment lines, which name its version and its library files.
+
+The idle-gate check (``make check-idle-gates``) writes a third report,
+``build/checks/idle-power/idle-gates.txt``, which is not among the views. It
+gives each clock gate's output and each macro's enable over the bench's idle
+window on the final netlist, and every one must stay low.
+
+Committed views
+---------------
+
+The small views that the chip team reads first are committed in the folder
+``views/`` of the repository: ``mce.lef``, ``mce_func.sdc``,
+``mce_shift.sdc``, ``mce_pins.csv``, ``mce_clock_report.rpt`` and
+``mce_idle_power.txt``. ``make views-commit`` writes them there from
+``build/views/``. Sign-off compares the committed LEF, SDCs and pin order with
+those just built, and the view check (``scripts/check_views.py``) runs on the
+committed views as well as on the built ones.
+
+The Liberty models, the GDS, the netlist and the SPEF are built and not
+committed. The release section of the project overview gives each one's size
+and sha256.
 
 Timing models
 -------------
@@ -312,7 +865,7 @@ timing adds its own driver.
      - library corner
    * - ``mce_func_SS.lib``, ``mce_shift_SS.lib``
      - SS, 0.63 V, 100 C
-   * - ``mce_func_TT.lib``
+   * - ``mce_func_TT.lib``, ``mce_shift_TT.lib``
      - TT, 0.70 V, 25 C
    * - ``mce_func_FF.lib``, ``mce_shift_FF.lib``
      - FF, 0.77 V, 0 C
@@ -322,7 +875,7 @@ RC rules, and the fakeram macros have a single view that serves every corner.
 Figures that rest on them are estimates, the macro paths most of all.
 
 Each clock pin carries its insertion delay as the clock tree path, which is
-the figure that the chip balances its tree to (section Port timing). The
+the figure that the chip balances its tree to (section Insertion delay). The
 block's derates are in the models' setup and hold checks but not in the
 insertion delays or the clock-to-output arcs, so the chip's own derates apply
 to those. Clock uncertainty is the chip's to add.
@@ -389,28 +942,36 @@ straps' positions.
      - centre of the pin along its edge in microns, in x on the south and
        north edges and in y on the east and west edges
 
-Two reports go with the views. ``make views`` writes neither of them, and
-``make signoff`` writes both.
+Open items
+==========
 
-.. list-table::
-   :header-rows: 1
+Sign-off gives SIGNOFF OPEN on this layout: every check passes but the
+mutant bar, so the block is not signed off (sign-off run of commit e331e04,
+record 013). These items stay open:
 
-   * - report
-     - written by
-     - contents
-   * - ``build/flow/clocks/clock_report.rpt``
-     - ``make clock-report-signoff``
-     - per-lane skew report: each clock's insertion delay and skew over its
-       sinks, and for each lane the insertion from its clock pin and the
-       spread of data-minus-clock arrivals at its 25 capture flops, at SS,
-       TT and FF in ``func`` and ``shift``
-   * - ``build/checks/idle-power/report.txt``
-     - ``make check-idle-power``
-     - idle-power report: power at TT with the routed parasitics, for the
-       activity of the bench's ``workload`` and ``idle`` runs on the final
-       netlist, and idle standard-cell power as a share of the full load's
-   * - ``build/checks/idle-power/idle-gates.txt``
-     - ``make check-idle-gates``
-     - each clock gate's output and each macro's enable over the bench's idle
-       window on the final netlist, from the idle-power check's activity; every
-       one must stay low
+- The mutant bar. The benches catch 25 of 30 drawn mutants (83.3%) against
+  85%, and 17 of 20 in control logic (85%, against 70%). Two survivors change
+  only power (the capture buffer's host access held on, a lane clock gate's
+  test pin held at 1). The project's idle-gate check stands in for them,
+  since it shows the idle state that both break. The other three change no
+  port by hand analysis. The check's proofs of all five end on their CPU
+  limit (records 013 and 014).
+- The fakeram macros have typical-only views, one for every corner. Every
+  figure that touches them is an estimate: the macro setup and hold paths
+  (the second-worst hold path at FF ends at a capture macro, 13.8 ps), the
+  96.0 mW of macro power, and the IR drop, whose worst points are macro supply
+  pins.
+- The idle-power check samples three 20 us slices in the first 240 us of the
+  1.09 ms solve. Slices at 237, 600 and 964 us, run by hand outside the check,
+  gave standard-cell power within 1.4% of the judged figure and an idle share
+  of 6.7% each (record 013), but each slice still covers only 20 us. The
+  idle-gate check likewise reads one 20 us idle window.
+- The feedback ADC must confirm the lane sample order: lane 0 carries samples
+  4k and 4k + 1, lane 1 carries 4k + 2 and 4k + 3, bits 11:0 the earlier one
+  (section Pins). No setting in the block corrects another order.
+- The hold margin for flat chip timing rests on a loss of 4 to 6 ps that was
+  not measured on this block (section Hold left for flat chip timing).
+- Sign-off's mean ``hclk`` arrival is 5.7 to 6.1 ps later than the clock
+  report's on the flow extraction, and the cause was not traced.
+- The LEF has no antenna figures and has not been placed in a chip
+  floorplan (run record on the hand-off views).
