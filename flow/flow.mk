@@ -213,3 +213,4 @@ scan-table: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
 	cp $(FLOW_BUILD)/scan_stitch/scan_chains.rst runs/scan-chains.rst
 -include flow/views.mk
 -include flow/closure.mk
+-include flow/pictures.mk

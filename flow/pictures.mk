@@ -1,0 +1,39 @@
+# LAYOUT PICTURES
+# Both pictures are drawn from the final DEF as it stands. The target never
+# rebuilds the layout, because that would start the whole flow: it stops on a
+# missing DEF instead, and make final writes one.
+PICTURES := build/pictures
+PICTURE_DEF ?= build/flow/final/mce.def
+PICTURE_LEF_LIST ?= build/flow/final/lef_files.txt
+PICTURE_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: layout-pictures layout-picture-routed layout-picture-units
+
+layout-pictures: layout-picture-routed layout-picture-units
+
+# $(call picture_inputs,FILES)
+picture_inputs = for input in $(1); do test -s $$input || { echo "missing input $$input"; exit 1; }; done
+
+# Drawn three times finer than it is kept, since the viewer leaves out cells
+# under a pixel, then averaged down to stay under 3 MB.
+layout-picture-routed:
+	$(call picture_inputs,$(PICTURE_DEF) flow/settings.tcl flow/libraries.tcl)
+	mkdir -p $(PICTURES)
+	rm -f $(PICTURES)/routed-full.png $(PICTURES)/layout-routed-large.png
+	FLOW_DIR=flow PICTURE_DEF=$(PICTURE_DEF) PICTURE_IMAGE=$(PICTURES)/routed-full.png PICTURE_WIDTH=4800 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(PICTURES)/routed.log 2>&1 \
+	  || { tail -20 $(PICTURES)/routed.log; exit 1; }
+	test -s $(PICTURES)/routed-full.png || { echo "save_image wrote no picture, see $(PICTURES)/routed.log"; exit 1; }
+	python3 scripts/shrink_image.py $(PICTURES)/routed-full.png $(PICTURES)/layout-routed-large.png --factor 3
+	python3 scripts/png_note.py $(PICTURES)/layout-routed-large.png --script flow/routed_picture.tcl --source $(PICTURE_DEF)
+	mv $(PICTURES)/layout-routed-large.png doc/layout-routed-large.png
+
+layout-picture-units:
+	$(call picture_inputs,$(PICTURE_DEF) $(PICTURE_LEF_LIST))
+	test -n "$(PICTURE_PYTHON)" || { echo "set PYTHON_EXE to a Python with the klayout module"; exit 1; }
+	mkdir -p $(PICTURES)
+	rm -f $(PICTURES)/layout-units.png
+	$(PICTURE_PYTHON) scripts/unit_picture.py --def $(PICTURE_DEF) --lef-list $(PICTURE_LEF_LIST) \
+	  --out $(PICTURES)/layout-units.png --summary $(PICTURES)/units.txt
+	test -s $(PICTURES)/layout-units.png || { echo "save_image wrote no picture"; exit 1; }
+	mv $(PICTURES)/layout-units.png doc/layout-units.png
