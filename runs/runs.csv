@@ -25,3 +25,4 @@ route,503fb04,6,100584,14523.7,15.1,0.0,13.7,0,0,"RTL change for the sign-off re
 signoff,be4f4e7,6,93759,14324.6,23.6,,13.7,,0,"make signoff on eight jobs: SIGNOFF OPEN, 27 passed, mutants 25 of 30 open; rtl pairs every register after the RTL change of 503fb04; DRC clean beyond 53240 stock markers; IR 1.70% (record 011)"
 signoff,97391db,6,93759,14324.6,23.6,,13.7,,0,"make signoff on a clean clone, eight jobs: SIGNOFF OPEN, 27 passed, mutants 25 of 30 open; DEF and netlist byte-identical to be4f4e7, same figures; every project check passes, idle gates on ee28656 (record 012)"
 signoff,e331e04,6,93759,14324.6,23.6,,13.7,,0,"make signoff on a clean clone of the landed head, eight jobs: SIGNOFF OPEN, 27 passed, mutants 25 of 30 open; DEF and netlist byte-identical to be4f4e7; every proof at 20 s CPU, also at patience 8 (record 013)"
+signoff,d1e5969,6,93759,14324.6,23.6,,13.7,,0,"make signoff and make views on a clean clone of release 1.0, eight jobs: SIGNOFF OPEN, 28 passed with rebuilt and the die-area goal, mutants 25 of 30 open; DEF byte-identical to be4f4e7; committed views equal to those built (record 016)"
