@@ -71,10 +71,11 @@ trees balance against and that the port budgets count from (section Port
 timing).
 
 The figures come from the clock report on the routed layout with the flow
-extraction (``make clock-report-signoff``, one session a corner and mode).
+extraction (``make clock-report-signoff``, one session a corner and mode), as
+the release run of record 016 wrote it into ``views/mce_clock_report.rpt``.
 ``func`` and ``shift`` gave identical arrivals at every corner. The last
 column is sign-off's mean clock arrival, from sign-off's own extraction
-(sign-off run of commit e331e04, record 013).
+(release sign-off run of commit d1e5969, record 016).
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +558,7 @@ Hold left for flat chip timing
 Block-internal hold has been seen 4 to 6 ps worse when a block is timed flat in
 the chip than when it is timed alone with this kit. That was not measured on
 this block. The block's worst internal hold is 13.7 ps at FF, the same in
-``func`` and ``shift`` (sign-off run of commit e331e04, record 013). Its paths
+``func`` and ``shift`` (release sign-off run of commit d1e5969, record 016). Its paths
 at FF are:
 
 .. list-table::
@@ -694,7 +695,7 @@ block's and must fit in the chip's share of its total budget.
      - supply pin of a lane 4 macro (``u_solver.g_lane[4].u_lane.u_bank_b``)
        at x = 107.2, y = 130.9 um, in the upper macro row
 
-These are from the sign-off run of commit e331e04, record 013. Among the
+These are from the release sign-off run of commit d1e5969, record 016. Among the
 standard cells the worst drop is 6.7 mV on ``VDD`` (x = 214.8, y = 30.0 um,
 in the channel of lane 2's macro pair) and 8.4 mV on ``VSS`` (x = 145.8,
 y = 151.7 um, in the top row).
@@ -708,13 +709,13 @@ Power and IR drop were analysed at ``LANES`` = 6 only.
 
 The project's idle-power check measures the idle standard-cell power on the
 bench's ``idle`` run at 2.89 mW, 6.8% of the 42.80 mW under full load, from
-three 20 us slices of the solve (record 013).
+three 20 us slices of the solve (records 013 and 016).
 
 Lane count
 ==========
 
 The block is built with ``LANES`` = 6, and ``BUILD[3:0]`` reads 6. The
-top-level bench also passes at ``LANES`` = 9 (record 013). Another value
+top-level bench also passes at ``LANES`` = 9 (records 013 and 016). Another value
 changes the macro count, the cell count, the update time and the outline, so
 every view must be built again. The ports stay the same.
 
@@ -946,8 +947,8 @@ Open items
 ==========
 
 Sign-off gives SIGNOFF OPEN on this layout: every check passes but the
-mutant bar, so the block is not signed off (sign-off run of commit e331e04,
-record 013). These items stay open:
+mutant bar, so the block is not signed off (release sign-off run of commit d1e5969,
+record 016). These items stay open:
 
 - The mutant bar. The benches catch 25 of 30 drawn mutants (83.3%) against
   85%, and 17 of 20 in control logic (85%, against 70%). Two survivors change
@@ -975,3 +976,9 @@ record 013). These items stay open:
   report's on the flow extraction, and the cause was not traced.
 - The LEF has no antenna figures and has not been placed in a chip
   floorplan (run record on the hand-off views).
+- No region holds the register block, and the placer put it with the core
+  control at the west end of the middle band, about 250 um from its AHB-Lite
+  pins on the east edge. The pins stay where section Pins gives them, and the
+  AHB-Lite inputs keep at least 1,015.8 ps of setup and 117.6 ps of hold
+  margin (section Margins at the ports), but the paths cross the die (run
+  record on the closure evidence).
