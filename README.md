@@ -11,13 +11,17 @@ source-synchronous feedback lanes.
 
 ![Routed layout](doc/layout-routed.png)
 
+Larger pictures: [the routed block](doc/layout-routed-large.png) and
+[the placement coloured by unit, with the clk_core tree](doc/layout-units.png),
+both from `make layout-pictures` on the release layout.
+
 The design is **not signed off**. The whole sign-off run gives SIGNOFF OPEN:
 every check passes but the mutant bar, which stays listed in
-`signoff/pending` with a `tool:` reason (see Status). The
-figures below come from `make signoff` on a clean clone of commit `e331e04`
-(record 013), which also ran every project check beside it. Its layout is
-byte for byte that of the runs on commits `be4f4e7` and `97391db` (records
-011 and 012), and `runs/signoff.csv` holds the same figures from all three.
+`signoff/pending` with a `tool:` reason (see Status). The figures below come
+from `make signoff` on a clean clone of commit `d1e5969`, release 1.0 (record
+016), which also ran every project check and wrote the views beside it. Its
+layout is byte for byte that of the sign-off runs of records 011 to 013, and
+`runs/signoff.csv` holds the same figures from all four.
 
 The RTL was frozen at commit `44882b7`, with the outline derived in the
 specification (section Sizes and margins): a 2:1 die of 311.04 x 155.52 um
@@ -44,8 +48,8 @@ changed the RTL once after the freeze, for the sign-off register check
 | starting utilization | 54% | 54.1% with taps and macros | project check, final DEF | met |
 | line and branch coverage | ≥ 90% | 99.1% of lines, 96.2% of branches | sign-off | met |
 | mutants caught, all and control | ≥ 85%, ≥ 70% | 83.3% (25 of 30), 85% (17 of 20) | sign-off | open; two survivors are of kinds that the check sets aside (see Status) |
-| size | about 52,000 cells, an estimate; locked ceiling 104,000 | 81,314 synthesized and 93,759 placed cells (with clock, repair and hold buffers), 17 macros at LANES 6 | sign-off of `e331e04` (record 013) | met; the specification corrects the planned size to the LANES 6 count (section Size, DR-24) |
-| die area, outline at RTL freeze | ≤ 48,373 um2 | 48,372.9 um2 (311.04 x 155.52 um) | sign-off of `e331e04` (record 013) | met |
+| size | about 52,000 cells, an estimate; locked ceiling 104,000 | 81,314 synthesized and 93,759 placed cells (with clock, repair and hold buffers), 17 macros at LANES 6 | sign-off of `d1e5969` (record 016) | met; the specification corrects the planned size to the LANES 6 count (section Size, DR-24) |
+| die area, outline at RTL freeze | ≤ 48,373 um2 | 48,372.9 um2 (311.04 x 155.52 um) | sign-off of `d1e5969` (record 016) | met |
 
 ## Status
 
@@ -72,7 +76,15 @@ Closed:
   (per-lane skew report), idle power, clock gates and macros stopped over the
   idle window, and code-to-drive latency. Each fails on its broken case in
   `tests/cases/`.
-- Hand-off views (`make views`).
+- Hand-off views (`make views`), with the small ones committed in `views/`
+  and compared by sign-off with those just built, and the integration notes:
+  each clock's insertion delay at every corner, the margins at the ports, the
+  hold left for the chip's flat timing, the supply straps and IR drop per rail
+  (`doc/integration.rst`).
+- Evidence of closure: the worst setup and hold paths of every mode and clock
+  with their wire share, the crossing bounds, clock slews and IR points, and
+  what limits timing, power and area now (record 015), with pictures of the
+  routed block and of the placement by unit.
 
 Open (each is listed in `signoff/pending`):
 
@@ -103,10 +115,54 @@ Known weaknesses:
   but sign-off's mutant bar counts only the benches, which see ports.
 - Figures that touch the fakeram macros (their timing, power and IR) rest on
   typical-only views and are estimates.
+- The floorplan departs from the specification's floorplan paragraph in one
+  place: no region holds the register block, and the placer put it with the
+  core control at the west end of the middle band, not at the east edge with
+  its AHB-Lite pins. Those paths cross the die and keep at least 1,015.8 ps of
+  setup and 117.6 ps of hold margin at the inputs. Some lanes' logic also
+  lies away from their macros (record 015, and the placement picture).
+- The merged GDS carries its write dates, so its sha256 changes with every
+  build although its content does not (record 016).
 
 The block is flat, so flat timing across a hierarchy does not apply. The flow
 has no post-route ECO stage, because sign-off finds no timing, slew,
-capacitance, fanout or router violation on the routed database (record 013).
+capacitance, fanout or router violation on the routed database (records 013
+and 016).
+
+## Release 1.0
+
+Release 1.0 is commit `d1e5969`, handed to chip integration with the layout
+that the sign-off runs of records 011 to 013 and 016 judged (final DEF sha256
+`ea420df45cf10063`). `make signoff` on a clean clone of that commit gives
+SIGNOFF OPEN, 28 checks passed, with the mutant bar open (25 of 30 mutants
+caught against 85%), so the block is **not signed off**. Every project check and the view check pass in that run
+(record 016).
+
+| view | where | from |
+|---|---|---|
+| `mce.lef`, `mce_func.sdc`, `mce_shift.sdc`, `mce_pins.csv` | committed in `views/`, and built in `build/views/` | `make views`; sign-off compares the committed ones with those built |
+| `mce_clock_report.rpt` (per-lane skew report), `mce_idle_power.txt` (idle-power report) | committed in `views/`, and built in `build/views/` | the clock report and the idle-power check, copied by `make views` |
+| `mce.gds`, `mce.v`, `mce.spef`, Liberty models `mce_{func,shift}_{SS,TT,FF}.lib` | built in `build/views/` | `make views`, one corner a session for each model |
+
+The built views of the release run (record 016), which are not committed:
+
+| file | bytes | sha256 |
+|---|---|---|
+| `mce.gds` | 131,772,320 | `9e91cf1e0e933446a4c8e25acb0dcad63d6eebda4ffb076cbdcf9fb373ee8417` |
+| `mce.v` | 12,750,914 | `6ba2936e721b23f38755f98596a05a3c7b44ae5a8d5247fb3cebc262f394fd1e` |
+| `mce.spef` | 123,151,928 | `d5e4cdc653aa46643d8f29135b6e1abe3d8c12831ff8027330b033979126dd99` |
+| `mce_func_SS.lib` | 2,622,012 | `b230b28b1d34a232db885575856bf9734a610aa23020447433dc04255250d31b` |
+| `mce_func_TT.lib` | 2,596,605 | `6910b065c29aa139fff3fb1ea30800df6e4a69ad9da8962364b8782d5ba336e9` |
+| `mce_func_FF.lib` | 2,650,825 | `e87a93b2491d2bfd8a2bffabfd3c82b5ae6cf112c55149bee26f4a1856c1c9f3` |
+| `mce_shift_SS.lib` | 2,673,624 | `093a1b0b282a44a24582d396bf7f923801b9913a7173b5257d92e203ce685b9b` |
+| `mce_shift_TT.lib` | 2,650,216 | `53aa7b1d181cde59befa22cd90c72bc0e36cad3cc850711448f25eb2e89961eb` |
+| `mce_shift_FF.lib` | 2,699,046 | `83c61a45e598ee0499f6b8096912d1d45ae500132aaf704ad8ef7562cd5865d2` |
+
+The GDS carries its write dates, so a rebuild gives another sha256 for the same
+content. The integration notes (`doc/integration.rst`) give the clocks, ports,
+margins, supplies and scan chains, and the open items of the release.
+`make signoff` on main rebuilds this layout until a later release replaces it
+and says so.
 
 ## Use
 
@@ -119,13 +175,16 @@ checks, the reference model's tests, the project checks on their broken cases,
 and `make ci`: synthesis, the flow through global placement with scan
 stitching, equivalence of that netlist to the RTL, the early sign-off on the
 placed DEF, and the floorplan and scan check. On a clean clone of commit
-`b08706b` it passed in 16 minutes, with the sign-off step beside the others
-(record 014).
+`d1e5969` (release 1.0) it passed in 16 minutes, with the sign-off step
+beside the others (record 016).
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds everything from a clean checkout to the merged GDS, runs the whole sign-off with `--record` (figures into `runs/signoff.csv`) and, beside it, the project checks on the final netlist and DEF (`make signoff-checks`) |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner, pin order |
+| `make signoff` | rebuilds everything from a clean checkout to the merged GDS and the views, runs the whole sign-off with `--record` (figures into `runs/signoff.csv`), beside it the project checks on the final netlist and DEF (`make signoff-checks`) and `make views`, and after it the closure excerpts |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner, pin order, per-lane skew report and idle-power report, each checked, the committed ones too |
+| `make views-commit` | copies the small views (LEF, SDCs, pin order, both reports) into `views/` |
+| `make closure-excerpts` | worst path of each mode, clock and check from a whole sign-off run, with its wire share, into `build/closure/excerpts.rst` |
+| `make layout-pictures` | the large routed picture and the placement picture by unit, into `doc/` |
 | `make clock-report-signoff` | per-lane skew report, `build/flow/clocks/clock_report.rpt` |
 | `make check-idle-power` | idle-power report, `build/checks/idle-power/report.txt` |
 | `make check-idle-gates` | clock gates and macros over the idle window, `build/checks/idle-power/idle-gates.txt` (runs the idle-power check first) |
@@ -149,7 +208,8 @@ tools, their versions and which of them runs each step are in
 | `tb/` | top-level testbench |
 | `model/` | reference model, study, vector generator and their tests |
 | `constraints/` | SDC per mode |
-| `flow/` | layout stages, settings, view writer and make rules |
+| `flow/` | layout stages, settings, view writer, picture and path scripts, and make rules |
+| `views/` | committed hand-off views (generated by `make views-commit`) |
 | `scripts/` | project checks and report scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `tests/cases/` | test inputs written by the project, and broken cases |
