@@ -160,7 +160,9 @@ Test command
     OPEN  mutants      1 of 2 items passed, 949 s
 
 An earlier run of the test command on commit 8680622, beside other work,
-took 17 min 21 s and gave the same verdicts.
+took 17 min 21 s and gave the same verdicts. After the release, the picture
+scripts were joined into one and the documents brought up to date, and the
+test command passed again on a clean clone of commit 9180aaf in 16 min 22 s.
 
 What was not run
 ================
