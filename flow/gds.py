@@ -57,8 +57,11 @@ if missing:
     raise RuntimeError("no layout for cells " + " ".join(missing))
 
 # OUTPUT
+# The date records are written as zero, so that one layout always gives the
+# same file and the same sha256.
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
 layout.write(gds_file, save_options)
 print(f"GDS: top cell {top.name}, {len(used)} masters, {top.child_instances()} instances, "
       f"black boxes {' '.join(boxes) or 'none'}")
