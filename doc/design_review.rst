@@ -7,7 +7,8 @@ fault below was shown on a concrete case, and the plan was changed to remove
 it. The specification and the interface description carry every fix.
 DR-01 to DR-15 come from the first review of the plan. DR-16 to DR-21 come
 from a second review of the revised plan. DR-22 to DR-24 were found later, in
-the model study and the first synthesis and placement.
+the model study and the first synthesis and placement. DR-25 to DR-28 come from
+a review of the floorplan as redrawn for six lanes, before its first layout.
 
 Bench runs are named by their ``+test`` argument. The model study is
 ``model/study.py``. A result reads "not yet run" until that test or run has
@@ -279,6 +280,52 @@ been carried out on the design.
        corrected to the synthesized one.
      - synthesis by lane count
      - 81,513 cells at L = 6 (runs, synthesis by lane count)
+   * - DR-25
+     - The first redraw kept 18 um pair channels, a 50.5 um west strip and
+       the weight macro in the band of lanes 1 and 4. Lane 0's column then
+       holds 994 um2 at 62% (40% in its channel) for about 1,380 um2 of
+       lane, and lanes 1 and 4 hold 839 um2. Between the capture pairs and
+       the east strip, 10,458 um2 of cells meet 7,884 um2 of room, while
+       the west strip and capture column are 10% full.
+     - serious
+     - The west strip is cut to its 16 um minimum and the spare width widens
+       the four pair channels to 24.08 um. The south band is 14 um, not 16.
+       The 40% limit covers only 6 um along each pin edge. The central
+       channel is 40 um wide and holds the weight macro at the lower row's
+       level, out of the lanes' columns.
+     - placement of record 017: region fill as the placer reports it, and
+       the unit centroid check
+     - lanes fill their boxes to about 70% after the scan swap (record 017)
+   * - DR-26
+     - The core clock estimate kept the first outline's 72.5 um climb. From
+       the pin at x = 179.92 um to the die centre and on to the far drive
+       registers is about 321 um, six 60 um stages and a leaf: 374 ps in
+       LVT against 350 ps.
+     - moderate
+     - The estimate is restated for this outline, with the measured tree of
+       release 1.0 (310.5 ps at SS on the same pin) as the reason that
+       longer stages meet it. The clock report judges each tree.
+     - clock report on the final layout, every corner and mode
+     - not yet run on the new layout
+   * - DR-27
+     - The pair-channel minimum was 14 um from macro edge to macro edge in
+       the settings, which leaves 10 um of rows, while the plan asked for 14
+       um of rows. With 18 um, L = 7 and 8 need 335.88 um of core and do not
+       fit 306.72 um, though the table said they did.
+     - moderate
+     - The minimum is 18 um from macro edge to macro edge, and the table
+       shows that only L = 6 fits this outline.
+     - floorplan check (pair channels at least 18 um)
+     - pair channels of 24.08 um (floorplan check, placed DEF)
+   * - DR-28
+     - There are 113 code pins, not 114, and ``clk_core`` stands at 179.92
+       um, not 180.40. Pair widths, grid points and the layer of the code
+       wires over lane 4's macro were stated wrongly.
+     - minor
+     - The figures are taken from the floorplan script's own report and the
+       pin order, and the code wires run on M5 and M6.
+     - floorplan report and the pin order file
+     - the pin order is byte for byte that of release 1.0
 
 Zero-delay simulation cannot make the toggle of DR-20 overtake its in-reset
 flag. The reset runs show that the receivers follow the rule, and the

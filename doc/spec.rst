@@ -589,11 +589,11 @@ low in ``func`` as they are in the RTL.
 
 The floorplan, the clock trees, the power grid and the threshold plan follow
 the architecture: a 2:1 die; a south band with decoder stages 3 and 4 and the
-tables; a macro-free central channel; two macro rows of mirrored lane pairs
-facing channels with 14 um of rows; a middle band for the lane datapaths and
-the solver centre; the capture front ends on the west edge and the register
-block on the east edge; signals on M1 to M7 and an M8/M9 mesh whose M9 straps
-are the supply pins.
+tables; a central channel that holds no macro but the weight macro; two macro
+rows of mirrored lane pairs facing channels with at least 14 um of rows; a
+middle band for the lane datapaths and the solver centre; the capture front
+ends on the west edge and the register block on the east edge; signals on M1
+to M7 and an M8/M9 mesh whose M9 straps are the supply pins.
 
 Sizes and margins
 =================
@@ -824,11 +824,14 @@ Core clock tree
      - 31
 
 The farthest sinks are the drive registers at the ends of the south band. From
-the south-centre pin the tree climbs 72.5 um to its root at the die centre and
-then runs about 210 um to those corners. The path is about 280 um of wire, or
-five repeated stages and a leaf stage behind the unit gate. That comes to about
-400 ps in RVT and 325 ps in LVT, against the 350 ps limit. The shortest gated
-branches (about 40 um) have two or three stages fewer than the 210 um ones,
+the clock pin at x = 179.92 um the tree climbs about 102 um to its root near
+the die centre (155.5, 77.8 um) and then runs about 219 um to those corners, so
+the path is about 321 um of wire. At 60 um a stage that is six repeated stages
+and a leaf stage behind the unit gate, about 374 ps in LVT and 461 ps in RVT,
+over the 350 ps limit. The tree therefore needs longer stages than the table's,
+and the tree builder's own spacing gave 310.5 ps at SS on this outline and pin
+in release 1.0. The shortest gated branches (about 40 um) have two or three
+stages fewer than the longest ones,
 which is 100 to 150 ps in LVT against the 80 ps skew limit, so they are padded
 to the decoder branch's latency. The wire values are those of M5 (19.3 ohm/um
 and 0.172 fF/um) rather than the platform's default clock estimate. The tree
@@ -837,39 +840,13 @@ run replaces these estimates with measured figures.
 Floorplan
 ---------
 
-.. list-table::
-   :header-rows: 1
-
-   * - band, south to north
-     - height (um)
-   * - south band
-     - 16
-   * - lower macro row
-     - 42
-   * - middle band
-     - 35
-   * - upper macro row
-     - 42
-   * - halos, 2 um above and below each row
-     - 8
-   * - total
-     - 143
-
-This leaves 2 um of the 145 um core height.
-
-A lane or capture pair is two macros whose pin edges face a channel. The
-channel needs 14 um of rows between the two 2 um halos, since shorter rows get
-no taps, so the pin edges are 18 um apart and a pair is 2 x 16.72 + 18 =
-51.44 um wide. Pairs abut back to back. The busiest macro row holds a capture
-pair and ceil(L / 2) lanes, and the 30 um central channel takes the halos that
-face it.
-
-The starting utilization counts the synthesized cells with scan, the taps and
-all macros against the core area, and is 54%. The core is a 2:1 rectangle, so
-a filled area A gives a core height of sqrt(A / 0.54 / 2). The first outline of
-290 x 145 um at L = 8 holds 22,707 um2, which leaves 8,301 um2 for cells and
-taps, or 0.147 um2 a cell at the planned 56,500 cells. With that density and
-the planned counts:
+The outline was sized before the rows were drawn. The starting utilization
+counts the synthesized cells with scan, the taps and all macros against the
+core area, and is 54%. The core is a 2:1 rectangle, so a filled area A gives a
+core height of sqrt(A / 0.54 / 2). The first outline of 290 x 145 um at L = 8
+holds 22,707 um2, which leaves 8,301 um2 for cells and taps, or 0.147 um2 a
+cell at the planned 56,500 cells. With that density and the planned counts,
+the first arrangement of five pairs in the busiest row fitted only L = 8:
 
 .. list-table::
    :header-rows: 1
@@ -877,39 +854,35 @@ the planned counts:
    * - L
      - cells (plan)
      - core (um)
-     - busiest row (um)
+     - busiest row, five pairs (um)
      - width left (um)
-     - height left (um)
    * - 6
      - 47,500
      - 262 x 131
      - 235.8
      - 26.5
-     - -11.9
    * - 7
      - 52,000
      - 277 x 138
      - 287.2
      - -10.7
-     - -4.8
    * - 8
      - 56,500
      - 290 x 145
      - 287.2
      - 2.8
-     - 2.0
    * - 9
      - 61,000
      - 303 x 151
      - 338.6
      - -35.7
-     - 8.5
 
-Only L = 8 fits these bands and rows, and even there the rows leave the west
-and east strips no width, so the lane front ends and the register bank have to
-sit in the middle or south band at the die edge. For any other L the rows and
-bands are redrawn before the outline is fixed, because the 54% and the 2:1
-shape are requirements and the arrangement is not.
+The 54% and the 2:1 shape are requirements and the arrangement is not, so the
+outline is fixed from the netlist and the rows are drawn for the L that it
+has.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
 
 The outline is fixed at RTL freeze from the synthesized netlist of the freeze
 commit. At L = 6 that netlist has 81,237 cells of 11,991.5 um2. Scan twins add
@@ -930,10 +903,227 @@ commit. At L = 6 that netlist has 81,237 cells of 11,991.5 um2. Scan twins add
    * - utilization with scan twins and taps
      - 54.1%
 
-Three lane pairs west of the central channel and two east of it, with the
-capture pairs, need a core at least 305.88 um wide, so the rows fit. The
-floorplan holds this outline, and stops on a later netlist that would fill it
-more than 4 points away from 54%.
+The floorplan holds this outline, and stops on a later netlist that would fill
+it more than 4 points away from 54%. The pins were placed with the first
+layout of this outline and are fixed with it (see the interface description).
+``clk_core`` and ``rst_core_n`` stand at x = 179.92 and 180.92 um on the south
+edge, and the 113 code pins (112 data bits and ``code_valid``) run from x =
+165.52 to 195.28 um on the north edge.
+
+Bands
+~~~~~
+
+Coordinates are die coordinates in um, west to east and south to north. The
+macro rows start on the 2.16 um grid on which rows and M4 tracks coincide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, south to north
+     - y (um)
+     - height (um)
+   * - south band (decoder stages 3 and 4, tables, drive registers)
+     - 2.16 to 16.16
+     - 14.00
+   * - halo and grid
+     - 16.16 to 19.44
+     - 3.28
+   * - lower macro row
+     - 19.44 to 61.44
+     - 42.00
+   * - halo
+     - 61.44 to 63.44
+     - 2.00
+   * - middle band
+     - 63.44 to 108.16
+     - 44.72
+   * - halo
+     - 108.16 to 110.16
+     - 2.00
+   * - upper macro row
+     - 110.16 to 152.16
+     - 42.00
+   * - to the north core edge
+     - 152.16 to 153.36
+     - 1.20
+
+The middle band is split at y = 85.59 um. Its lower half belongs to the lower
+row's lanes and its upper half to the upper row's. The decoder takes about
+1,540 um2 of the south band's 4,294 um2, so 14 um leaves it at 36%.
+
+Macro rows
+~~~~~~~~~~
+
+A lane or capture pair is two macros whose pin edges face a channel. The
+channel needs 14 um of rows between its two 2 um halos, since shorter rows get
+no taps, so the pin edges are at least 18 um apart and a pair is at least
+2 x 16.74 + 18 = 51.48 um wide (16.74 um is the macro width on the 0.054 um
+site grid). Pairs on one side of the central channel stand 2.16 um apart,
+because abutting pairs broke M4 spacing.
+
+The block has L + 2 pairs: the capture codes, the capture samples and one for
+each lane. The lower row takes ceil((L + 2) / 2) of them and the upper row the
+rest. In each row the west side takes the larger half and the east side the
+rest. The capture pair stands at the west end of its row, samples in the lower
+row and codes in the upper, so that it faces the lane front ends. Lanes fill
+the lower row and then the upper row, each from west to east. The macro script
+derives the rows from the lane count that it finds in the netlist, and stops
+when they do not fit the core. The least width counts both 16 um strips, the
+pairs at 51.48 um, the gaps and the 40 um central channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - pairs, lower row (west + east)
+     - pairs, upper row (west + east)
+     - least core width (um)
+     - against 306.72 um
+   * - 6
+     - 2 + 2
+     - 2 + 2
+     - 282.24
+     - fits, 24.48 um to spare
+   * - 7
+     - 3 + 2
+     - 2 + 2
+     - 335.88
+     - 29.16 um short
+   * - 8
+     - 3 + 2
+     - 3 + 2
+     - 335.88
+     - 29.16 um short
+   * - 9
+     - 3 + 3
+     - 3 + 2
+     - 389.52
+     - 82.80 um short
+
+Any L but 6 therefore needs a new outline, as its cell count does too. At L = 6
+the spare width widens each pair channel to 24.08 um on the site grid, which
+gives 20.08 um of rows after both halos, and the strips keep their 16 um. The
+central channel then stands at the middle of the core, 24 um west of the clock
+pin. The columns at L = 6 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x (um)
+     - width (um)
+     - lower row
+     - upper row
+   * - west strip
+     - 2.16 to 18.25
+     - 16.09
+     - lane 1 front end, capture column
+     - lane 0 front end, capture column
+   * - west outer pair
+     - 18.25 to 75.80
+     - 57.54
+     - capture samples
+     - capture codes
+   * - west inner pair
+     - 77.98 to 135.52
+     - 57.54
+     - lane 0
+     - lane 3
+   * - central channel
+     - 135.54 to 175.54
+     - 40.00
+     - selector, weight macro, clock trunk
+     - code input registers
+   * - east inner pair
+     - 175.55 to 233.10
+     - 57.54
+     - lane 1
+     - lane 4
+   * - east outer pair
+     - 235.28 to 292.82
+     - 57.54
+     - lane 2
+     - lane 5
+   * - east strip
+     - 292.82 to 308.88
+     - 16.06
+     - core control
+     - register block
+
+The weight macro (16.72 x 21.6 um) stands in the central channel at x =
+158.60 and y = 38.88 um, so that its top is near the lower row's. It stands
+0.22 um (four sites) from lane 1's first macro, inside both halos, so that no
+short rows lie between them. It is in R0, with its pins facing west. Standing there rather than in the band, it
+leaves the band's M2 and M4 tracks to the routes between the solver centre and
+the lanes east of the channel. The code pins east of
+x = 175.54 um stand over lane 4's first macro. Their wires run south on M5
+over the macro and reach the code input registers in the channel on M6.
+
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit is placed by the data that it exchanges. A region holds the unit's
+named cells (the registers and instantiated cells that synthesis names after
+the unit) and the unnamed logic that serves only them. The placer treats every
+region as a fence, closed to the cells of other regions and of none, so the
+regions guide the first global placement only. They are then removed, and an
+incremental placement shortens the nets between units from there, with the
+channel density limits still in force. Each unit keeps its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - region (um)
+     - cells at the floorplan (um2)
+     - reason
+   * - decoder stages 3 and 4, tables, drive registers
+     - south band, 306.72 x 14.00
+     - 1,537
+     - 632 drive pins on the south edge, segment s against its pins
+   * - lane front ends
+     - west strip, 10.09 x 75.60 each, lane 0 in the upper half and lane 1 in
+       the lower
+     - 243 each
+     - their pins on the west edge, centred at y = 116.4 and 38.7 um
+   * - solver lane k
+     - its pair's column, 58.6 wide, from its row's macros to the middle of
+       the band
+     - about 1,200 each
+     - each lane reads and writes only its own two macros, and takes k and
+       the column sum from the centre
+   * - solver centre (adder tree, k broadcast, reciprocal, error former,
+       sequencer, weight update)
+     - central channel from the band to 12 um under the north edge,
+       40.00 x 77.92
+     - 1,362
+     - it gathers a term from every lane and broadcasts to all of them
+   * - selector
+     - foot of the central channel west of the weight macro, 21.06 x 27.54
+     - 289
+     - it reads the weight macro beside it and writes the remap tables in
+       the south band below
+   * - register block
+     - east strip, centred on the AHB-Lite pins, 14.06 x 32.94
+     - 231
+     - its AHB-Lite ports
+   * - core control
+     - east strip, south of the register block, 14.06 x 22.95
+     - 159
+     - its handshakes with the register block
+   * - core reset synchronizer
+     - 6 x 4 box on the die's centre line in the channel, under the band
+     - 1
+     - it resets every core flop in one cycle
+
+The register block, the core control and the selector get boxes sized for half
+their cells' area, and the other boxes follow the rows. A lane's box holds
+about 2,300 um2 of rows beside its macros and halos, so the lane fills it to
+about 70% after the scan swap. The capture logic, the code input registers and
+the solver's pair fetch have no region, and are placed by their nets. Each
+pair channel keeps a 6 um strip along each pin edge at 40% for the macro
+interface registers and their hold buffers, and so does the weight macro's pin
+edge.
 
 Reset length
 ------------
