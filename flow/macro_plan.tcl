@@ -47,18 +47,27 @@ if {[llength $capture_code] != 2 || [llength $capture_sample] != 2 || [llength $
 puts "MACROS: $lanes solver lanes, [expr {4 + 2 * $lanes + 1}] macros"
 
 # PAIRS BY ROW AND SIDE
-# Each pair is listed west to east. The first macro of a pair is mirrored (MY) so
-# that both pin edges face the pair's channel.
+# The lower row takes the larger half of the L + 2 pairs, and the west side of
+# each row the larger half of its pairs. The capture pair stands at the west
+# end of its row, and the lanes fill the lower row and then the upper, each
+# from west to east. Each pair is listed west to east. The first macro of a
+# pair is mirrored (MY) so that both pin edges face the pair's channel.
 proc by_name {insts} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
 }
-set lane_slots {0 {lower west} 1 {lower west} 2 {lower east} 3 {lower east}
-                4 {upper west} 5 {upper west} 6 {upper east} 7 {upper east} 8 {lower east}}
-set pairs [dict create {lower west} [list [list capture_sample {*}[by_name $capture_sample]]] \
-                       {upper west} [list [list capture_code {*}[by_name $capture_code]]] \
-                       {lower east} {} {upper east} {}]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  dict lappend pairs [dict get $lane_slots $lane] [list lane$lane {*}[by_name [dict get $lane_macros $lane]]]
+set pair_count [expr {$lanes + 2}]
+set pairs [dict create]
+set lane 0
+foreach row {lower upper} row_count [list [expr {($pair_count + 1) / 2}] [expr {$pair_count / 2}]] \
+    capture [list [list capture_sample {*}[by_name $capture_sample]] [list capture_code {*}[by_name $capture_code]]] {
+  set row_pairs [list $capture]
+  while {[llength $row_pairs] < $row_count} {
+    lappend row_pairs [list lane$lane {*}[by_name [dict get $lane_macros $lane]]]
+    incr lane
+  }
+  set west_count [expr {($row_count + 1) / 2}]
+  dict set pairs "$row west" [lrange $row_pairs 0 [expr {$west_count - 1}]]
+  dict set pairs "$row east" [lrange $row_pairs $west_count end]
 }
 set west_pairs [expr {max([llength [dict get $pairs {lower west}]], [llength [dict get $pairs {upper west}]])}]
 set east_pairs [expr {max([llength [dict get $pairs {lower east}]], [llength [dict get $pairs {upper east}]])}]

@@ -37,10 +37,11 @@ proc width_of {name} {
 }
 
 # SOUTH: DRIVE BUS AND CORE CLOCK
-# Drive bit 0 is at the west end. The clock and reset pins sit at the foot of the
-# central channel, and the drive pins keep one pitch on both sides of them.
+# Drive bit 0 is at the west end. The clock and reset pins stand at the x that
+# was fixed with the outline, and the drive pins keep one pitch on both sides
+# of them.
 set drive [bus drive_data [width_of drive_data]]
-set clock_x [expr {($channel_x0 + $channel_x1) / 2}]
+set clock_x $pin_centre_x
 set south_x0 $pin_corner_keepout
 set south_x1 [expr {$die_x1 - $pin_corner_keepout}]
 set west_run [expr {$clock_x - $clock_pin_gap - $south_x0}]
@@ -50,7 +51,7 @@ spread_pins [lrange $drive 0 [expr {$west_count - 1}]] south $south_x0 [expr {$c
 spread_pins [lrange $drive $west_count end] south [expr {$clock_x + $clock_pin_gap}] $south_x1
 spread_pins {clk_core rst_core_n} south [expr {$clock_x - 1}] [expr {$clock_x + 1}]
 
-# NORTH: CODES OVER THE CENTRAL CHANNEL, SCAN IN THE EAST THIRD
+# NORTH: CODES ABOVE THE CLOCK PIN, SCAN IN THE EAST THIRD
 set code [concat [bus code_data [width_of code_data]] code_valid]
 set code_half [expr {min($central_channel, $die_x1 / 3) / 2}]
 spread_pins $code north [expr {$clock_x - $code_half}] [expr {$clock_x + $code_half}]

@@ -30,19 +30,22 @@ set_placement_padding -masters $padded -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
 # GUIDES OFF
-# The regions and channel density limits have guided the placer. The legalizer
-# would treat them as fences, pushing the macro interface registers out of the
-# channels and every later clock or repair buffer out of the regions, so they go
-# now and the cells keep their places.
+# The regions have guided the placer. The placer and the legalizer treat every
+# region as a fence, which keeps the logic that units share outside all of them
+# and would push every later clock or repair buffer out of the regions, so they
+# go now. An incremental placement from the guided places then shortens the
+# nets between units, and each unit keeps its place. The channel density limits
+# go after it.
 set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+global_placement -incremental -timing_driven -density $place_density
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 
 # OUTPUT

@@ -18,14 +18,15 @@ set outline_step        1.08                 ;# die height snaps to four rows
 set macro_grid_x        0.054                ;# one site
 set macro_grid_y        2.16                 ;# rows and M4 tracks coincide
 set macro_halo          2.0
-set south_band_height   16.0
-set central_channel     30.0                 ;# macro edge to macro edge
-set pair_channel_min    14.0                 ;# macro edge to macro edge
-set pair_channel_max    18.0                 ;# 14 um of row after both halos
+set south_band_height   14.0
+set central_channel     40.0                 ;# macro edge to macro edge
+set pair_channel_min    18.0                 ;# macro edge to macro edge, 14 um of rows after both halos
+set pair_channel_max    27.0
 set pair_gap            2.16                 ;# abutting pairs broke M4 spacing
 set west_strip_min      16.0
 set east_strip_min      16.0
-set channel_max_density 40                   ;# percent, in each pair channel
+set channel_max_density 40                   ;# percent, along each pin edge of a pair channel
+set channel_pin_strip   6.0
 set lane_macro_pattern  {lane[^0-9]*([0-9]+)}
 set capture_code_key    code
 set capture_sample_key  sample
@@ -33,12 +34,15 @@ set south_band_patterns {u_decoder.*segment* u_decoder.*drive*}
 set lane_front_patterns {u_lane0.* u_lane1.*}
 set capture_column_width 4.0
 set core_reset_patterns {u_core_reset.*}
-set core_reset_box      {6.0 4.0}            ;# width and height at the die centre
+set core_reset_box      {6.0 4.0}            ;# width and height on the die's centre line
+set code_input_depth    12.0                 ;# channel rows under the north edge
+set region_density      0.5                  ;# of the boxes sized from their cells
 
 # PINS
 set pin_layer_ns        M5
 set pin_layer_ew        M4
 set pin_corner_keepout  4.0
+set pin_centre_x        180.402              ;# clock and code pins, fixed with the outline
 set lane_pin_pitch      0.48
 set lane_pin_span       10.0                 ;# furthest lane pin from its clock pin
 set ahb_pin_pitch       0.96

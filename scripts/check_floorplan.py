@@ -244,19 +244,6 @@ def bus_order(pins, name):
     return [pin_name for _, pin_name in sorted(bits)]
 
 
-def central_channel(design, masters, core):
-    spans = sorted((box[0], box[2]) for box in
-                   (box_of(component, masters) for component in macros_of(design, masters).values()))
-    gaps = []
-    reach = core[0]
-    for start, end in spans:
-        if start > reach:
-            gaps.append((reach, start))
-        reach = max(reach, end)
-    inner = [gap for gap in gaps if gap[0] > core[0] + 1e-6]
-    return max(inner, key=lambda gap: gap[1] - gap[0]) if inner else None
-
-
 def check_pins(check, design, masters, settings, core):
     pins = {name: pin for name, pin in design["pins"].items() if pin["use"] == "SIGNAL"}
     die = design["die"]
@@ -289,11 +276,7 @@ def check_pins(check, design, masters, settings, core):
             problems.append(f"{key}: the bits do not run west to east in order")
 
     group("drive", bus_order(pins, "drive_data"), "south", ordered=True)
-    channel = central_channel(design, masters, core)
-    if channel is None:
-        problems.append("clock: no macro-free channel between the macro columns")
-    else:
-        group("clock", ["clk_core", "rst_core_n"], "south", channel[0], channel[1])
+    group("clock", ["clk_core", "rst_core_n"], "south", width / 3, 2 * width / 3)
     group("code", bus_order(pins, "code_data") + ["code_valid"], "north", width / 3, 2 * width / 3, ordered=True)
     scan = ["scan_en", "test_mode"] + bus_order(pins, "scan_in") + bus_order(pins, "scan_out")
     group("scan", scan, "north", 2 * width / 3, width)
