@@ -184,8 +184,10 @@ clock-report-signoff: $(FINAL_DEF)
 	  test $$status -eq 0 && sha256sum $(CLOCK_REPORT_INPUTS) > $(CLOCK_SIGNOFF)/inputs.sha256; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases
+check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases check-centroids-case
 	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --settings flow/settings.tcl --pending signoff/pending
+	python3 scripts/unit_centroids.py --def $(FLOW_PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --lanes $(RTL_LANES) \
+	  --pending signoff/pending
 
 # The broken case must fail the check, and for the reasons that it was built with.
 check-floorplan-cases:

@@ -12,12 +12,15 @@ CHECKS := build/checks
 CHECK_CELLS := $(CHECKS)/cells/cells.f
 CHECK_MODELS := $(addprefix --model ,models/fakeram_256x64.sv models/fakeram7_128x64.sv)
 CHECK_PENDING := --pending signoff/pending
+CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS := $(foreach flavour,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(CHECK_LEF_DIR)/fakeram_256x64.lef $(CHECK_LEF_DIR)/fakeram7_128x64.lef
 SIM_SECONDS := 900
 
 .PHONY: signoff-checks project-checks check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes \
-  check-cases check-scan-case check-reset-case check-slvt-case check-utilization-case
+  check-centroids check-cases check-scan-case check-reset-case check-slvt-case check-utilization-case check-centroids-case
 
-project-checks: check-cases check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes
+project-checks: check-cases check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes check-centroids
 
 # At sign-off the checks read the final netlist and DEF, and the clock report
 # covers every corner and mode of the routed layout.
@@ -62,6 +65,12 @@ check-utilization:
 	python3 scripts/utilization.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --settings flow/settings.tcl \
 	  $(CHECK_PENDING) | tee $(CHECKS)/utilization.txt
 
+# UNIT CENTROIDS
+check-centroids:
+	mkdir -p $(CHECKS)
+	python3 scripts/unit_centroids.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --lanes $(RTL_LANES) \
+	  $(CHECK_PENDING) | tee $(CHECKS)/centroids.txt
+
 # LANE COUNTS AND SEEDS IN THE BENCH
 # Builds the bench twice, about seven minutes each on four threads. Each build also runs every test
 # with the seeds below, which draw other codes, transfers and clock phases than sign-off's runs.
@@ -73,7 +82,7 @@ check-lanes:
 
 # BROKEN CASES
 # Each case must fail its check, and for the reason that it was built with.
-check-cases: check-scan-case check-reset-case check-slvt-case check-utilization-case
+check-cases: check-scan-case check-reset-case check-slvt-case check-utilization-case check-centroids-case
 
 check-scan-case: $(CHECK_CELLS)
 	python3 scripts/scan_shift.py bench --netlist tests/cases/scan_broken/mce.v --chains 16 --cells $(CHECK_CELLS) \
@@ -98,3 +107,8 @@ check-utilization-case:
 	python3 scripts/utilization.py --def tests/cases/utilization_low/placed.def \
 	  --synth tests/cases/utilization_low/mce.synth.v --settings flow/settings.tcl \
 	  --expect tests/cases/utilization_low/expected.txt
+
+# The case has two lanes only.
+check-centroids-case:
+	python3 scripts/unit_centroids.py --def tests/cases/centroids_bad/bad.def $(addprefix --lef ,$(CHECK_LEFS)) --lanes 2 \
+	  --expect-failures tests/cases/centroids_bad/expected.txt
