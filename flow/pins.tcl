@@ -53,7 +53,7 @@ spread_pins {clk_core rst_core_n} south [expr {$clock_x - 1}] [expr {$clock_x + 
 
 # NORTH: CODES ABOVE THE CLOCK PIN, SCAN IN THE EAST THIRD
 set code [concat [bus code_data [width_of code_data]] code_valid]
-set code_half [expr {min($central_channel, $die_x1 / 3) / 2}]
+set code_half [expr {$code_pin_span / 2}]
 spread_pins $code north [expr {$clock_x - $code_half}] [expr {$clock_x + $code_half}]
 set scan {scan_en test_mode}
 foreach in [bus scan_in [width_of scan_in]] out [bus scan_out [width_of scan_out]] {

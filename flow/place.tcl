@@ -30,20 +30,31 @@ set_placement_padding -masters $padded -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
 # GUIDES OFF
-# The regions have guided the placer. The placer and the legalizer treat every
-# region as a fence, which keeps the logic that units share outside all of them
-# and would push every later clock or repair buffer out of the regions, so they
-# go now. An incremental placement from the guided places then shortens the
-# nets between units, and each unit keeps its place. The channel density limits
-# go after it.
+# The unit regions have guided the placer. The placer and the legalizer treat
+# every region as a fence, which keeps the logic that units share outside all
+# of them and would push every later clock or repair buffer out of the regions,
+# so the unit regions go now. An incremental placement from the guided places
+# then shortens the nets between units, and each unit keeps its place. The
+# south band, the capture columns, the lane front ends and the core reset stay
+# fenced through it, and go with the channel density limits after it.
 set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[lsearch -glob $guide_regions [$group getName]] >= 0} {
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  if {[lsearch -glob $guide_regions [$region getName]] >= 0} {
+    odb::dbRegion_destroy $region
+  }
+}
+global_placement -incremental -timing_driven -density $place_density
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-global_placement -incremental -timing_driven -density $place_density
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

@@ -178,7 +178,9 @@ foreach unit [lsort [dict keys $unit_worst]] {
 }
 
 # ROUTING ESTIMATE
-set_global_routing_layer_adjustment $signal_layers 0.25
+foreach {layer share} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
 tee -variable route_log [list global_route -allow_congestion -congestion_report_file $results/congestion.rpt]
 set overflow 0
 regexp {(\d+) gcell edges exceed} $route_log -> overflow

@@ -17,7 +17,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GUIDES
 # The guides come from a global route made again with the adjustment of the
 # last stage, which gives the same routes on the same placement.
-set_global_routing_layer_adjustment $signal_layers 0.25
+foreach {layer share} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -congestion_report_file $results/congestion.rpt
 
 # DETAILED ROUTE

@@ -19,9 +19,13 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-# A quarter of each layer's tracks is held back for the detailed router, as on
-# the placed design's estimate.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# A quarter of the tracks on M2 to M4, which carry the cells' pin access, and
+# a tenth above are held back for the detailed router, as on the placed design's
+# estimate. With a quarter on every layer, one to four gcell edges in the lanes'
+# band stayed a track over, with free tracks beside them.
+foreach {layer share} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
 tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $results/congestion.rpt -verbose]
 set overflow 0

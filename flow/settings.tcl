@@ -43,6 +43,7 @@ set pin_layer_ns        M5
 set pin_layer_ew        M4
 set pin_corner_keepout  4.0
 set pin_centre_x        180.402              ;# clock and code pins, fixed with the outline
+set code_pin_span       30.0                 ;# fixed with the outline
 set lane_pin_pitch      0.48
 set lane_pin_span       10.0                 ;# furthest lane pin from its clock pin
 set ahb_pin_pitch       0.96
@@ -65,11 +66,13 @@ set tap_distance        25
 
 # ROUTING
 set signal_layers       M2-M7                ;# M1 holds only cell pins and rails
+set route_adjustment    {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}  ;# tracks held back at global route
 set clock_layers        M4-M7
 set top_signal_layer    M7
 
 # PLACEMENT
 set place_density       0.62
+set guide_regions       {lane*_datapath solver_centre selector register_block core_control}  ;# off before the incremental placement
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DLL* DHL*}
 set clock_wire_layer    M5
 
