@@ -15,7 +15,7 @@ BUFFER_CLASSES = (
     ("port buffers", re.compile(r"^port_buffer_\d+$")),
     ("scan buffers", re.compile(r"^(scan_en_buffer_|scan_out_gate_)")),
 )
-SYNTHESIS = re.compile(r"^_\d+_$")
+SYNTHESIS = re.compile(r"^(_\d+_|remap\d+)$")      # logic from synthesis, or rebuilt by timing repair
 CLASSES = ["registers and clock gates", "logic"] + [name for name, _ in BUFFER_CLASSES]
 
 
