@@ -10,7 +10,7 @@ CLOSURE := build/closure
 closure-excerpts:
 	python3 scripts/closure_excerpts.py lists --signoff $(CLOSURE_SIGNOFF) --work $(CLOSURE)
 	for mode in func shift; do for corner in SS FF TT; do \
-	  FLOW_DIR=flow FLOW_CORNER=$$corner FLOW_INPUT=$(FLOW_BUILD)/route/route.odb FLOW_SDC=constraints/$$mode.sdc \
+	  FLOW_DIR=flow FLOW_CORNER=$$corner FLOW_INPUT=$(ROUTED_DB) FLOW_SDC=constraints/$$mode.sdc \
 	  FLOW_PARASITICS=$(CLOSURE_SIGNOFF)/parasitics/$$corner.spef FLOW_PATHS=$(CLOSURE)/$${mode}_$$corner.list \
 	  FLOW_OUTPUT=$(CLOSURE)/$${mode}_$$corner.paths FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) \
 	  $(call layout_script,flow/path_report.tcl,$(CLOSURE)/$${mode}_$$corner.log) \

@@ -7,9 +7,11 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/flow_tools.mk
 FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
+ROUTED_DB := $(FLOW_BUILD)/eco/eco.odb
+ROUTED_SPEF := $(FLOW_BUILD)/eco/eco.spef
 
 .PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image layout-image-routed scan-table cts clock-report \
-  clock-report-routed clock-report-signoff route-global route final gds
+  clock-report-routed clock-report-signoff route-global route eco final gds
 
 # $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
@@ -107,6 +109,25 @@ route: $(FLOW_BUILD)/route/route.odb
 	if grep -q 'violation type' $(FLOW_BUILD)/route/drc.rpt; then \
 	  grep -A2 'violation type' $(FLOW_BUILD)/route/drc.rpt | head -30; exit 1; fi
 
+# PORT BUFFER ECO
+# The routed database gets a buffer at every port that meets logic without one,
+# and only the changed nets are routed again. Its database and extraction are
+# the routed layout that every later step reads.
+ECO_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/timing_summary.tcl flow/eco.tcl
+
+$(FLOW_BUILD)/eco/inputs.sha256: FORCE $(FLOW_BUILD)/route/route.odb
+	$(call content_stamp,$(ECO_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/route/route.odb,eco)
+
+$(ROUTED_DB): $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/route/route.odb
+	if grep -q 'violation type' $(FLOW_BUILD)/route/drc.rpt; then echo "router violations stand in $(FLOW_BUILD)/route/drc.rpt"; exit 1; fi
+	$(call flow_stage,eco,$(FLOW_BUILD)/route/route.odb)
+	grep '^ECO:' $(FLOW_BUILD)/eco/eco.log
+
+$(ROUTED_SPEF): $(ROUTED_DB)
+
+eco: $(ROUTED_DB)
+	cat $(FLOW_BUILD)/eco/eco.rpt
+
 # FINAL DEF AND GDS
 # The fakeram macros have no layout, so they stay empty cells in the GDS and
 # black boxes for the decks.
@@ -115,12 +136,12 @@ FINAL_DEF := $(FLOW_BUILD)/final/mce.def
 FINAL_GDS := $(FLOW_BUILD)/final/mce.gds
 FINAL_NETLIST := $(FLOW_BUILD)/final/mce.v
 
-$(FLOW_BUILD)/final/inputs.sha256: FORCE $(FLOW_BUILD)/route/route.odb
-	$(call content_stamp,$(FLOW_COMMON) flow/final.tcl $(FLOW_BUILD)/route/route.odb,final)
+$(FLOW_BUILD)/final/inputs.sha256: FORCE $(ROUTED_DB)
+	$(call content_stamp,$(FLOW_COMMON) flow/final.tcl $(ROUTED_DB),final)
 
-$(FINAL_DEF): $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/route/route.odb
-	if grep -q 'violation type' $(FLOW_BUILD)/route/drc.rpt; then echo "router violations stand in $(FLOW_BUILD)/route/drc.rpt"; exit 1; fi
-	$(call flow_stage,final,$(FLOW_BUILD)/route/route.odb)
+$(FINAL_DEF): $(FLOW_BUILD)/final/inputs.sha256 $(ROUTED_DB)
+	if grep -q 'violation type' $(FLOW_BUILD)/eco/drc.rpt; then echo "router violations stand in $(FLOW_BUILD)/eco/drc.rpt"; exit 1; fi
+	$(call flow_stage,final,$(ROUTED_DB))
 
 $(FLOW_BUILD)/final/gds.sha256: FORCE $(FINAL_DEF)
 	$(call content_stamp,flow/gds.py $(CELL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/lef_files.txt,gds)
@@ -157,21 +178,21 @@ clock-report: $(CLOCK_DATABASE)
 	$(call clock_measure,SS)
 
 clock-report-routed:
-	$(MAKE) clock-report CLOCK_DATABASE=$(FLOW_BUILD)/route/route.odb CLOCK_PARASITICS=$(FLOW_BUILD)/route/route.spef
+	$(MAKE) clock-report CLOCK_DATABASE=$(ROUTED_DB) CLOCK_PARASITICS=$(ROUTED_SPEF)
 
 # Every corner and mode of the routed layout on its extraction. The joined
 # report is the per-lane skew report of the hand-off.
 CLOCK_SIGNOFF := $(FLOW_BUILD)/clocks
 
 # $(call clock_measure_mode,CORNER,MODE)
-clock_measure_mode = mkdir -p $(CLOCK_SIGNOFF)/$(2)_$(1) && FLOW_CORNER=$(1) FLOW_PARASITICS=$(FLOW_BUILD)/route/route.spef \
-  FLOW_DIR=flow FLOW_RESULTS=$(CLOCK_SIGNOFF)/$(2)_$(1) FLOW_INPUT=$(FLOW_BUILD)/route/route.odb FLOW_SDC=constraints/$(2).sdc \
+clock_measure_mode = mkdir -p $(CLOCK_SIGNOFF)/$(2)_$(1) && FLOW_CORNER=$(1) FLOW_PARASITICS=$(ROUTED_SPEF) \
+  FLOW_DIR=flow FLOW_RESULTS=$(CLOCK_SIGNOFF)/$(2)_$(1) FLOW_INPUT=$(ROUTED_DB) FLOW_SDC=constraints/$(2).sdc \
   FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(call layout_script,flow/clock_report.tcl,$(CLOCK_SIGNOFF)/$(2)_$(1)/clock_report.log)
 
 # The stamp of the inputs is written only when every session passed, and lets
 # the hand-off views take the report without running it again.
 CLOCK_REPORT_INPUTS := flow/clock_report.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc \
-  $(FLOW_BUILD)/route/route.odb $(FLOW_BUILD)/route/route.spef
+  $(ROUTED_DB) $(ROUTED_SPEF)
 
 clock-report-signoff: $(FINAL_DEF)
 	rm -f $(CLOCK_SIGNOFF)/clock_report.rpt $(CLOCK_SIGNOFF)/inputs.sha256

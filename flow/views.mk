@@ -3,8 +3,8 @@
 # copies are made again only when the flow's file changes in content.
 VIEWS := build/views
 VIEW_WORK := $(VIEWS)/work
-VIEW_DATABASE := $(FLOW_BUILD)/route/route.odb
-VIEW_PARASITICS := $(FLOW_BUILD)/route/route.spef
+VIEW_DATABASE := $(ROUTED_DB)
+VIEW_PARASITICS := $(ROUTED_SPEF)
 VIEW_NETLIST := $(FLOW_BUILD)/final/mce.v
 VIEW_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/views.tcl
 VIEW_MODES := func shift

@@ -9,7 +9,7 @@ include tools/flow_tools.mk
 # The workload window is the solve of one full capture, 2,048 alike updates over 1.09 ms, so three
 # 20 us slices spread over its first 240 us sample it.
 POWER_NETLIST ?= build/flow/final/mce.v
-POWER_SPEF ?= build/flow/route/route.spef
+POWER_SPEF ?= $(ROUTED_SPEF)
 POWER_SLICES ?= 3
 POWER_SLICE_NS ?= 20000
 POWER_SPAN_NS ?= 240000
