@@ -12,7 +12,7 @@ BUFFER_CLASSES = (
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("repair buffers", re.compile(r"^(rebuffer|split|load_slew|max_cap|max_length|wire)\d+$")),
     ("clock buffers", re.compile(r"^clkbuf_")),
-    ("port buffers", re.compile(r"^port_buffer_\d+$")),
+    ("port buffers", re.compile(r"^port_buffer_(eco_)?\d+$")),
     ("scan buffers", re.compile(r"^(scan_en_buffer_|scan_out_gate_)")),
 )
 SYNTHESIS = re.compile(r"^(_\d+_|remap\d+)$")      # logic from synthesis, or rebuilt by timing repair
@@ -25,6 +25,17 @@ class Failed(Exception):
 
 # INPUTS
 
+def cell_class(plain, master, source):
+    if plain.startswith("u_"):
+        return "registers and clock gates" if SEQUENTIAL.match(master) else "logic"
+    if SYNTHESIS.match(plain):
+        return "logic"
+    kind = next((label for label, pattern in BUFFER_CLASSES if pattern.match(plain)), None)
+    if kind is None:
+        raise Failed(f"{source}: cell {plain} of {master} fits no class")
+    return kind
+
+
 def cell_classes(def_file, lef_files):
     masters, _ = read_lefs(lef_files)
     design = read_def(def_file)
@@ -35,18 +46,28 @@ def cell_classes(def_file, lef_files):
             raise Failed(f"{def_file}: no LEF view of {master}")
         if masters[master]["class"].startswith("BLOCK") or PHYSICAL.match(plain):
             continue
-        if plain.startswith("u_"):
-            kind = "registers and clock gates" if SEQUENTIAL.match(master) else "logic"
-        elif SYNTHESIS.match(plain):
-            kind = "logic"
-        else:
-            kind = next((label for label, pattern in BUFFER_CLASSES if pattern.match(plain)), None)
-            if kind is None:
-                raise Failed(f"{def_file}: cell {plain} of {master} fits no class")
+        kind = cell_class(plain, master, def_file)
         width, height = masters[master]["size"]
         counts[kind] += 1
         areas[kind] += width * height
     return counts, areas
+
+
+# Sign-off's power of each instance, in W, summed by class in mW.
+def class_power(path):
+    power = {name: [0.0, 0.0, 0.0] for name in CLASSES}
+    with open(path) as file:
+        header = file.readline().rstrip("\n").split("\t")
+        if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            raise Failed(f"{path}: unexpected columns {header}")
+        for line in file:
+            instance, cell, internal, switching, leakage, _ = line.rstrip("\n").split("\t")
+            if cell.startswith("fakeram") or PHYSICAL.match(instance):
+                continue
+            entry = power[cell_class(instance, cell, path)]
+            for index, value in enumerate((internal, switching, leakage)):
+                entry[index] += float(value) * 1000.0
+    return power
 
 
 def figures(report_file):
@@ -95,7 +116,8 @@ def layout(args, index):
     counts, areas = cell_classes(args.defs[index], args.lef)
     result = {"figures": figures(args.reports[index]), "counts": counts, "areas": areas,
               "idle": idle_power(args.idle[index]), "overflow": overflow(args.route_global[index]),
-              "clock": clock_report(args.clock[index])}
+              "clock": clock_report(args.clock[index]),
+              "power": class_power(args.instances[index])}
     return result
 
 
@@ -131,6 +153,13 @@ def rows(layouts):
             table.append((f"setup slack, {mode} {corner} (ps)", figure(f"setup_slack_{mode}_{corner}_ns", 1000.0), "{:.1f}"))
         for corner in ("SS", "TT", "FF"):
             table.append((f"hold slack, {mode} {corner} (ps)", figure(f"hold_slack_{mode}_{corner}_ns", 1000.0), "{:.1f}"))
+    for name in CLASSES:
+        table.append((f"{name}: power at TT, internal + switching + leakage (mW)",
+                       [sum(entry["power"][name]) for entry in layouts], "{:.2f}"))
+    table.append(("standard cells: switching power at TT (mW)",
+                  [sum(values[1] for values in entry["power"].values()) for entry in layouts], "{:.2f}"))
+    table.append(("standard cells: leakage at TT (mW)",
+                  [sum(values[2] for values in entry["power"].values()) for entry in layouts], "{:.3f}"))
     table.append(("global-route overflow (gcell edges)", [entry["overflow"] for entry in layouts], "{:d}"))
     table.append(("DRC markers beyond the stock ones", figure("drc_violations"), "{:.0f}"))
     table.append(("router violations", figure("router_violations"), "{:.0f}"))
@@ -151,11 +180,14 @@ def main():
     parser.add_argument("--idle", action="append", required=True, help="idle-power report")
     parser.add_argument("--route-global", action="append", required=True, help="global-route stage report")
     parser.add_argument("--clock", action="append", required=True, help="clock report")
+    parser.add_argument("--instances", action="append", required=True, help="sign-off power of each instance")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
     count = len(args.labels)
-    if any(len(values) != count for values in (args.reports, args.defs, args.idle, args.route_global, args.clock)):
-        print("FAIL layout compare: give each layout a label, report, DEF, idle report, global-route report and clock report")
+    if any(len(values) != count for values in (args.reports, args.defs, args.idle, args.route_global, args.clock,
+                                                args.instances)):
+        print("FAIL layout compare: give each layout a label, report, DEF, idle report, global-route report, "
+              "clock report and instance power")
         return 1
     try:
         layouts = [layout(args, index) for index in range(count)]
