@@ -26,3 +26,8 @@ signoff,be4f4e7,6,93759,14324.6,23.6,,13.7,,0,"make signoff on eight jobs: SIGNO
 signoff,97391db,6,93759,14324.6,23.6,,13.7,,0,"make signoff on a clean clone, eight jobs: SIGNOFF OPEN, 27 passed, mutants 25 of 30 open; DEF and netlist byte-identical to be4f4e7, same figures; every project check passes, idle gates on ee28656 (record 012)"
 signoff,e331e04,6,93759,14324.6,23.6,,13.7,,0,"make signoff on a clean clone of the landed head, eight jobs: SIGNOFF OPEN, 27 passed, mutants 25 of 30 open; DEF and netlist byte-identical to be4f4e7; every proof at 20 s CPU, also at patience 8 (record 013)"
 signoff,d1e5969,6,93759,14324.6,23.6,,13.7,,0,"make signoff and make views on a clean clone of release 1.0, eight jobs: SIGNOFF OPEN, 28 passed with rebuilt and the die-area goal, mutants 25 of 30 open; DEF byte-identical to be4f4e7; committed views equal to those built (record 016)"
+place,658644e,6,95860,14127.6,-31.2,-58.5,27.8,1,,"six-lane floorplan: unit regions, incremental placement without them, older fences kept; global-route estimate at placement; eight layouts judged on the way (record 017)"
+route,658644e,6,100934,14574.1,10.5,0.0,13.0,0,0,"a tenth of M5 to M7 held back at global route; routed wire 708,177 um against 729,388 um of release 1.0 (record 017)"
+signoff,658644e,6,94272,14379.8,18.2,,12.7,,0,"make signoff on a clean clone: SIGNOFF FAIL on rebuilt (written SDCs name other reference registers), and electrical failed on code_valid without a port buffer, seen only in the next run (record 018)"
+route,4542f4a,6,100935,14574.2,10.5,0.0,13.0,0,0,"port buffer ECO on the routed database: code_valid buffered, no router violation, routed wire +1 um (record 018)"
+signoff,4542f4a,6,94273,14379.9,18.2,,12.7,,0,"release 1.1, make signoff on a clean clone, eight jobs: SIGNOFF OPEN, 28 passed, mutants 25 of 30 open; every project check passes; wire -2.9% and standard-cell power -1.2% against release 1.0 (records 017 and 018)"
