@@ -306,7 +306,7 @@ been carried out on the design.
        release 1.0 (310.5 ps at SS on the same pin) as the reason that
        longer stages meet it. The clock report judges each tree.
      - clock report on the final layout, every corner and mode
-     - not yet run on the new layout
+     - 334.8 ps at SS, skew 40.7 ps (clock report of release 1.1, record 018)
    * - DR-27
      - The pair-channel minimum was 14 um from macro edge to macro edge in
        the settings, which leaves 10 um of rows, while the plan asked for 14

@@ -12,9 +12,12 @@ SRAM macros, where L is the ``LANES`` value that the block is built with.
 
 These notes say what the chip must provide around the block. The behaviour
 seen at the ports and registers is given in full in the interface description,
-and the reasons in the specification. The figures are those of the routed
-layout at ``LANES`` = 6, which every sign-off check passes but the mutant bar,
-so the block is not signed off (section Open items).
+and the reasons in the specification. Release 1.1 keeps the outline
+(311.04 x 155.52 um), the pins and the pin order of release 1.0, and only the
+floorplan inside the block has changed (specification, section Floorplan).
+The figures are those of release 1.1's routed layout at ``LANES`` = 6, which
+every sign-off check passes but the mutant bar, so the block is not signed off
+(section Open items).
 
 Clocks
 ======
@@ -72,10 +75,10 @@ timing).
 
 The figures come from the clock report on the routed layout with the flow
 extraction (``make clock-report-signoff``, one session a corner and mode), as
-the release run of record 016 wrote it into ``views/mce_clock_report.rpt``.
+the release run of record 018 wrote it into ``views/mce_clock_report.rpt``.
 ``func`` and ``shift`` gave identical arrivals at every corner. The last
 column is sign-off's mean clock arrival, from sign-off's own extraction
-(release sign-off run of commit d1e5969, record 016).
+(release sign-off run of commit 4542f4a, record 018).
 
 .. list-table::
    :header-rows: 1
@@ -91,109 +94,109 @@ column is sign-off's mean clock arrival, from sign-off's own extraction
    * - ``clk_core``
      - SS
      - 16,507
-     - 281.2
-     - 297.1
-     - 310.5
-     - 272.8
-     - 274.1
+     - 294.1
+     - 311.0
+     - 334.8
+     - 285.1
+     - 286.7
    * - ``clk_core``
      - TT
      - 16,507
-     - 210.9
-     - 221.3
-     - 230.9
-     - 204.0
-     - 205.5
-   * - ``clk_core``
-     - FF
-     - 16,507
-     - 169.4
-     - 178.9
-     - 188.5
-     - 165.5
-     - 167.2
-   * - ``fbrx_clk0``
-     - SS
-     - 452
-     - 104.1
-     - 105.5
-     - 106.6
-     - 96.3
-     - 96.0
-   * - ``fbrx_clk0``
-     - TT
-     - 452
-     - 75.4
-     - 77.1
-     - 78.1
-     - 70.7
-     - 70.6
-   * - ``fbrx_clk0``
-     - FF
-     - 452
-     - 59.6
-     - 61.4
-     - 62.5
-     - 56.5
-     - 56.4
-   * - ``fbrx_clk1``
-     - SS
-     - 452
-     - 102.7
-     - 104.5
-     - 106.1
-     - 95.3
-     - 94.7
-   * - ``fbrx_clk1``
-     - TT
-     - 452
-     - 75.2
-     - 76.8
-     - 78.0
-     - 70.3
-     - 70.0
-   * - ``fbrx_clk1``
-     - FF
-     - 452
-     - 59.9
-     - 61.4
-     - 62.6
-     - 56.4
-     - 56.2
-   * - ``hclk``
-     - SS
-     - 408
-     - 226.5
-     - 232.2
-     - 234.2
-     - 213.5
      - 219.6
+     - 231.2
+     - 247.1
+     - 212.8
+     - 214.6
+   * - ``clk_core``
+     - FF
+     - 16,507
+     - 175.4
+     - 186.7
+     - 198.4
+     - 172.5
+     - 174.3
+   * - ``fbrx_clk0``
+     - SS
+     - 452
+     - 89.5
+     - 91.1
+     - 92.6
+     - 82.9
+     - 82.3
+   * - ``fbrx_clk0``
+     - TT
+     - 452
+     - 65.2
+     - 66.1
+     - 67.2
+     - 60.5
+     - 60.1
+   * - ``fbrx_clk0``
+     - FF
+     - 452
+     - 51.0
+     - 52.0
+     - 53.3
+     - 47.8
+     - 47.6
+   * - ``fbrx_clk1``
+     - SS
+     - 452
+     - 94.7
+     - 96.4
+     - 97.9
+     - 87.8
+     - 86.8
+   * - ``fbrx_clk1``
+     - TT
+     - 452
+     - 68.2
+     - 69.4
+     - 70.7
+     - 63.6
+     - 63.1
+   * - ``fbrx_clk1``
+     - FF
+     - 452
+     - 53.5
+     - 54.6
+     - 55.8
+     - 50.2
+     - 49.9
+   * - ``hclk``
+     - SS
+     - 408
+     - 147.0
+     - 148.8
+     - 150.4
+     - 135.1
+     - 134.0
    * - ``hclk``
      - TT
      - 408
-     - 172.9
-     - 176.4
-     - 177.7
-     - 162.9
-     - 168.8
+     - 104.7
+     - 106.7
+     - 108.7
+     - 97.5
+     - 96.9
    * - ``hclk``
      - FF
      - 408
-     - 141.6
-     - 145.1
-     - 146.8
-     - 134.4
-     - 140.1
+     - 81.9
+     - 84.0
+     - 85.6
+     - 77.0
+     - 76.6
 
-The 17 macro clock pins lie between 288.6 and 310.5 ps late at SS, so the
-latest ``clk_core`` sink is the weight macro. The mid mean is unchanged to
+The 17 macro clock pins lie between 306.1 and 334.8 ps late at SS, so the
+latest ``clk_core`` sink is a capture code macro
+(``u_capture.u_buffer.g_macro[0].u_code``). The mid mean is unchanged to
 0.1 ps when the macros are left out.
 
-Sign-off's mean lies within 1.7 ps of the mid mean for ``clk_core`` and both
-lane clocks, and 5.7 to 6.1 ps later for ``hclk`` at every corner. The two
-extractions differ, and we did not trace the ``hclk`` difference further. The
-Liberty models and the written SDCs are built on the flow extraction, as the
-clock report is.
+Sign-off's mean lies within 1.8 ps of the mid mean for every clock at every
+corner, later for ``clk_core`` and earlier for the lane clocks and ``hclk``.
+The two extractions differ. The Liberty models and the written SDCs are built
+on the flow extraction, as the clock report is.
 
 Resets
 ======
@@ -337,8 +340,8 @@ In ``func`` the code, AHB and scan budgets count from the mean arrival of
 the block's clock at its registers, which the Liberty view gives as the clock
 pin's insertion delay. The chip balances its tree to that figure (section
 Insertion delay). Port registers lie within 5% of the clock period of the
-mean, and the clock report finds them at most 12.6 ps from it on
-``clk_core`` and 3.2 ps on ``hclk`` at SS. The lane budget counts from the
+mean, and the clock report finds them at most 6.7 ps from it on
+``clk_core`` and 3.8 ps on ``hclk`` at SS. The lane budget counts from the
 forwarded clock at the block's pin instead, because the clock travels with the
 data. The chip must therefore route each lane's data, valid and clock as a
 matched group up to the pins. In ``shift`` every budget counts from the mean
@@ -372,44 +375,44 @@ Mode ``func``:
      - FF hold
    * - codes (``code_data``, ``code_valid``)
      - 113
-     - 65.8
-     - 82.6
-     - 190.5
-     - 53.0
-     - 258.9
-     - 33.0
+     - 111.1
+     - 59.2
+     - 211.9
+     - 36.1
+     - 276.7
+     - 20.7
    * - lane 0 (``fbrx0_data``, ``fbrx0_valid``)
      - 25
-     - 982.3
-     - 284.1
-     - 1,013.0
-     - 278.5
-     - 1,024.2
-     - 272.8
+     - 968.9
+     - 297.5
+     - 1,002.9
+     - 288.4
+     - 1,016.4
+     - 281.4
    * - lane 1 (``fbrx1_data``, ``fbrx1_valid``)
      - 25
-     - 980.6
-     - 285.6
-     - 1,011.6
-     - 279.7
-     - 1,024.8
-     - 274.2
+     - 972.9
+     - 294.2
+     - 1,005.1
+     - 287.1
+     - 1,018.8
+     - 281.2
    * - AHB-Lite inputs
      - 52
-     - 1,015.8
-     - 241.1
-     - 1,428.1
-     - 167.7
-     - 1,662.5
-     - 117.6
+     - 1,227.4
+     - 60.9
+     - 1,573.4
+     - 37.1
+     - 1,767.2
+     - 22.2
    * - ``scan_in``
      - 24
-     - 277.3
-     - 50.5
-     - 442.0
-     - 39.8
-     - 535.9
-     - 26.8
+     - 388.3
+     - 59.5
+     - 490.0
+     - 34.9
+     - 557.0
+     - 17.0
    * - ``scan_en``, ``test_mode``
      - 2
      - no timed path
@@ -420,28 +423,28 @@ Mode ``func``:
      - no timed path
    * - ``rst_core_n``, ``hresetn``
      - 2
-     - 628.5
+     - 808.3
      - no timed path
-     - 746.7
+     - 866.5
      - no timed path
-     - 812.2
+     - 897.6
      - no timed path
    * - ``drive_data``
      - 632
-     - 122.8
-     - 89.7
-     - 223.8
-     - 52.5
-     - 281.1
-     - 31.8
+     - 181.9
+     - 94.3
+     - 262.8
+     - 47.6
+     - 305.7
+     - 32.7
    * - AHB-Lite outputs
      - 34
-     - 1,711.2
-     - 254.4
-     - 1,902.0
-     - 180.8
-     - 2,012.4
-     - 141.8
+     - 2,006.9
+     - 128.6
+     - 2,099.9
+     - 83.6
+     - 2,153.1
+     - 57.2
    * - ``scan_out``
      - 24
      - no timed path
@@ -466,44 +469,44 @@ Mode ``shift``:
      - FF hold
    * - codes (``code_data``, ``code_valid``)
      - 113
-     - 7,246.0
-     - 82.8
-     - 7,370.5
-     - 53.0
-     - 7,438.9
-     - 33.0
+     - 7,291.1
+     - 59.2
+     - 7,391.9
+     - 36.1
+     - 7,456.7
+     - 20.7
    * - lane 0 (``fbrx0_data``, ``fbrx0_valid``)
      - 25
-     - 7,536.3
-     - 71.2
-     - 7,595.3
-     - 43.0
-     - 7,622.2
-     - 24.7
+     - 7,538.1
+     - 71.9
+     - 7,597.2
+     - 42.9
+     - 7,624.8
+     - 24.6
    * - lane 1 (``fbrx1_data``, ``fbrx1_valid``)
      - 25
-     - 7,536.4
-     - 71.5
-     - 7,594.7
-     - 43.5
-     - 7,624.1
-     - 25.1
+     - 7,537.3
+     - 72.5
+     - 7,596.1
+     - 44.5
+     - 7,624.4
+     - 26.7
    * - AHB-Lite inputs
      - 52
-     - 6,435.8
-     - 241.2
-     - 6,848.1
-     - 167.9
-     - 7,082.5
-     - 117.6
+     - 6,647.4
+     - 61.1
+     - 6,993.4
+     - 37.2
+     - 7,187.2
+     - 22.2
    * - ``scan_in``
      - 24
-     - 7,207.3
-     - 50.5
-     - 7,372.0
-     - 39.8
-     - 7,465.9
-     - 26.8
+     - 7,318.3
+     - 59.5
+     - 7,420.0
+     - 34.9
+     - 7,487.0
+     - 17.0
    * - ``scan_en``, ``test_mode``
      - 2
      - no timed path
@@ -514,52 +517,53 @@ Mode ``shift``:
      - no timed path
    * - ``rst_core_n``, ``hresetn``
      - 2
-     - 628.5
+     - 808.3
      - no timed path
-     - 746.7
+     - 866.5
      - no timed path
-     - 812.2
+     - 897.6
      - no timed path
    * - ``drive_data``
      - 632
-     - 7,402.8
-     - 89.7
-     - 7,503.8
-     - 52.5
-     - 7,561.1
-     - 31.8
+     - 7,461.9
+     - 94.3
+     - 7,542.8
+     - 47.6
+     - 7,585.7
+     - 32.7
    * - AHB-Lite outputs
      - 34
-     - 7,131.2
-     - 254.4
-     - 7,322.0
-     - 180.8
-     - 7,432.4
-     - 141.8
+     - 7,426.9
+     - 128.6
+     - 7,519.9
+     - 83.6
+     - 7,573.1
+     - 57.2
    * - ``scan_out``
      - 24
-     - 7,009.9
-     - 163.7
-     - 7,240.8
-     - 102.1
-     - 7,371.7
-     - 65.3
+     - 7,122.9
+     - 202.2
+     - 7,322.5
+     - 126.0
+     - 7,401.3
+     - 90.0
 
 The tightest setup margin is on ``code_valid`` into the enable of the decoder's
-datapath clock gate (65.8 ps at SS), and the tightest on the drive bus is
-``drive_data[518]`` (122.8 ps at SS). The smallest hold margins are at FF:
-``scan_in`` 26.8 ps, ``drive_data`` 31.8 ps and the codes 33.0 ps in both
-modes, and the lane inputs 24.7 ps in ``shift``, whose budget counts from the
-lane clock's mean arrival rather than its pin.
+datapath clock gate (111.1 ps at SS), and the tightest on the drive bus is
+``drive_data[483]`` (181.9 ps at SS). The smallest hold margins are at FF:
+``scan_in`` 17.0 ps, the codes 20.7 ps, the AHB-Lite inputs 22.2 ps and
+``drive_data`` 32.7 ps in both modes, and the lane inputs 24.6 ps in
+``shift``, whose budget counts from the lane clock's mean arrival rather than
+its pin.
 
 Hold left for flat chip timing
 ------------------------------
 
 Block-internal hold has been seen 4 to 6 ps worse when a block is timed flat in
 the chip than when it is timed alone with this kit. That was not measured on
-this block. The block's worst internal hold is 13.7 ps at FF, the same in
-``func`` and ``shift`` (release sign-off run of commit d1e5969, record 016). Its paths
-at FF are:
+this block. The block's worst internal hold is 12.7 ps at FF, the same in
+``func`` and ``shift`` (release sign-off run of commit 4542f4a, record 018).
+Its paths at FF are:
 
 .. list-table::
    :header-rows: 1
@@ -567,19 +571,22 @@ at FF are:
    * - hold slack (ps)
      - startpoint
      - endpoint
-   * - 13.7
-     - ``u_solver.g_lane[5].u_lane.read_word_q[29]``
-     - ``u_solver.g_lane[4].u_lane.low_entry_q[2]``
-   * - 13.8
-     - ``u_ctrl.request_wdata_q[42]``
-     - capture code macro ``u_capture.u_buffer.g_macro[1].u_code.u_ram``
-   * - 13.9
-     - ``u_lane1.u_fifo.pop_word[19]``
-     - ``u_capture.u_samples.lane1_delay[1]``
+   * - 12.7
+     - ``u_capture.u_codes.write_word[4]``
+     - capture code macro ``u_capture.u_buffer.g_macro[0].u_code.u_ram``
+   * - 13.4
+     - ``u_decoder.spine_level[44]``
+     - ``u_solver.g_lane[0].u_lane.addr_a_q[7]``
+   * - 15.3
+     - ``u_decoder.spine_level[4]``
+     - ``u_solver.return_lane_d[2][1]``
+   * - 15.3
+     - ``u_capture.u_codes.write_data[4]``
+     - capture code macro ``u_capture.u_buffer.g_macro[0].u_code.u_ram``
 
-Flat chip timing therefore leaves 7.7 to 9.7 ps of hold margin inside the
-block. The second path ends at a fakeram macro, whose hold time is an
-estimate. The port hold margins above are larger, and the chip's own paths to
+Flat chip timing therefore leaves 6.7 to 8.7 ps of hold margin inside the
+block. The first and the last path end at a fakeram macro, whose hold time is
+an estimate. The port hold margins above are larger, and the chip's own paths to
 and from the ports replace the budgets that they are measured against.
 
 Scan
@@ -685,31 +692,30 @@ block's and must fit in the chip's share of its total budget.
      - average drop
      - worst point
    * - ``VDD``
-     - 11.9 mV, 1.70%
-     - 2.69 mV
-     - supply pin of the weight macro (``u_solver.u_weights``) at x = 203.8,
-       y = 86.4 um, in the middle band beside the central channel
+     - 9.65 mV, 1.38%
+     - 2.82 mV
+     - supply pin of the weight macro (``u_solver.u_weights``) at x = 167.0,
+       y = 49.7 um, in the central channel at the level of the lower row
    * - ``VSS``
-     - 9.7 mV, 1.39%
-     - 2.44 mV
-     - supply pin of a lane 4 macro (``u_solver.g_lane[4].u_lane.u_bank_b``)
-       at x = 107.2, y = 130.9 um, in the upper macro row
+     - 9.68 mV, 1.38%
+     - 2.57 mV
+     - supply pin of the weight macro at x = 167.0, y = 49.3 um
 
-These are from the release sign-off run of commit d1e5969, record 016. Among the
-standard cells the worst drop is 6.7 mV on ``VDD`` (x = 214.8, y = 30.0 um,
-in the channel of lane 2's macro pair) and 8.4 mV on ``VSS`` (x = 145.8,
-y = 151.7 um, in the top row).
+These are from the release sign-off run of commit 4542f4a, record 018. Among
+the standard cells the worst drop is 6.4 mV on ``VDD`` (x = 194.6, y = 153.1
+um, the code input port buffers under the north edge) and 8.7 mV on ``VSS``
+(x = 97.1, y = 151.7 um, in the top row above lane 3's macros).
 
 The IR run takes each instance's power from sign-off's power analysis of the
-bench's ``workload`` run on the final netlist (``func`` at TT): 137.5 mW in
-all, 96.0 mW of it in the 17 macros (4.9 to 5.8 mW each) and 41.5 mW in the
+bench's ``workload`` run on the final netlist (``func`` at TT): 137.0 mW in
+all, 96.0 mW of it in the 17 macros (4.9 to 5.8 mW each) and 41.0 mW in the
 standard cells. The macro power rests on the fakeram views, which are
 typical-only, so both worst points and most of the current are estimates.
 Power and IR drop were analysed at ``LANES`` = 6 only.
 
 The project's idle-power check measures the idle standard-cell power on the
-bench's ``idle`` run at 2.89 mW, 6.8% of the 42.80 mW under full load, from
-three 20 us slices of the solve (records 013 and 016).
+bench's ``idle`` run at 2.89 mW, 6.8% of the 42.30 mW under full load, from
+three 20 us slices of the solve (record 018).
 
 Lane count
 ==========
@@ -847,7 +853,8 @@ committed views as well as on the built ones.
 
 The Liberty models, the GDS, the netlist and the SPEF are built and not
 committed. The release section of the project overview gives each one's size
-and sha256.
+and sha256. The GDS is written without dates, so two builds of one layout give
+the same sha256.
 
 Timing models
 -------------
@@ -947,8 +954,8 @@ Open items
 ==========
 
 Sign-off gives SIGNOFF OPEN on this layout: every check passes but the
-mutant bar, so the block is not signed off (release sign-off run of commit d1e5969,
-record 016). These items stay open:
+mutant bar, so the block is not signed off (release sign-off run of commit 4542f4a,
+record 018). These items stay open:
 
 - The mutant bar. The benches catch 25 of 30 drawn mutants (83.3%) against
   85%, and 17 of 20 in control logic (85%, against 70%). Two survivors change
@@ -959,7 +966,7 @@ record 016). These items stay open:
   limit (records 013 and 014).
 - The fakeram macros have typical-only views, one for every corner. Every
   figure that touches them is an estimate: the macro setup and hold paths
-  (the second-worst hold path at FF ends at a capture macro, 13.8 ps), the
+  (the worst hold path at FF ends at a capture macro, 12.7 ps), the
   96.0 mW of macro power, and the IR drop, whose worst points are macro supply
   pins.
 - The idle-power check samples three 20 us slices in the first 240 us of the
@@ -972,13 +979,5 @@ record 016). These items stay open:
   (section Pins). No setting in the block corrects another order.
 - The hold margin for flat chip timing rests on a loss of 4 to 6 ps that was
   not measured on this block (section Hold left for flat chip timing).
-- Sign-off's mean ``hclk`` arrival is 5.7 to 6.1 ps later than the clock
-  report's on the flow extraction, and the cause was not traced.
 - The LEF has no antenna figures and has not been placed in a chip
   floorplan (run record on the hand-off views).
-- No region holds the register block, and the placer put it with the core
-  control at the west end of the middle band, about 250 um from its AHB-Lite
-  pins on the east edge. The pins stay where section Pins gives them, and the
-  AHB-Lite inputs keep at least 1,015.8 ps of setup and 117.6 ps of hold
-  margin (section Margins at the ports), but the paths cross the die (run
-  record on the closure evidence).
