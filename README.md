@@ -13,15 +13,14 @@ source-synchronous feedback lanes.
 
 Larger pictures: [the routed block](doc/layout-routed-large.png) and
 [the placement coloured by unit, with the clk_core tree](doc/layout-units.png),
-both from `make layout-pictures` on the release layout.
+both from `make layout-pictures` on the release 1.1 layout.
 
 The design is **not signed off**. The whole sign-off run gives SIGNOFF OPEN:
 every check passes but the mutant bar, which stays listed in
 `signoff/pending` with a `tool:` reason (see Status). The figures below come
-from `make signoff` on a clean clone of commit `d1e5969`, release 1.0 (record
-016), which also ran every project check and wrote the views beside it. Its
-layout is byte for byte that of the sign-off runs of records 011 to 013, and
-`runs/signoff.csv` holds the same figures from all four.
+from `make signoff` on a clean clone of commit `4542f4a`, release 1.1
+(record 018), which also ran every project check and wrote the views beside
+it.
 
 The RTL was frozen at commit `44882b7`, with the outline derived in the
 specification (section Sizes and margins): a 2:1 die of 311.04 x 155.52 um
@@ -34,22 +33,22 @@ changed the RTL once after the freeze, for the sign-off register check
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 | +23.6 ps in `func`, +631 ps in `shift` | sign-off, routed and extracted | met |
-| hold at SS and FF | slack ≥ 0 | +39.5 ps at SS, +13.7 ps at FF, the same in `func` and `shift` | sign-off, both modes | met |
-| SLVT share of cells | ≤ 28% | 8.1% of 93,759 cells | project check, final netlist | met |
-| clk_core insertion delay | ≤ 350 ps | 310.5 ps at SS (sign-off mean arrival 274 ps) | own script, every corner and mode | met |
-| clk_core skew, every sink and macro | ≤ 80 ps | 29.3 ps at SS (sign-off 25.2 ps) | as above | met |
-| lane insertion from its clock pin | ≤ 350 ps | 106.6 and 106.1 ps at SS | as above | met |
-| lane data-minus-clock spread at its 25 capture flops | ≤ 40 ps | at most 4.3 ps | as above | met |
-| idle power against full-load standard-cell power | ≤ 15% | 6.8% (2.89 of 42.80 mW) | project check, final netlist, TT, routed parasitics | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 | +18.2 ps in `func`, +466 ps in `shift` | sign-off, routed and extracted | met |
+| hold at SS and FF | slack ≥ 0 | +42.2 ps at SS, +12.7 ps at FF, the same in `func` and `shift` | sign-off, both modes | met |
+| SLVT share of cells | ≤ 28% | 6.3% of 94,273 cells | project check, final netlist | met |
+| clk_core insertion delay | ≤ 350 ps | 334.8 ps at SS (sign-off mean arrival 287 ps) | own script, every corner and mode | met |
+| clk_core skew, every sink and macro | ≤ 80 ps | 40.7 ps at SS (sign-off 26.1 ps) | as above | met |
+| lane insertion from its clock pin | ≤ 350 ps | 92.6 and 97.9 ps at SS | as above | met |
+| lane data-minus-clock spread at its 25 capture flops | ≤ 40 ps | at most 4.8 ps | as above | met |
+| idle power against full-load standard-cell power | ≤ 15% | 6.8% (2.89 of 42.30 mW) | project check, final netlist, TT, routed parasitics | met |
 | code pin to drive pin | ≤ 4 cycles | 4 on the RTL and the final netlist | bench and project check | met |
-| static IR drop per rail | ≤ 2.5% | 1.70% | sign-off | met |
+| static IR drop per rail | ≤ 2.5% | 1.38% | sign-off | met |
 | cycles per update × L / 8 | ≤ 520 | 526 × 6 / 8 = 394.5 | bench, `+test=workload` | met |
-| starting utilization | 54% | 54.1% with taps and macros | project check, final DEF | met |
+| starting utilization | 54% | 54.0% with taps and macros | project check, final DEF | met |
 | line and branch coverage | ≥ 90% | 99.1% of lines, 96.2% of branches | sign-off | met |
 | mutants caught, all and control | ≥ 85%, ≥ 70% | 83.3% (25 of 30), 85% (17 of 20) | sign-off | open; two survivors are of kinds that the check sets aside (see Status) |
-| size | about 52,000 cells, an estimate; locked ceiling 104,000 | 81,314 synthesized and 93,759 placed cells (with clock, repair and hold buffers), 17 macros at LANES 6 | sign-off of `d1e5969` (record 016) | met; the specification corrects the planned size to the LANES 6 count (section Size, DR-24) |
-| die area, outline at RTL freeze | ≤ 48,373 um2 | 48,372.9 um2 (311.04 x 155.52 um) | sign-off of `d1e5969` (record 016) | met |
+| size | about 52,000 cells, an estimate; locked ceiling 104,000 | 81,314 synthesized and 94,273 placed cells (with clock, repair and hold buffers), 17 macros at LANES 6 | sign-off of `4542f4a` (record 018) | met; the specification corrects the planned size to the LANES 6 count (section Size, DR-24) |
+| die area, outline at RTL freeze | ≤ 48,373 um2 | 48,372.9 um2 (311.04 x 155.52 um) | sign-off of `4542f4a` (record 018) | met |
 
 ## Status
 
@@ -64,7 +63,14 @@ Closed:
 - Constraints for `func` and `shift` (`constraints/`), and a scripted flow
   from synthesis through floorplan, power grid, scan swap and stitching (24
   chains, at most 784 flops), placement, clock trees, global and detailed
-  routing to the merged GDS (`flow/`).
+  routing and a port buffer ECO on the routed database to the merged GDS
+  (`flow/`).
+- The floorplan for six lanes (specification, section Floorplan): four macro
+  pairs a row, two on each side of a 40 um central channel, rows derived from
+  the lane count, each lane's datapath in its bank pair's column, the solver
+  centre and the selector in the channel beside the weight macro, and the
+  register block and core control in the east strip by the AHB-Lite pins.
+  Regions guide the first placement (record 017).
 - Every sign-off check but the mutant bar, at SS, TT and FF in both modes:
   timing, port budgets, clocks, slew and capacitance, crossings,
   equivalence, the register check against the RTL, gate-level runs,
@@ -72,19 +78,22 @@ Closed:
   IR drop.
 - The project's own checks on the final netlist and DEF: scan flush,
   four-state reset check on the netlist and the RTL, SLVT share, utilization,
-  the bench at LANES 6 and 9 with other seeds, the clock report at every corner and mode
-  (per-lane skew report), idle power, clock gates and macros stopped over the
-  idle window, and code-to-drive latency. Each fails on its broken case in
-  `tests/cases/`.
+  unit centroids against their macros and pins, the bench at LANES 6 and 9
+  with other seeds, the clock report at every corner and mode (per-lane skew
+  report), idle power, clock gates and macros stopped over the idle window,
+  and code-to-drive latency. Each fails on its broken case in `tests/cases/`.
+  The floorplan check in CI also runs the unit centroid check on the placed
+  DEF.
 - Hand-off views (`make views`), with the small ones committed in `views/`
   and compared by sign-off with those just built, and the integration notes:
   each clock's insertion delay at every corner, the margins at the ports, the
   hold left for the chip's flat timing, the supply straps and IR drop per rail
-  (`doc/integration.rst`).
+  (`doc/integration.rst`). The merged GDS is written without dates, so two
+  builds of one layout give one sha256.
 - Evidence of closure: the worst setup and hold paths of every mode and clock
-  with their wire share, the crossing bounds, clock slews and IR points, and
-  what limits timing, power and area now (record 015), with pictures of the
-  routed block and of the placement by unit.
+  with their wire share, the crossing bounds, clock slews and IR points
+  (record 018, in the format of record 015), with pictures of the routed
+  block and of the placement by unit.
 
 Open (each is listed in `signoff/pending`):
 
@@ -98,10 +107,16 @@ Open (each is listed in `signoff/pending`):
   with the same result at commit `6a459bf`). The row therefore starts with
   `tool:`, and the project's idle-gate check stands in for those two (record
   012). The other three survivors, and the three of the control draw, change
-  no port by hand analysis and end undecided on the same limit. A bench watch of
-  every clock gate and macro caught the two power mutants (27 of 30), but
-  sign-off bars a bench that reaches inside the design, so it was taken out
-  (record 011).
+  no port by hand analysis and end undecided on the same limit. The release
+  1.1 run gave the same figures (record 018). A bench watch of every clock
+  gate and macro caught the two power mutants (27 of 30), but sign-off bars a
+  bench that reaches inside the design, so it was taken out (record 011).
+
+Missed aims of release 1.1 (record 017): the new layout has 2.9% less
+routed signal wire than release 1.0, against an aim of 5%, and 1.2%
+less full-load standard-cell power, against an aim of 3%. Half of the
+standard-cell power is register power, which the RTL sets, and the register
+block in the east strip stretches the core control's nets across the die.
 
 Known weaknesses:
 
@@ -115,28 +130,35 @@ Known weaknesses:
   but sign-off's mutant bar counts only the benches, which see ports.
 - Figures that touch the fakeram macros (their timing, power and IR) rest on
   typical-only views and are estimates.
-- The floorplan departs from the specification's floorplan paragraph in one
-  place: no region holds the register block, and the placer put it with the
-  core control at the west end of the middle band, not at the east edge with
-  its AHB-Lite pins. Those paths cross the die and keep at least 1,015.8 ps of
-  setup and 117.6 ps of hold margin at the inputs. Some lanes' logic also
-  lies away from their macros (record 015, and the placement picture).
-- The merged GDS carries its write dates, so its sha256 changes with every
-  build although its content does not (record 016).
+- The placer treats every region as a fence, so the unit regions guide only
+  the first global placement, and an incremental placement follows without
+  them. The units keep their places (unit centroid check), but the regions
+  do not hold them there through the later stages.
+- The west outer column around the capture pairs is lightly filled (about
+  10% in the review's count), since only the capture logic has its data
+  there (placement picture).
+- clk_core's latest sinks are the capture code macros in the west outer
+  column, at 334.8 ps at SS against 350 ps.
 
-The block is flat, so flat timing across a hierarchy does not apply. The flow
-has no post-route ECO stage, because sign-off finds no timing, slew,
-capacitance, fanout or router violation on the routed database (records 013
-and 016).
+The block is flat, so flat timing across a hierarchy does not apply.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `d1e5969`, handed to chip integration with the layout
-that the sign-off runs of records 011 to 013 and 016 judged (final DEF sha256
-`ea420df45cf10063`). `make signoff` on a clean clone of that commit gives
-SIGNOFF OPEN, 28 checks passed, with the mutant bar open (25 of 30 mutants
-caught against 85%), so the block is **not signed off**. Every project check and the view check pass in that run
-(record 016).
+Release 1.1 is commit `4542f4a`. It has the RTL, constraints, outline, pins
+and pin order of release 1.0 and a new floorplan, and `make signoff` on a clean
+clone of it gives SIGNOFF OPEN, 28 checks passed, with the mutant bar open
+(25 of 30 mutants caught against 85%), so the block is **not signed off**.
+Every project check and the view check pass in that run (record 018). What
+changed from release 1.0:
+
+- macro rows redrawn for six lanes, the weight macro in the central channel,
+  and regions for each unit's place, with an incremental placement after them
+  (specification, section Floorplan; design review, DR-25 to DR-28);
+- a port buffer ECO on the routed database;
+- the merged GDS written without dates;
+- the unit centroid check, in CI's floorplan check and at sign-off.
+
+Release 1.0 still builds from commit `d1e5969` (record 016).
 
 | view | where | from |
 |---|---|---|
@@ -144,25 +166,24 @@ caught against 85%), so the block is **not signed off**. Every project check and
 | `mce_clock_report.rpt` (per-lane skew report), `mce_idle_power.txt` (idle-power report) | committed in `views/`, and built in `build/views/` | the clock report and the idle-power check, copied by `make views` |
 | `mce.gds`, `mce.v`, `mce.spef`, Liberty models `mce_{func,shift}_{SS,TT,FF}.lib` | built in `build/views/` | `make views`, one corner a session for each model |
 
-The built views of the release run (record 016), which are not committed:
+The built views of the release run (record 018), which are not committed:
 
 | file | bytes | sha256 |
 |---|---|---|
-| `mce.gds` | 131,772,320 | `9e91cf1e0e933446a4c8e25acb0dcad63d6eebda4ffb076cbdcf9fb373ee8417` |
-| `mce.v` | 12,750,914 | `6ba2936e721b23f38755f98596a05a3c7b44ae5a8d5247fb3cebc262f394fd1e` |
-| `mce.spef` | 123,151,928 | `d5e4cdc653aa46643d8f29135b6e1abe3d8c12831ff8027330b033979126dd99` |
-| `mce_func_SS.lib` | 2,622,012 | `b230b28b1d34a232db885575856bf9734a610aa23020447433dc04255250d31b` |
-| `mce_func_TT.lib` | 2,596,605 | `6910b065c29aa139fff3fb1ea30800df6e4a69ad9da8962364b8782d5ba336e9` |
-| `mce_func_FF.lib` | 2,650,825 | `e87a93b2491d2bfd8a2bffabfd3c82b5ae6cf112c55149bee26f4a1856c1c9f3` |
-| `mce_shift_SS.lib` | 2,673,624 | `093a1b0b282a44a24582d396bf7f923801b9913a7173b5257d92e203ce685b9b` |
-| `mce_shift_TT.lib` | 2,650,216 | `53aa7b1d181cde59befa22cd90c72bc0e36cad3cc850711448f25eb2e89961eb` |
-| `mce_shift_FF.lib` | 2,699,046 | `83c61a45e598ee0499f6b8096912d1d45ae500132aaf704ad8ef7562cd5865d2` |
+| `mce.gds` | 131,545,856 | `25930787e6855ae9de7474d1e37b0824a89229a619b42db76fc02197dab54570` |
+| `mce.v` | 12,818,682 | `5a3e3442d1a9a3ece6b295a4938b00c471d390fd5c8ddae85da2878fada77d15` |
+| `mce.spef` | 123,848,216 | `7034625703de1d2b65fd3a94d0023197ab4441fd86b693f13511e344123f2df4` |
+| `mce_func_SS.lib` | 2,501,408 | `915c6a82a6efb13412fe354fb532b3da984cb94840f5b160ce1295f5a4ef2cef` |
+| `mce_func_TT.lib` | 2,573,762 | `55d84ed51d017e3604ec0c154764fe84564d8c67d13ff1994ce5bdcf3e5c0290` |
+| `mce_func_FF.lib` | 2,628,987 | `72c4483d0807985361af947d0e4378b7afcfd48f3b7b3ca4bf9560fbb6370a70` |
+| `mce_shift_SS.lib` | 2,552,040 | `84c88115f1b28cf054d32a875640a72f26abfd0c892342bc8d58fec2938b7d4d` |
+| `mce_shift_TT.lib` | 2,628,182 | `481dfac91ab702c9bb1ba46f50ad8a7a0c9a2afcf6925c8baddf227dafa8d7af` |
+| `mce_shift_FF.lib` | 2,680,888 | `83592f4614d60b281a64338f17785f1652c1a7ddb5d634c5e55d06023f9a6a46` |
 
-The GDS carries its write dates, so a rebuild gives another sha256 for the same
-content. The integration notes (`doc/integration.rst`) give the clocks, ports,
-margins, supplies and scan chains, and the open items of the release.
-`make signoff` on main rebuilds this layout until a later release replaces it
-and says so.
+The LEF and the pin order are byte for byte those of release 1.0. The
+integration notes (`doc/integration.rst`) give the clocks, ports, margins,
+supplies and scan chains, and the open items of the release. `make signoff`
+on main rebuilds this layout until a later release replaces it and says so.
 
 ## Use
 
@@ -174,9 +195,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 checks, the reference model's tests, the project checks on their broken cases,
 and `make ci`: synthesis, the flow through global placement with scan
 stitching, equivalence of that netlist to the RTL, the early sign-off on the
-placed DEF, and the floorplan and scan check. On a clean clone of commit
-`d1e5969` (release 1.0) it passed in 16 minutes, with the sign-off step
-beside the others (record 016).
+placed DEF, and the floorplan and scan check with the unit centroid check. On
+a clean clone of commit `cc3536a` (release 1.1 with the tools' steps table)
+it passed in 16 minutes, with the sign-off step beside the others (record
+018).
 
 | target | what it does |
 |---|---|
@@ -188,7 +210,7 @@ beside the others (record 016).
 | `make clock-report-signoff` | per-lane skew report, `build/flow/clocks/clock_report.rpt` |
 | `make check-idle-power` | idle-power report, `build/checks/idle-power/report.txt` |
 | `make check-idle-gates` | clock gates and macros over the idle window, `build/checks/idle-power/idle-gates.txt` (runs the idle-power check first) |
-| `make project-checks` | scan flush, reset checks, SLVT share, utilization, bench at LANES 6 and 9 with seeds 1 to 7 |
+| `make project-checks` | scan flush, reset checks, SLVT share, utilization, unit centroids, bench at LANES 6 and 9 with seeds 1 to 7 |
 | `make check-cases` | each project check on its broken case in `tests/cases/` |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
