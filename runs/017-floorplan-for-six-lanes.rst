@@ -389,8 +389,9 @@ variant 1 bounds what the new macro rows give with no unit held at all:
 places. Holding the register block in the east strip, as the floorplan
 section requires, stretches the core control's and the capture buffer's nets
 across the die. Variant 6 moved the core control into the channel and gained
-0.4 points of placed wire but nothing at global route (930,960 um against
-930,875 um), with four gcell edges over, so it was not kept.
+0.4 points of placed wire over variant 5. Tried again with the flow of
+release 1.1, it gave 906,142 um at global route against 907,218 um, with one
+gcell edge over capacity, so it was not kept.
 
 For power, the class rows of the table split the standard cells at TT
 (sign-off's instance powers, summed by class): the registers and clock gates
