@@ -192,8 +192,10 @@ Test command
 
 ``bash .ci/run`` passed on a clean clone of 658644e with an empty HOME and
 a minimal environment in 14 min 35 s, and on a clean clone of cc3536a, which
-adds the ECO stage and the tools' steps table to the release commit, in 15 min
-53 s. Its floorplan check runs the unit centroid check on the placed DEF.
+adds the tools' steps table to the release commit, in 15 min 53 s. It passed
+again on a clean clone of 014801d, which adds the documents, views, records and
+pictures of the release, in 15 min 6 s. Its floorplan check runs the unit
+centroid check on the placed DEF.
 
 Closure evidence
 ================
