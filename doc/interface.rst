@@ -95,8 +95,9 @@ Registers
 =========
 
 Byte addresses on ``haddr[11:0]``. Only 32-bit accesses (``hsize = 2``) are
-accepted; any other size gets an ERROR response. An address that is not listed
-reads as 0 and ignores writes, with an OKAY response.
+accepted; any other size gets an ERROR response. A read or a write of an
+address that is not listed also gets an ERROR response and changes nothing
+(see Unlisted addresses). Bits 1:0 of the address are not decoded.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +225,41 @@ After a fabric reset it reads 1 for three ``hclk`` cycles while the
 synchronizers refill, and a core access or a ``COMMAND`` write in those
 cycles waits instead of failing.
 
+Unlisted addresses
+------------------
+
+The map leaves these words unlisted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first word
+     - last word
+     - words
+   * - 0x024
+     - 0x02C
+     - 3
+   * - 0x03C
+     - 0x03C
+     - 1
+   * - 0x050
+     - 0x07C
+     - 12
+   * - 0x080
+     - 0xFFC
+     - 992
+
+A read or a write of one of them, with any ``hsize``, gets the two-cycle
+ERROR response: ``hresp`` high with ``hreadyout`` low, then ``hresp`` and
+``hreadyout`` high. The register block answers it itself, with no wait state
+before the ERROR, and starts no transfer to the core. No register changes,
+the indirect index does not step, and a read returns 0 on ``hrdata``.
+An unlisted access that follows a core access waits, as every access does,
+until the core access has ended, and then gets its ERROR. A fabric reset
+during the ERROR response ends it, and the next access is answered as after
+any reset. Every listed address answers as before, the read-only and
+write-only ones included (see Changes).
+
 Indirect spaces
 ---------------
 
@@ -291,3 +327,26 @@ Outcomes where requests meet
   solve follows) keeps the hold-off until it is discarded.
 - Several command bits in one write are taken in the order discard, capture
   start, solve start, swap request, clear errors.
+
+Changes
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+   * - 1.2
+     - A read or a write of an unlisted address gets an ERROR response and
+       changes nothing. Up to release 1.1 such a read returned 0 and such a
+       write was ignored, both with OKAY.
+     - A fabric that watches for bus faults then sees software that strays
+       off the register map.
+   * - 1.1
+     - No change of ports, registers or timing budgets. The floorplan is
+       new.
+     -
+   * - 1.0
+     - First release.
+     -

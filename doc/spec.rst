@@ -570,8 +570,10 @@ The register block is an AHB-Lite slave on ``hclk``. Fabric registers answer
 with zero wait states. Core resources are reached through the handshake, and
 ``hreadyout`` stays low until the core acknowledges. The shadow table, the
 weights and the 8 KB capture buffer are reached indirectly, through an address
-register and a data window, because ``haddr[11:0]`` spans only 4 KB. The
-register map and the access outcomes are in the interface description.
+register and a data window, because ``haddr[11:0]`` spans only 4 KB. An access
+to an address that the map does not list gets the two-cycle ERROR response and
+changes nothing (from release 1.2). The register map and the access outcomes
+are in the interface description.
 
 Clock gates, scan, floorplan and power
 ======================================
@@ -1125,6 +1127,108 @@ pair channel keeps a 6 um strip along each pin edge at 40% for the macro
 interface registers and their hold buffers, and so does the weight macro's pin
 edge.
 
+Spare cells
+-----------
+
+Spare gates are placed in clusters over the standard-cell rows, so that a
+later logic change can be made in metal alone. Each cluster holds the cells
+below, all in RVT, since a changed path may be slow but must not add leakage
+or SLVT share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a cluster
+     - area (um2)
+   * - inverter
+     - ``INVx1``
+     - 4
+     - 0.175
+   * - buffer
+     - ``BUFx2``
+     - 2
+     - 0.146
+   * - NAND2
+     - ``NAND2xp5``
+     - 5
+     - 0.292
+   * - NOR2
+     - ``NOR2xp33``
+     - 5
+     - 0.292
+   * - AOI21, OAI21
+     - ``AOI21xp5``, ``OAI21xp5``
+     - 2 each
+     - 0.292
+   * - AOI22, OAI22
+     - ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - 0.175
+   * - XOR2, XNOR2 (a mux with an inverter and a NAND pair)
+     - ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+     - 0.262
+   * - flip-flop
+     - ``DFFHQNx1``
+     - 2
+     - 0.583
+   * - tie high, tie low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 0.087
+   * - tie source for the spare inputs
+     - ``TIELOx1``
+     - 1
+     - 0.044
+
+A cluster holds 29 cells and 2.35 um2. The clusters stand on a grid of 11
+columns and 7 rows over the core (27.88 x 21.60 um), one at the centre of each
+grid cell, so a point of the rows is at most 17.6 um from its nearest grid
+point. A grid point on a macro or its halo moves to the nearest free row
+position, and a cluster is added at any point of the rows that is still more
+than 25 um from a cluster. Each kind of every cluster must then be within
+25 um of every point of the rows. The 77 grid clusters hold 2,233 cells and
+181 um2, 1.3% of the 14,380 um2 of standard cells of release 1.1, and the
+block stays well under its locked ceiling of 104,000 cells.
+
+- The clusters are created after the scan chains are stitched, at their grid
+  points, and legalized with the other cells in place. Every spare input is
+  tied low by the cluster's tie source, every output is left unconnected, and
+  the cells and their tie nets are marked dont_touch, so that repair and the
+  tree builder leave them as they are.
+- The spare flip-flops hang on no clock tree. Their clock and data pins are
+  tied low. ``clk_core`` already has 334.8 ps of its 350 ps insertion limit at
+  SS, and 154 more sinks spread over the die would stretch every tree, and a
+  change that needs a flop must first choose its clock domain. Such a change
+  connects the flop's clock pin to the nearest leaf net of its domain, so it
+  changes that clock net and must be timed for hold like any new sink.
+- The spares are not scan flops and join no chain. The scan check counts them
+  apart.
+- A change never takes the last spare of a kind from a cluster, so the reach
+  above holds after it too.
+
+Metal-only changes
+------------------
+
+A logic change after tape-out is made on the routed database with the base
+layers untouched. It is written as a gate-level patch against the base
+netlist, in terms of ports, register pins and spare gates, because the base
+netlist's internal net names are arbitrary. The patch is mapped onto the free
+spares nearest the registers that it changes. The wires of every net whose
+pins change are removed and routed again, and nothing else is rerouted on
+purpose. No cell is added, removed, moved or resized, fill included.
+
+The first such change (release 1.2) gives an access to an unlisted address the
+ERROR response. In the register block's address phase, an access of a word
+size, outside a transfer, out of reset and to an unlisted address now goes to
+the ERROR phase instead of the idle phase. Three registers see it: the data
+phase state (``phase_q[1]``), ``hresp_q`` and ``hreadyout_q``. The patch
+decodes the unlisted words from ``haddr[11:2]``, qualifies them with the
+access, the size, the phase state and the fabric reset, and joins the result
+into the next state of those three registers.
+
 Reset length
 ------------
 
@@ -1160,3 +1264,26 @@ receiver cycles later, metastability included. Lane pointers reset
 asynchronously and the decoder stages reset on the first ``clk_core`` edge, so
 neither adds to the length. The 16 ns minimum under Resets (4 ``hclk`` cycles)
 is three times the longest need.
+
+Changes
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+   * - 1.2
+     - An access to an unlisted register address gets the ERROR response
+       (interface description, Changes). Spare cells are placed in the
+       layout, and the change is made on them in metal alone.
+     - A fabric that watches for bus faults sees software that strays off the
+       map. The block can then take a logic change after tape-out without
+       new base masks.
+   * - 1.1
+     - New floorplan for six lanes (Floorplan).
+     - Shorter nets between the units.
+   * - 1.0
+     - First release.
+     -
