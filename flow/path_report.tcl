@@ -3,15 +3,18 @@ set timing_corner $::env(FLOW_CORNER)
 source $::env(FLOW_DIR)/libraries.tcl
 set_thread_count $threads
 
-# DESIGN, CONSTRAINTS AND PARASITICS
+# DESIGN, PARASITICS AND CONSTRAINTS
 # One corner a session, with the extraction that sign-off made of the same
 # layout, so that each path can be read again with its wire delays apart.
 read_libraries 0
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
+
+# The SPEF is read ahead of the SDC, as in sign-off, because at_mean_arrival
+# picks each port's reference register from the clock arrivals at that moment.
+read_spef $::env(FLOW_PARASITICS)
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_PARASITICS)
 
 # PATHS
 # Each line of the list: max or min, the startpoint's pin or port, the endpoint's.

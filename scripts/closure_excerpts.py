@@ -133,7 +133,10 @@ def record(root, folder, clock_report):
     checks = report["checks"]
     print(f"Sign-off {report['version']}, verdict {report['verdict']}, on these inputs:")
     print()
-    for name in ("build/flow/final/mce.def", "build/flow/final/mce.gds", "build/synth/mce.synth.v"):
+    layout = sorted(name for name in report["inputs"] if name.endswith((".def", ".gds", ".synth.v")))
+    if not layout:
+        raise Failed("the run's inputs hold no DEF, GDS or synthesized netlist")
+    for name in layout:
         print(f"- ``{name}`` sha256 ``{report['inputs'][name][:16]}``")
     print()
 
@@ -141,6 +144,7 @@ def record(root, folder, clock_report):
     chosen = worst_paths(root)
     again = read_sessions(folder)
     largest = 0.0
+    largest_path = None
     for mode in MODES:
         print(f"Mode ``{mode}``:")
         print()
@@ -160,13 +164,16 @@ def record(root, folder, clock_report):
                 if key not in again:
                     raise Failed(f"{mode} {corner}: path {path['from_pin']} -> {path['to_pin']} was not timed again")
                 timed = again[key]
-                largest = max(largest, abs(timed["slack"] - path["slack"]))
+                difference = abs(timed["slack"] - path["slack"])
+                if largest_path is None or difference > largest:
+                    largest = difference
+                    largest_path = f"{mode} {corner} {group}, {path['start']} -> {path['end']}"
                 share = 100.0 * timed["wire_ns"] / timed["data_ns"] if timed["data_ns"] > 0 else 0.0
                 print(f"   {group:<13} {corner:<6} {check:<5} {1000 * path['slack']:6.1f}  {timed['cells']:4d}"
                       f"  {1000 * timed['data_ns']:5.0f}  {share:3.1f}%  {path['start']} -> {path['end']}")
         print()
     print(f"Largest slack difference between sign-off and the session that timed the paths again: "
-          f"{1000 * largest:.1f} ps.")
+          f"{1000 * largest:.1f} ps ({largest_path}).")
     print()
 
     # CROSSING BOUNDS, CLOCKS, IR
