@@ -200,6 +200,59 @@ foreach pair $macro_clocks {
   puts [format "CTS: [$macro getName] clocked by $name from [$best getName], %.1f um from the pin" [expr {$best_distance / $dbu}]]
 }
 global_connect
+
+# SPARE FLOPS ON THE REGISTER TREE
+# The spare flops wait for the tree with their clock pins tied. Each now hangs
+# on the leaf net of its own clock whose buffer stands nearest, so that no
+# branch is built for them: 170 more sinks for the tree builder crowded the
+# router by a track (record 019).
+source $::env(FLOW_DIR)/clock_domain.tcl
+set leaves {}
+set leaf_seen [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL" || [dict exists $leaf_seen [$net getName]]} {
+    continue
+  }
+  dict set leaf_seen [$net getName] 1
+  if {[clock_port $net] ne $spare_clock} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+    }
+  }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set clock [$inst findITerm CLK]
+  set tie [$clock getNet]
+  $tie setDoNotTouch 0
+  $clock disconnect
+  $tie setDoNotTouch 1
+  $clock connect $best
+  incr spare_flops
+}
+puts "CTS: $spare_flops spare flops hung on [llength $leaves] $spare_clock leaf nets"
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE

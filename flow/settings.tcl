@@ -67,7 +67,7 @@ set tap_distance        25
 # ROUTING
 set signal_layers       M2-M7                ;# M1 holds only cell pins and rails
 set route_adjustment    {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}  ;# tracks held back at global route
-set clock_layers        M4-M7
+set clock_layers        M5-M7                ;# M4 keeps its horizontal tracks for the rows' signals
 set top_signal_layer    M7
 
 # PLACEMENT
@@ -88,3 +88,24 @@ set scan_en_branch_fanout 8
 set scan_en_branch_buffer BUFx12f_ASAP7_75t_R
 set scan_out_gate       AND2x2_ASAP7_75t_R
 set port_buffer_cell    BUFx4_ASAP7_75t_R
+
+# SPARE CELLS
+set spare_cluster {
+  INVx1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 5 NOR2x1_ASAP7_75t_R 5
+  AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 2 TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 1
+}
+set spare_tie_cell      TIELOx1_ASAP7_75t_R  ;# ties every spare input of its cluster
+set spare_clock         clk_core             ;# the spare flops' tree
+set spare_grid          {11 7}               ;# columns and rows over the core
+set spare_units         {regs u_regs. ctrl u_ctrl.}  ;# a cluster more at each of these units
+set spare_reach         25.0                 ;# um from any row point to each kind
+set spare_search        5                    ;# um from its point that a cluster may go to emptier rows
+set spare_spread        5.0                  ;# um that legalization may move a cluster's cells
+set spare_sample_step   2.0
+set spare_kinds {
+  INV INVx1_ASAP7_75t_R BUF BUFx2_ASAP7_75t_R NAND2 NAND2x1_ASAP7_75t_R NOR2 NOR2x1_ASAP7_75t_R
+  AOI21 AOI21x1_ASAP7_75t_R OAI21 OAI21x1_ASAP7_75t_R AOI22 AOI22x1_ASAP7_75t_R OAI22 OAI22x1_ASAP7_75t_R
+  XOR2 XOR2x2_ASAP7_75t_R XNOR2 XNOR2x2_ASAP7_75t_R DFF DFFHQNx1_ASAP7_75t_R
+  TIEHI TIEHIx1_ASAP7_75t_R TIELO TIELOx1_ASAP7_75t_R
+}
