@@ -7,7 +7,8 @@ include tools/tools.mk
 -include flow/flow.mk
 
 BUILD := build
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RTL_FILES := $(call design_files,design.json)
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so that a stage
 # is redone on a change of content and never on a change of date alone.
@@ -27,16 +28,21 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mce.synth.v
 RTL_LANES := $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/mce.sv)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES) scripts/cell_summary.py,$(RTL_FILES))
+# $(call synthesis_rules,FOLDER,RTL_FILES[,PREREQUISITE])
+define synthesis_rules
+$(1)/inputs.sha256: FORCE $(3)
+	$$(call content_stamp,$(2) constraints/func.sdc $$(TOOL_FILES) scripts/cell_summary.py,$(2))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
-	$(call synthesize,$@.new,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/reports,constraints/func.sdc,$(RTL_FILES),$(SYNTH_DIR)/synth.log) \
-	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	python3 scripts/cell_summary.py $@.new --lanes $(RTL_LANES) \
-	  --json $(SYNTH_DIR)/summary.json --liberty $(LIBERTY_SS) | tee $(SYNTH_DIR)/summary.txt
-	mv $@.new $@
+$(1)/mce.synth.v: $(1)/inputs.sha256
+	rm -rf $(1)/stages $(1)/reports
+	$$(call synthesize,$$@.new,$(1)/stages,$(1)/reports,constraints/func.sdc,$(2),$(1)/synth.log) \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+	python3 scripts/cell_summary.py $$@.new --lanes $$(RTL_LANES) \
+	  --json $(1)/summary.json --liberty $$(LIBERTY_SS) | tee $(1)/summary.txt
+	mv $$@.new $$@
+endef
+
+$(eval $(call synthesis_rules,$(SYNTH_DIR),$(RTL_FILES)))
 
 synth: $(SYNTH_NETLIST)
 
@@ -92,10 +98,10 @@ equivalence: $(EQ_DIR)/proved.txt
 # EARLY SIGN-OFF
 early: $(FLOW_PLACED_DEF)
 	@test -n "$(FLOW_PLACED_DEF)" || { echo "the flow gives no placed DEF (FLOW_PLACED_DEF)"; exit 1; }
-	signoff run signoff/mce.toml -j 4 --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run signoff/mce.toml -D variant=base -j 4 --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff-early
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run signoff/mce.toml -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+	signoff run signoff/mce.toml -D variant=base -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
 # CONTINUOUS INTEGRATION
 ci: synth ci-flow equivalence early check-floorplan
@@ -106,9 +112,12 @@ ci: synth ci-flow equivalence early check-floorplan
 # The hand-off views are written first, since the command compares the committed ones with them.
 # The project's own checks and the rest of the views run beside it, the closure excerpts after it,
 # and the target fails if any of them does.
+# make signoff judges release 1.2, the base with its metal-only ECO, against the base's final DEF.
+# make signoff VARIANT=base judges the base alone.
 SIGNOFF_JOBS ?= 8
-signoff: synth gds equivalence view-files
-	signoff run signoff/mce.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff & run=$$!; \
+SIGNOFF_OUT := $(BUILD)/signoff$(VARIANT_SUFFIX)
+signoff: synth eco-synth gds base-gds equivalence view-files
+	signoff run signoff/mce.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) & run=$$!; \
 	  checks=0; $(MAKE) signoff-checks || checks=1; $(MAKE) views || checks=1; \
 	  status=0; wait $$run || status=1; \
 	  $(MAKE) closure-excerpts || checks=1; \
@@ -116,7 +125,10 @@ signoff: synth gds equivalence view-files
 	  test $$status -eq 0 -a $$checks -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/lanes $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-early-synth $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(BUILD)/lanes $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-early-synth $(BUILD)/signoff \
+	  $(BUILD)/signoff-base $(ECO_BUILD)
 
 -include scripts/checks.mk
 -include scripts/power.mk
+
+-include eco/eco.mk

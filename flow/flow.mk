@@ -5,17 +5,35 @@ FLOW_BUILD := build/flow
 FLOW_NETLIST ?= build/synth/mce.synth.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/flow_tools.mk
-FLOW_PLACED_DEF := $(FLOW_BUILD)/scan_stitch/scan_stitch.def
+FLOW_PLACED_DEF := $(FLOW_BUILD)/spares/spares.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
-ROUTED_DB := $(FLOW_BUILD)/eco/eco.odb
-ROUTED_SPEF := $(FLOW_BUILD)/eco/eco.spef
+
+# The base is release 1.1's RTL laid out with spare cells, and the release is
+# the base with its metal-only ECO. VARIANT=base makes the base's database and
+# final files the ones that every later step reads.
+VARIANT ?= eco
+BASE_ROUTED_DB := $(FLOW_BUILD)/eco/eco.odb
+BASE_FINAL := $(FLOW_BUILD)/final_base
+ECO_ROUTED_DB := $(FLOW_BUILD)/metal_eco/metal_eco.odb
+ECO_FINAL := $(FLOW_BUILD)/final
+ifeq ($(VARIANT),base)
+ROUTED_DB := $(BASE_ROUTED_DB)
+FINAL_DIR := $(BASE_FINAL)
+else ifeq ($(VARIANT),eco)
+ROUTED_DB := $(ECO_ROUTED_DB)
+FINAL_DIR := $(ECO_FINAL)
+else
+$(error VARIANT is base or eco, not $(VARIANT))
+endif
+ROUTED_SPEF := $(ROUTED_DB:.odb=.spef)
+VARIANT_SUFFIX := $(if $(filter base,$(VARIANT)),-base)
 
 .PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image layout-image-routed scan-table cts clock-report \
-  clock-report-routed clock-report-signoff route-global route eco final gds
+  clock-report-routed clock-report-signoff route-global route eco metal-eco final gds base-gds
 
-# $(call flow_stage,STAGE,INPUT): run flow/STAGE.tcl with its results in build/flow/STAGE
+# $(call flow_stage,STAGE,INPUT[,SCRIPT]): run flow/STAGE.tcl, or SCRIPT, with its results in build/flow/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
-  FLOW_SDC=$(FLOW_SDC) FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(call layout_script,flow/$(1).tcl,$(FLOW_BUILD)/$(1)/$(1).log) \
+  FLOW_SDC=$(FLOW_SDC) FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(call layout_script,$(or $(3),flow/$(1).tcl),$(FLOW_BUILD)/$(1)/$(1).log) \
   || { grep -v '^read ' $(FLOW_BUILD)/$(1)/$(1).log | tail -30; exit 1; }
 
 # FLOORPLAN
@@ -47,20 +65,30 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha256 $(FLOW_BUILD)/s
 
 # SCAN STITCH
 $(FLOW_BUILD)/scan_stitch/inputs.sha256: FORCE $(FLOW_BUILD)/place/place.odb
-	$(call content_stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(FLOW_SDC) $(FLOW_BUILD)/place/place.odb,scan_stitch)
+	$(call content_stamp,$(FLOW_COMMON) flow/clock_domain.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(FLOW_BUILD)/place/place.odb,scan_stitch)
 
 $(FLOW_BUILD)/scan_stitch/scan_stitch.odb: $(FLOW_BUILD)/scan_stitch/inputs.sha256 $(FLOW_BUILD)/place/place.odb
 	$(call flow_stage,scan_stitch,$(FLOW_BUILD)/place/place.odb)
 
-$(FLOW_PLACED_DEF) $(FLOW_CI_NETLIST): $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+$(FLOW_CI_NETLIST): $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+
+# SPARE CELLS
+$(FLOW_BUILD)/spares/inputs.sha256: FORCE $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+	$(call content_stamp,$(FLOW_COMMON) flow/spares.tcl $(FLOW_BUILD)/scan_stitch/scan_stitch.odb,spares)
+
+$(FLOW_BUILD)/spares/spares.odb: $(FLOW_BUILD)/spares/inputs.sha256 $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+	$(call flow_stage,spares,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb)
+	grep '^SPARES:' $(FLOW_BUILD)/spares/spares.log
+
+$(FLOW_PLACED_DEF): $(FLOW_BUILD)/spares/spares.odb
 
 # PLACED TIMING AND CHECKS
-$(FLOW_BUILD)/report_place/inputs.sha256: FORCE $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
-	$(call content_stamp,$(FLOW_COMMON) flow/report_place.tcl $(FLOW_SDC) $(FLOW_BUILD)/scan_stitch/scan_stitch.odb,report_place)
+$(FLOW_BUILD)/report_place/inputs.sha256: FORCE $(FLOW_BUILD)/spares/spares.odb
+	$(call content_stamp,$(FLOW_COMMON) flow/report_place.tcl $(FLOW_SDC) $(FLOW_BUILD)/spares/spares.odb,report_place)
 
-$(FLOW_BUILD)/report_place/report_place.rpt: $(FLOW_BUILD)/report_place/inputs.sha256 $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
+$(FLOW_BUILD)/report_place/report_place.rpt: $(FLOW_BUILD)/report_place/inputs.sha256 $(FLOW_BUILD)/spares/spares.odb
 	rm -f $@
-	$(call flow_stage,report_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb)
+	$(call flow_stage,report_place,$(FLOW_BUILD)/spares/spares.odb)
 
 place: $(FLOW_BUILD)/report_place/report_place.rpt
 	cat $<
@@ -70,13 +98,13 @@ ci-flow: place
 # The stages below run outside CI.
 
 # CLOCK TREE
-CTS_SCRIPTS := $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/corners.tcl flow/timing_summary.tcl flow/lane_hold.tcl flow/cts.tcl
+CTS_SCRIPTS := $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/corners.tcl flow/timing_summary.tcl flow/lane_hold.tcl flow/clock_domain.tcl flow/cts.tcl
 
-$(FLOW_BUILD)/cts/inputs.sha256: FORCE $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
-	$(call content_stamp,$(CTS_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/scan_stitch/scan_stitch.odb,cts)
+$(FLOW_BUILD)/cts/inputs.sha256: FORCE $(FLOW_BUILD)/spares/spares.odb
+	$(call content_stamp,$(CTS_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/spares/spares.odb,cts)
 
-$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
-	$(call flow_stage,cts,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb)
+$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/spares/spares.odb
+	$(call flow_stage,cts,$(FLOW_BUILD)/spares/spares.odb)
 
 cts: $(FLOW_BUILD)/cts/cts.odb
 	cat $(FLOW_BUILD)/cts/cts.rpt
@@ -118,47 +146,57 @@ ECO_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/timing_summary.tcl flow/eco.
 $(FLOW_BUILD)/eco/inputs.sha256: FORCE $(FLOW_BUILD)/route/route.odb
 	$(call content_stamp,$(ECO_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/route/route.odb,eco)
 
-$(ROUTED_DB): $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/route/route.odb
+$(BASE_ROUTED_DB): $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/route/route.odb
 	if grep -q 'violation type' $(FLOW_BUILD)/route/drc.rpt; then echo "router violations stand in $(FLOW_BUILD)/route/drc.rpt"; exit 1; fi
 	$(call flow_stage,eco,$(FLOW_BUILD)/route/route.odb)
 	grep '^ECO:' $(FLOW_BUILD)/eco/eco.log
 
-$(ROUTED_SPEF): $(ROUTED_DB)
+$(BASE_ROUTED_DB:.odb=.spef): $(BASE_ROUTED_DB)
 
-eco: $(ROUTED_DB)
+eco: $(BASE_ROUTED_DB)
 	cat $(FLOW_BUILD)/eco/eco.rpt
 
 # FINAL DEF AND GDS
 # The fakeram macros have no layout, so they stay empty cells in the GDS and
 # black boxes for the decks.
 CELL_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*.gds)
-FINAL_DEF := $(FLOW_BUILD)/final/mce.def
-FINAL_GDS := $(FLOW_BUILD)/final/mce.gds
-FINAL_NETLIST := $(FLOW_BUILD)/final/mce.v
 
-$(FLOW_BUILD)/final/inputs.sha256: FORCE $(ROUTED_DB)
-	$(call content_stamp,$(FLOW_COMMON) flow/final.tcl $(ROUTED_DB),final)
+# $(call final_rules,FOLDER,DATABASE)
+define final_rules
+$(1)/inputs.sha256: FORCE $(2)
+	$$(call content_stamp,$$(FLOW_COMMON) flow/final.tcl $(2),final)
 
-$(FINAL_DEF): $(FLOW_BUILD)/final/inputs.sha256 $(ROUTED_DB)
-	if grep -q 'violation type' $(FLOW_BUILD)/eco/drc.rpt; then echo "router violations stand in $(FLOW_BUILD)/eco/drc.rpt"; exit 1; fi
-	$(call flow_stage,final,$(ROUTED_DB))
+$(1)/mce.def: $(1)/inputs.sha256 $(2)
+	if grep -q 'violation type' $(dir $(2))drc.rpt; then echo "router violations stand in $(dir $(2))drc.rpt"; exit 1; fi
+	$$(call flow_stage,$(notdir $(1)),$(2),flow/final.tcl)
 
-$(FLOW_BUILD)/final/gds.sha256: FORCE $(FINAL_DEF)
-	$(call content_stamp,flow/gds.py $(CELL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/lef_files.txt,gds)
+$(1)/gds.sha256: FORCE $(1)/mce.def
+	$$(call content_stamp,flow/gds.py $$(CELL_GDS) $(1)/mce.def $(1)/lef_files.txt,gds)
 
-$(FINAL_GDS): $(FLOW_BUILD)/final/gds.sha256 $(FINAL_DEF)
-	test -n "$(CELL_GDS)"
-	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@.new \
-	  -rd lef_files="$$(cat $(FLOW_BUILD)/final/lef_files.txt)" -rd cell_gds="$(CELL_GDS)" -rd black_boxes="fakeram.*" \
-	  > $(FLOW_BUILD)/final/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
-	grep '^GDS:' $(FLOW_BUILD)/final/gds.log
-	mv $@.new $@
+$(1)/mce.gds: $(1)/gds.sha256 $(1)/mce.def
+	test -n "$$(CELL_GDS)"
+	klayout -zz -r flow/gds.py -rd def_file=$(1)/mce.def -rd gds_file=$$@.new \
+	  -rd lef_files="$$$$(cat $(1)/lef_files.txt)" -rd cell_gds="$$(CELL_GDS)" -rd black_boxes="fakeram.*" \
+	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	grep '^GDS:' $(1)/gds.log
+	mv $$@.new $$@
 
-$(FINAL_NETLIST): $(FINAL_DEF)
+$(1)/mce.v: $(1)/mce.def
+endef
+
+$(eval $(call final_rules,$(BASE_FINAL),$(BASE_ROUTED_DB)))
+$(eval $(call final_rules,$(ECO_FINAL),$(ECO_ROUTED_DB)))
+
+BASE_FINAL_DEF := $(BASE_FINAL)/mce.def
+FINAL_DEF := $(FINAL_DIR)/mce.def
+FINAL_GDS := $(FINAL_DIR)/mce.gds
+FINAL_NETLIST := $(FINAL_DIR)/mce.v
 
 final: $(FINAL_DEF)
 
 gds: $(FINAL_GDS)
+
+base-gds: $(BASE_FINAL)/mce.gds
 
 # CLOCK MEASUREMENT
 # Insertion, skew, port registers and lane capture spread of a database, at the
@@ -182,7 +220,7 @@ clock-report-routed:
 
 # Every corner and mode of the routed layout on its extraction. The joined
 # report is the per-lane skew report of the hand-off.
-CLOCK_SIGNOFF := $(FLOW_BUILD)/clocks
+CLOCK_SIGNOFF := $(FLOW_BUILD)/clocks$(VARIANT_SUFFIX)
 
 # $(call clock_measure_mode,CORNER,MODE)
 clock_measure_mode = mkdir -p $(CLOCK_SIGNOFF)/$(2)_$(1) && FLOW_CORNER=$(1) FLOW_PARASITICS=$(ROUTED_SPEF) \
@@ -205,9 +243,11 @@ clock-report-signoff: $(FINAL_DEF)
 	  test $$status -eq 0 && sha256sum $(CLOCK_REPORT_INPUTS) > $(CLOCK_SIGNOFF)/inputs.sha256; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases check-centroids-case
+check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases check-centroids-case check-spares-case
 	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --settings flow/settings.tcl --pending signoff/pending
 	python3 scripts/unit_centroids.py --def $(FLOW_PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --lanes $(RTL_LANES) \
+	  --pending signoff/pending
+	python3 scripts/spare_reach.py --def $(FLOW_PLACED_DEF) --settings flow/settings.tcl $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --pending signoff/pending
 
 # The broken case must fail the check, and for the reasons that it was built with.

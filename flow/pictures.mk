@@ -3,8 +3,8 @@
 # rebuilds the layout, because that would start the whole flow: it stops on a
 # missing DEF instead, and make final writes one.
 PICTURES := build/pictures
-PICTURE_DEF ?= build/flow/final/mce.def
-PICTURE_LEF_LIST ?= build/flow/final/lef_files.txt
+PICTURE_DEF ?= $(FINAL_DEF)
+PICTURE_LEF_LIST ?= $(FINAL_DIR)/lef_files.txt
 PICTURE_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: layout-pictures layout-picture-routed layout-picture-units

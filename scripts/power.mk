@@ -8,7 +8,7 @@ include tools/flow_tools.mk
 # The netlist runs about 1 us of bench time a minute while it writes activity, and 10 us without.
 # The workload window is the solve of one full capture, 2,048 alike updates over 1.09 ms, so three
 # 20 us slices spread over its first 240 us sample it.
-POWER_NETLIST ?= build/flow/final/mce.v
+POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_SPEF ?= $(ROUTED_SPEF)
 POWER_SLICES ?= 3
 POWER_SLICE_NS ?= 20000

@@ -1,10 +1,10 @@
-include = "signoff/mce.limits.toml"
-design = "design.json"
+# The base is release 1.1's RTL laid out with spare cells; eco is release 1.2,
+# the base with its metal-only ECO (signoff run ... -D variant=base).
+include = ["signoff/mce.limits.toml", "signoff/$variant.toml"]
+name = "mce-$variant"
 
-[files]
-synth = "build/synth/mce.synth.v"
-def = "build/flow/final/mce.def"
-gds = "build/flow/final/mce.gds"
+[vars]
+variant = "eco"
 
 # MODES
 [[mode]]
