@@ -18,9 +18,11 @@ CHECK_LEFS := $(foreach flavour,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(flavour
 SIM_SECONDS := 900
 
 .PHONY: signoff-checks project-checks check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes \
-  check-centroids check-cases check-scan-case check-reset-case check-slvt-case check-utilization-case check-centroids-case
+  check-centroids check-spares check-cases check-scan-case check-reset-case check-slvt-case check-utilization-case \
+  check-centroids-case check-spares-case
 
-project-checks: check-cases check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes check-centroids
+project-checks: check-cases check-scan check-reset check-reset-rtl check-slvt check-utilization check-lanes check-centroids \
+  check-spares
 
 # At sign-off the checks read the final netlist and DEF, and the clock report
 # covers every corner and mode of the routed layout.
@@ -71,6 +73,12 @@ check-centroids:
 	python3 scripts/unit_centroids.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --lanes $(RTL_LANES) \
 	  $(CHECK_PENDING) | tee $(CHECKS)/centroids.txt
 
+# SPARE REACH
+check-spares:
+	mkdir -p $(CHECKS)
+	python3 scripts/spare_reach.py --def $(CHECK_DEF) --settings flow/settings.tcl $(addprefix --lef ,$(CHECK_LEFS)) \
+	  $(CHECK_PENDING) | tee $(CHECKS)/spares.txt
+
 # LANE COUNTS AND SEEDS IN THE BENCH
 # Builds the bench twice, about seven minutes each on four threads. Each build also runs every test
 # with the seeds below, which draw other codes, transfers and clock phases than sign-off's runs.
@@ -82,7 +90,7 @@ check-lanes:
 
 # BROKEN CASES
 # Each case must fail its check, and for the reason that it was built with.
-check-cases: check-scan-case check-reset-case check-slvt-case check-utilization-case check-centroids-case
+check-cases: check-scan-case check-reset-case check-slvt-case check-utilization-case check-centroids-case check-spares-case
 
 check-scan-case: $(CHECK_CELLS)
 	python3 scripts/scan_shift.py bench --netlist tests/cases/scan_broken/mce.v --chains 16 --cells $(CHECK_CELLS) \
@@ -112,3 +120,7 @@ check-utilization-case:
 check-centroids-case:
 	python3 scripts/unit_centroids.py --def tests/cases/centroids_bad/bad.def $(addprefix --lef ,$(CHECK_LEFS)) --lanes 2 \
 	  --expect-failures tests/cases/centroids_bad/expected.txt
+
+check-spares-case:
+	python3 scripts/spare_reach.py --def tests/cases/spare_reach_bad/bad.def --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --expect tests/cases/spare_reach_bad/expected.txt

@@ -134,7 +134,12 @@ def trace_chains(netlist, count):
                 inversions += reached
             break
         chains.append({"chain": chain, "length": length, "inversions": inversions, "error": error})
-    return chains, len(scan_flops), len(scan_flops - chained)
+
+    # Spare flops are plain flops that stand outside every chain.
+    spares = [index for index, (name, master, _) in enumerate(instances)
+              if name.lstrip("\\").startswith("spare_") and master.startswith(("DFF", "SDF"))]
+    spares_in_chains = [instances[index][0] for index in spares if index in scan_flops or index in chained]
+    return chains, len(scan_flops), len(scan_flops - chained), len(spares), spares_in_chains
 
 
 def read_table(path):
@@ -152,7 +157,7 @@ def read_table(path):
 def write_bench(args):
     verdict = Verdict("scan shift", [])
     try:
-        chains, scan_flops, unchained = trace_chains(args.netlist, args.chains)
+        chains, scan_flops, unchained, spare_flops, spares_in_chains = trace_chains(args.netlist, args.chains)
         table = read_table(args.table) if args.table else None
     except (CannotRun, OSError) as error:
         verdict.cannot_run(str(error))
@@ -175,6 +180,7 @@ def write_bench(args):
         file.write(os.path.abspath(args.netlist) + "\n")
     with open(os.path.join(args.out, "chains.json"), "w") as file:
         json.dump({"netlist": args.netlist, "chains": chains, "scan_flops": scan_flops, "unchained": unchained,
+                   "spare_flops": spare_flops, "spares_in_chains": spares_in_chains,
                    "cycles": cycles, "limit": args.limit, "table": table}, file, indent=1)
     print(f"scan shift: {args.chains} chains traced in {args.netlist}, {scan_flops} scan flops, "
           f"a bench of {cycles} shift cycles in {args.out}")
@@ -265,6 +271,12 @@ def judge(args):
     if "scan_shift" not in verdict.failed:
         verdict.passed("scan_shift", f"{len(measured)} chains flushed in {cycles} cycles, {total} flops, "
                                      f"each pattern intact with the traced inversion")
+
+    if plan["spares_in_chains"]:
+        verdict.fail("scan_spares", f"{len(plan['spares_in_chains'])} spare flops are scan flops or in a chain, "
+                                    f"first {plan['spares_in_chains'][0]}")
+    else:
+        verdict.passed("scan_spares", f"{plan['spare_flops']} spare flops, none of them a scan flop or in a chain")
 
     lengths = [chain["length"] for chain in plan["chains"]]
     longest = max(lengths)

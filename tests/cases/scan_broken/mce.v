@@ -51,7 +51,7 @@ module mce (clk_core, rst_core_n, code_data, code_valid, drive_data, fbrx_clk0, 
  SDFHx1_ASAP7_75t_R chain0_0 (.CLK(clk_core), .D(tie_low), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_first));
  SDFHx1_ASAP7_75t_R chain0_1 (.CLK(clk_core), .D(tie_low), .SE(scan_en), .SI(chain0_first), .QN(scan_out[0]));
  SDFHx1_ASAP7_75t_R chain1_0 (.CLK(clk_core), .D(tie_low), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_first));
- SDFHx1_ASAP7_75t_R chain1_1 (.CLK(clk_core), .D(tie_low), .SE(scan_en), .SI(chain1_first), .QN(scan_out[1]));
+ SDFHx1_ASAP7_75t_R spare_c00r0_sdfhx1_0 (.CLK(clk_core), .D(tie_low), .SE(scan_en), .SI(chain1_first), .QN(scan_out[1]));
  SDFHx1_ASAP7_75t_R chain2_0 (.CLK(clk_core), .D(tie_low), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_first));
  SDFHx1_ASAP7_75t_R chain2_1 (.CLK(clk_core), .D(tie_low), .SE(scan_en), .SI(chain2_first), .QN(scan_out[2]));
  SDFHx1_ASAP7_75t_R chain3_0 (.CLK(clk_core), .D(tie_low), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_first));
