@@ -9,6 +9,8 @@ DR-01 to DR-15 come from the first review of the plan. DR-16 to DR-21 come
 from a second review of the revised plan. DR-22 to DR-24 were found later, in
 the model study and the first synthesis and placement. DR-25 to DR-28 come from
 a review of the floorplan as redrawn for six lanes, before its first layout.
+DR-29 to DR-40 come from a review of the spare-cell plan and the plan of the
+metal-only ECO of release 1.2, before the base was laid out.
 
 Bench runs are named by their ``+test`` argument. The model study is
 ``model/study.py``. A result reads "not yet run" until that test or run has
@@ -326,6 +328,133 @@ been carried out on the design.
        pin order, and the code wires run on M5 and M6.
      - floorplan report and the pin order file
      - the pin order is byte for byte that of release 1.0
+
+   * - DR-29
+     - The spare flip-flops had their clock pins tied low and carried
+       dont_touch. Sign-off's constrained check needs check_setup clean, and
+       a tied clock pin is an unclocked register (shown on a three-cell
+       netlist in sta: "1 unclocked register/latch pin"). 154 such pins would
+       fail it in both modes, and a dont_touch flop stops the tree builder.
+     - serious
+     - The spare flops carry no dont_touch. Their clock pins stay tied until
+       the tree stands and then hang on the nearest ``clk_core`` leaf net. A
+       branch of their own, built by the tree builder, left one M4 gcell
+       edge a track over in three layouts, and the clock nets moved to M5
+       to M7 to leave M4 to the rows' signals.
+     - sign-off constrained and clocks on the base and on the ECO
+     - not yet run
+   * - DR-30
+     - The patch's last gates landed 26 um from the registers that they
+       drive, on NOR2xp33 spares. Estimated at SS with 1.2 times the
+       half-perimeter, ``hresp_n`` read 401 ps and ``hreadyout`` 327 ps of
+       slew against the 320 ps limit.
+     - serious
+     - The spares are x1 gates. Each gate of the patch goes to the spare
+       nearest the pins that it drives and the drivers of the nets that it
+       taps, mapped from the registers back. The ECO stage fails on any slew
+       or load violation at a spare pin.
+     - the ECO stage's electrical report, sign-off electrical on the ECO
+     - 0 violations at spare pins (ECO stage); sign-off not yet run
+   * - DR-31
+     - The 29 gates empty three clusters near the register block down to
+       one spare of a kind each, so a second change there would reach 38 to
+       45 um for its gates.
+     - moderate
+     - The register block and the core control get a cluster more each, at
+       their centre.
+     - the ECO stage's list of used spares, spare reach check on the ECO
+     - the patch takes spares from the two unit clusters and one grid
+       cluster beside them (ECO stage)
+   * - DR-32
+     - The frozen table's layers name the layers that the command holds to
+       the start, so a list of the layers that the ECO changes fails by
+       construction. A tapped net whose wires are stripped and routed again
+       changes every layer that its old wires used, up to M7 for the fabric
+       reset's leaf net.
+     - serious
+     - The table lists the layers held. New and stripped nets route on M2
+       and M3. A tapped net keeps its wires and gains its spare pin after the
+       global route, and the detailed router adds the branch from the old
+       wires.
+     - sign-off frozen on the ECO
+     - three routes compared with the frozen check (record 019); not yet run
+       in a whole sign-off
+   * - DR-33
+     - The router may move neighbours and clock wires on the layers that the
+       ECO changes, which the frozen check's clock_tree item (cells, places,
+       sinks) does not see.
+     - moderate
+     - nets_rerouted is bounded by the 55 nets that the ECO touches, so a
+       moved neighbour fails the goals.
+     - sign-off goals on the ECO
+     - 55 nets rerouted in the chosen route (record 019)
+   * - DR-34
+     - The plan edited the register block in place and kept release 1.1 in
+       a second folder, and the bench carried a define for each release.
+       The requirements keep the frozen design's RTL, bench and scripts as
+       they are and apply an ECO's RTL or test change as a patch to a copy.
+     - moderate
+     - ``rtl/`` and ``tb/`` stay release 1.1. ``eco/rtl.patch`` and
+       ``eco/tb.patch`` are applied by make to copies under ``build/eco``,
+       which the ECO's design description names.
+     - sign-off bench, rtl and equiv on the ECO
+     - not yet run
+   * - DR-35
+     - An access taken at one of the two ``hclk`` edges after ``hresetn``
+       rises, while the fabric reset synchronizer releases, is ignored with
+       OKAY even when its address is unlisted. The interface did not say so.
+     - moderate
+     - The interface description (Unlisted addresses) states it. It is the
+       reset behaviour of every access.
+     - not tested by the bench
+     - documented only
+   * - DR-36
+     - Sign-off's DRC ran on 103 of 512 windows of release 1.1, and the
+       ECO's wires lie in about ten of them.
+     - moderate
+     - The ECO stage fails on any violation that the detailed router finds
+       on the whole block after the change.
+     - the ECO stage's router report
+     - 0 violations (ECO stage); the windows of the sign-off run are listed
+       in its record
+   * - DR-37
+     - The base never routes a spare's output pin, so an output without an
+       access point would first show in the ECO.
+     - minor
+     - The ECO stage fails on a router violation. Access to every spare
+       output in the base is not checked.
+     - the ECO stage's router report
+     - 0 violations on the 29 used spares (ECO stage)
+   * - DR-38
+     - Four grid clusters moved off macros to the nearest row position, in
+       the 6 um pin strips kept at 40% for the macro interface registers.
+     - minor
+     - Clusters keep 8 um (a halo and a strip) from every macro and go to
+       the emptiest rows near their point.
+     - spare placement in the base
+     - no cluster within 8 um of a macro (spare stage)
+   * - DR-39
+     - The specification added a cluster where a row point was over 25 um
+       from all, while the script used 20. The scan check ignored the spare
+       flops instead of counting them. "Outside a transfer" did not match the
+       RTL, where an unlisted access gets ERROR while a configuration
+       transfer is in flight.
+     - minor
+     - The specification states the 20 um threshold and the phases in which
+       the access is decoded. The scan check counts the spare flops and fails
+       on one in a chain or of a scan type.
+     - scan check with its broken case
+     - the broken case fails on a spare in a chain
+   * - DR-40
+     - The kit has no antenna rules for the long patch nets, the scan
+       patterns must be made again for the patch, the spares are untestable
+       faults, and the patch relies on ``fresh_q[0]``'s D net being the
+       fabric reset, which synthesis decides.
+     - minor
+     - The integration notes list the first three for the chip team. equiv
+       and rtl prove the last on the ECO's netlist.
+     - sign-off equiv and rtl on the ECO
+     - not yet run
 
 Zero-delay simulation cannot make the toggle of DR-20 overtake its in-reset
 flag. The reset runs show that the receivers follow the rule, and the

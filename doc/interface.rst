@@ -257,8 +257,11 @@ the indirect index does not step, and a read returns 0 on ``hrdata``.
 An unlisted access that follows a core access waits, as every access does,
 until the core access has ended, and then gets its ERROR. A fabric reset
 during the ERROR response ends it, and the next access is answered as after
-any reset. Every listed address answers as before, the read-only and
-write-only ones included (see Changes).
+any reset. The register block stays in reset for the first two ``hclk``
+edges after ``hresetn`` rises, while its reset synchronizer releases, and an
+access taken at one of them is ignored with OKAY, unlisted or not, as every
+access in reset is. Every listed address answers as before, the read-only
+and write-only ones included (see Changes).
 
 Indirect spaces
 ---------------

@@ -1133,7 +1133,8 @@ Spare cells
 Spare gates are placed in clusters over the standard-cell rows, so that a
 later logic change can be made in metal alone. Each cluster holds the cells
 below, all in RVT, since a changed path may be slow but must not add leakage
-or SLVT share.
+or SLVT share. The gates are of x1 drive, because a spare often drives a
+longer wire than synthesis would give it (DR-30).
 
 .. list-table::
    :header-rows: 1
@@ -1151,25 +1152,25 @@ or SLVT share.
      - 2
      - 0.146
    * - NAND2
-     - ``NAND2xp5``
+     - ``NAND2x1``
      - 5
-     - 0.292
+     - 0.437
    * - NOR2
-     - ``NOR2xp33``
+     - ``NOR2x1``
      - 5
-     - 0.292
+     - 0.437
    * - AOI21, OAI21
-     - ``AOI21xp5``, ``OAI21xp5``
+     - ``AOI21x1``, ``OAI21x1``
      - 2 each
-     - 0.292
+     - 0.467
    * - AOI22, OAI22
-     - ``AOI22xp5``, ``OAI22xp5``
+     - ``AOI22x1``, ``OAI22x1``
      - 1 each
-     - 0.175
-   * - XOR2, XNOR2 (a mux with an inverter and a NAND pair)
-     - ``XOR2xp5``, ``XNOR2xp5``
+     - 0.292
+   * - XOR2, XNOR2
+     - ``XOR2x2``, ``XNOR2x2``
      - 1 each
-     - 0.262
+     - 0.321
    * - flip-flop
      - ``DFFHQNx1``
      - 2
@@ -1183,29 +1184,40 @@ or SLVT share.
      - 1
      - 0.044
 
-A cluster holds 29 cells and 2.35 um2. The clusters stand on a grid of 11
-columns and 7 rows over the core (27.88 x 21.60 um), one at the centre of each
-grid cell, so a point of the rows is at most 17.6 um from its nearest grid
-point. A grid point on a macro or its halo moves to the nearest free row
-position, and a cluster is added at any point of the rows that is still more
-than 25 um from a cluster. Each kind of every cluster must then be within
-25 um of every point of the rows. The 77 grid clusters hold 2,233 cells and
-181 um2, 1.3% of the 14,380 um2 of standard cells of release 1.1, and the
-block stays well under its locked ceiling of 104,000 cells.
+A cluster holds 29 cells and 2.99 um2. A 2:1 mux is an AOI22 with two
+inverters, or an XOR2 where one input selects inversion. The clusters stand
+on a grid of 11 columns and 7 rows over the core (27.88 x 21.60 um), so a
+point of the rows is at most 17.6 um from its nearest grid point. The register
+block and the core control, whose AHB-Lite registers a later change most
+likely touches, get one cluster more each, at their centre (DR-31).
 
-- The clusters are created after the scan chains are stitched, at their grid
-  points, and legalized with the other cells in place. Every spare input is
-  tied low by the cluster's tie source, every output is left unconnected, and
-  the cells and their tie nets are marked dont_touch, so that repair and the
-  tree builder leave them as they are.
-- The spare flip-flops hang on no clock tree. Their clock and data pins are
-  tied low. ``clk_core`` already has 334.8 ps of its 350 ps insertion limit at
-  SS, and 154 more sinks spread over the die would stretch every tree, and a
-  change that needs a flop must first choose its clock domain. Such a change
-  connects the flop's clock pin to the nearest leaf net of its domain, so it
-  changes that clock net and must be timed for hold like any new sink.
-- The spares are not scan flops and join no chain. The scan check counts them
-  apart.
+Each cluster goes to the emptiest rows within 5 um of its point, measured as
+cell area in a window of one cluster's size, because its 28 tied pins crowd
+the router where the rows are full. It stays 8 um (a halo and a pin strip)
+clear of every macro, since the pin strips and the channel mouths keep room
+for the macro interface registers and their hold buffers. Where a point lies
+on or beside a macro, the search widens in steps of 5 um. A cluster is then
+added at any point of the rows still more than 20 um from every cluster,
+which leaves 5 um for legalization to spread a cluster's cells. Each kind
+of every cluster must be within 25 um of every point of the rows, and the
+spares must be 1 to 2% of the standard-cell area. The spare reach check
+measures both on the DEF. The layout of release 1.2 has the figures in its
+run record.
+
+- The clusters are created after the scan chains are stitched, and legalized
+  with their neighbours free to move, which moves them by 2 um at most.
+  Every spare input is tied low by the cluster's tie source, every output is
+  left unconnected, and the gates and tie nets are marked dont_touch, so that
+  repair leaves them as they are.
+- The spare flip-flops hang on the ``clk_core`` tree, with their data pins
+  tied low. Sign-off finds a register without a clock an unconstrained
+  endpoint, so they need one, and ``clk_core`` clocks most of the block. The
+  tree builder must reach them, so they carry no dont_touch. A change that
+  needs a flop in another domain moves its clock pin to a leaf net of that
+  domain, which changes that clock net and must be timed for hold like any
+  new sink (DR-29).
+- The spares are not scan flops and join no chain. The scan check counts the
+  spare flops and fails if one is a scan flop or in a chain.
 - A change never takes the last spare of a kind from a cluster, so the reach
   above holds after it too.
 
@@ -1215,15 +1227,25 @@ Metal-only changes
 A logic change after tape-out is made on the routed database with the base
 layers untouched. It is written as a gate-level patch against the base
 netlist, in terms of ports, register pins and spare gates, because the base
-netlist's internal net names are arbitrary. The patch is mapped onto the free
-spares nearest the registers that it changes. The wires of every net whose
-pins change are removed and routed again, and nothing else is rerouted on
-purpose. No cell is added, removed, moved or resized, fill included.
+netlist's internal net names are arbitrary. No cell is added, removed, moved
+or resized, fill included.
+
+- Each gate of the patch takes the free spare nearest the middle of the pins
+  that it drives and of the drivers of the nets that it taps. Gates are
+  mapped from the registers back towards the ports, so that no patch net
+  runs far.
+- A net that loses a pin (a tie net of a used spare, the old D net of a
+  register) loses its wires, since they end on a pin of another net now. A
+  net that only gains a pin keeps its wires, and the router adds the branch.
+  The new nets and the stripped ones keep to M2 to M4, under the M5 straps.
+- The ECO stage fails on any router violation and on any slew or load
+  violation at a spare pin, at the slow and the fast corner.
 
 The first such change (release 1.2) gives an access to an unlisted address the
 ERROR response. In the register block's address phase, an access of a word
-size, outside a transfer, out of reset and to an unlisted address now goes to
-the ERROR phase instead of the idle phase. Three registers see it: the data
+size to an unlisted address, taken while the data phase is idle, a write or
+the end of an ERROR, and out of reset, now goes to the ERROR phase instead of
+the idle phase. Three registers see it: the data
 phase state (``phase_q[1]``), ``hresp_q`` and ``hreadyout_q``. The patch
 decodes the unlisted words from ``haddr[11:2]``, qualifies them with the
 access, the size, the phase state and the fabric reset, and joins the result
