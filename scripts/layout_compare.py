@@ -14,6 +14,7 @@ BUFFER_CLASSES = (
     ("clock buffers", re.compile(r"^clkbuf_")),
     ("port buffers", re.compile(r"^port_buffer_(eco_)?\d+$")),
     ("scan buffers", re.compile(r"^(scan_en_buffer_|scan_out_gate_)")),
+    ("spare cells", re.compile(r"^spare_")),
 )
 SYNTHESIS = re.compile(r"^(_\d+_|remap\d+)$")      # logic from synthesis, or rebuilt by timing repair
 CLASSES = ["registers and clock gates", "logic"] + [name for name, _ in BUFFER_CLASSES]
