@@ -265,9 +265,10 @@ description, section Registers. Seen from the bus:
   takes about ten ``hclk`` cycles. This is an estimate, and the count depends
   on the phase between the clocks.
 - ERROR comes as the usual two-cycle response. It is given for any size other
-  than a word, an index beyond its space, a core access while the core is in
-  reset or when its reset begins, buffer or weight accesses while a capture,
-  solve or selection runs, and a shadow-table write while the selector runs.
+  than a word, an address that the map does not list (from release 1.2), an
+  index beyond its space, a core access while the core is in reset or when its
+  reset begins, buffer or weight accesses while a capture, solve or selection
+  runs, and a shadow-table write while the selector runs.
 - A fabric reset during a core access abandons it. A write may already have
   been carried out in the core.
 
@@ -646,8 +647,8 @@ writes into the run records gives each chain's ends:
 That is 17,712 scan flops, 16,460 of them on ``clk_core``. A chain may invert
 its data, since the kit's scan flop has only an inverting output. Each chain
 reaches its port through an AND gate with ``scan_en``, so every ``scan_out``
-bit is low in ``func``. Synchronizer flops and the lanes' asynchronously reset
-flops are not on any chain.
+bit is low in ``func``. Synchronizer flops, the lanes' asynchronously reset
+flops and the spare flops (section Spare cells) are not on any chain.
 
 The two lane chains are clocked from the lane clock pins, so the chip must
 drive ``fbrx_clk0`` and ``fbrx_clk1`` from the scan clock in ``shift``. The

@@ -1,0 +1,165 @@
+===================================================
+019: spare cells in the base, and a metal-only ECO
+===================================================
+
+Release 1.2 gives an access to an unlisted register address the ERROR
+response, as a change made after hand-off. The base is release 1.1's RTL,
+constraints, outline, pins and pin order, laid out again with spare cells.
+The change is then made on the base's routed database, on spare gates and in
+metal alone. This record covers the spare placement and the layouts judged
+on the way, the ECO and the three ways of routing it that were compared, the
+whole sign-off of the base against release 1.1, and the trace of the 35.1 ps
+difference that record 018 left open. Release 1.2's own sign-off is in
+record 020.
+
+Spare cells
+===========
+
+``flow/spares.tcl`` runs after scan stitching. It puts a 29-cell cluster at
+the centre of each cell of an 11 x 7 grid over the core, one more at the
+centre of the register block and of the core control, and more where a row
+point lies over 20 um from every cluster (specification, section Spare
+cells). Each cluster goes to the emptiest rows within 5 um of its point and
+stays 8 um clear of the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - how the spares were placed
+     - result
+   * - 1
+     - every other cell locked, spares legalized into the gaps
+     - clusters scattered, a median of 26 um and up to 57 um from their point
+   * - 2
+     - neighbours free to move
+     - every cluster within 2 um of its point, neighbours moved 2.1 um at
+       most; spare flops on the tree builder's own branches: one M4 gcell
+       edge a track over at global route
+   * - 3
+     - as 2, clusters on the emptiest rows near their point
+     - one edge over, again beside lane 0's bank macro (tightest area 105%)
+   * - 4
+     - as 3, clusters 8 um clear of the macros
+     - one edge over (tightest area 107%)
+   * - 5
+     - as 4, spare flops unclocked (a trial only)
+     - no edge over (tightest area 104%)
+   * - 6
+     - as 4, spare flops hung on the nearest ``clk_core`` leaf net after the
+       tree
+     - one edge over, now at (223.4, 87.2) um on M4
+   * - 7
+     - as 6, clock nets on M5 to M7 instead of M4 to M7
+     - no edge over (tightest area 102%), kept
+
+Layout 5 showed that the clock wiring to the spare flops tipped the global
+route, and the overflow moved with each layout but stayed on M4, where the
+clock nets also ran with their double spacing. With the clocks on M5 to M7
+the rows' signals have M4 to themselves. Sign-off must see a clock at every
+register (DR-29), so layout 5 was only a trial.
+
+The kept base holds 81 clusters (the 77 of the grid, the two unit clusters
+and two gap clusters, at (137.5, 39.0) and (278.2, 2.3) um): 2,349 cells and
+242.1 um2, 1.69% of the 14,340 um2 of standard cells of the final DEF. The
+spare reach check finds every kind within 21.2 um of every row point (the
+flip-flops at (137.5, 123.0) um). The 162 spare flops hang on 85 of the 413
+``clk_core`` leaf nets, each on the one whose buffer stands nearest. The base has
+103,080 cells before fill, against 100,935 for release 1.1.
+
+The ECO
+=======
+
+``eco/unlisted_error.gates`` is the change as 29 gates: the unlisted words
+from ``haddr[11:2]`` (13 gates), the access that the address phase decodes
+(9 gates), one gate that joins them, and two gates for each of the three
+registers whose next state changes (``phase_q[1]``, ``hresp_q``,
+``hreadyout_q``). It taps ten ``haddr`` bits, ``hsize``, ``hsel``,
+``htrans[1]`` and ``hready`` behind their port buffers, the inverted outputs
+of the three phase flops, and the fabric reset at ``fresh_q[0]``'s D pin.
+``eco/metal_eco.tcl`` maps the gates onto spares from the registers back,
+each onto the free spare nearest the pins that it drives and the drivers of
+what it taps, and never takes a cluster's last spare of a kind. It took 12
+NOR2, 9 NAND2, 5 inverters and 3 AOI21 from the register block's cluster, the
+core control's and grid cluster ``c10r3`` beside them. The list is in
+``build/flow/metal_eco/spares_used.txt``.
+
+Three ways of routing it were compared with sign-off's frozen check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - nets rerouted
+     - layers changed
+   * - every touched net stripped and routed on M2 and M3
+     - 60
+     - M1 to M7, V1 to V6: four tapped nets lost wires on M4 to M7 and five
+       neighbours moved
+   * - tapped nets kept, all touched nets confined to M2 and M3
+     - 57
+     - M1 to M7, V1 to V6: the router took away parts of the same four nets'
+       upper wires
+   * - tapped nets kept and joined after the global route, new and stripped
+       nets on M2 and M3
+     - 55
+     - M1 to M6, V1 to V5, only new wires and vias; kept
+
+In the kept route the 29 new nets and the six stripped ones (three tie nets,
+three old D nets) run on M2 and M3, and each of the 20 tapped nets gains a
+branch from wherever the detailed router joins its old wires, up to M6. No
+neighbour moved, and V6 and every layer from M7 up are as in the base. The
+stage reports no router violation and no slew or load violation at a spare
+pin at SS or FF. In the flow's own timing, the worst setup path through the
+patch has 573 ps of slack and the worst hold path 40.6 ps.
+
+Before the release run, sign-off checked the ECO's layout alone
+(``--only frozen,goals,equiv,rtl,structure``): frozen passed all 13 items,
+with cells added, removed, moved and resized at 0 and 55 nets rerouted; equiv
+proved all 17,809 registers' next states against the patched RTL
+resynthesized; structure passed with the spares in.
+
+The trace of record 018
+=======================
+
+Record 018 left 35.1 ps between sign-off's slack and the session that times
+the worst paths again. It comes from one path, ``shift`` at SS, ``clk_core``
+from ``u_capture.u_samples.lane1_delay[42]`` to ``scan_out[5]``: 7,159.0 ps in
+sign-off and 7,123.9 ps in the session. The launch clock, every cell and
+wire, the slews and the load at the port agree within 0.1 ps. Only the
+capture side differs, where the output delay is timed against the clock at a
+reference register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - sign-off
+     - the session
+   * - latency at the reference register
+     - 309.9 ps, late
+     - 263.5 ps, early
+   * - clock reconvergence pessimism
+     - 0
+     - +11.2 ps
+   * - required time
+     - 8,009.9 ps
+     - 7,974.6 ps
+
+For a setup check against an output delay with ``-reference_pin``, sign-off
+counts from the reference register's late arrival and gives no pessimism
+back, while the place-and-route tool counts from its early arrival and adds
+the pessimism removal. The 46.3 ps between the register's early and late
+arrival, less 11.2 ps, is the 35.1 ps. Ordinary register captures agree
+within 0.7 ps in both tools. No option of the tool changes this, so it is
+stated, not fixed. Release 1.0 showed 9.5 ps from the same cause on a lane
+clock, whose tree is shallow.
+
+The session also had a fault of its own: it read the SDC before the SPEF, so
+each port budget picked its reference register from arrivals without wires
+(a ``clk_core`` mean of 205.6 ps against 286.7 ps). It now reads the SPEF
+first and names the path behind the largest difference. On the release 1.1
+data that gives 37.6 ps, since the reference registers are now sign-off's and
+the tool's difference stays. The library list also read two FF issues of the
+RVT simple cells in a session at FF, and now reads the first, as sign-off
+does. The figures on the base and on the ECO are below and in record 020.
