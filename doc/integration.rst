@@ -778,6 +778,25 @@ since at L = 6 the planned 262 x 131 um core became 306.72 x 151.20 um once
 the synthesized netlist was known. Timing, power, IR drop and the scan chains
 were measured at L = 6 only.
 
+Spare cells and the metal-only ECO
+==================================
+
+The layout holds 81 clusters of spare gates, 2,349 cells and 1.7% of the
+standard-cell area, so that a logic change can be made in metal alone
+(specification, section Spare cells). Every point of the rows is within 25 um
+of a free spare of each kind. The spare inputs are tied low and their outputs
+are unconnected. The 162 spare flops hang on ``clk_core`` leaf nets with
+their data tied, so they add clock load and a little clock power, and join no
+scan chain. The spares are untestable faults for the chip's test patterns.
+
+Release 1.2 changed the register block's address decode as a metal-only ECO
+on those spares (run record 019). Against the base layout it adds, removes,
+moves and resizes no cell, fill included, so every base layer is unchanged.
+It changes M1 (via landings on the spare pins) to M6 and V1 to V5 on 55 nets,
+and V6 and every layer from M7 up are unchanged. The kit gives no antenna
+rules, so the ECO's nets were not checked for antennas beyond the flow's own
+check. The chip's scan patterns must be made again for the changed logic.
+
 Hand-off views
 ==============
 

@@ -33,10 +33,28 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set file [open $results/check_setup.rpt]
 set setup_log [read $file]
 close $file
+
+# The spare flops' clock pins stay tied until the tree is built, so they are
+# the only unclocked pins that the placed design may have.
+set warnings {}
 foreach line [split $setup_log \n] {
   if {[string match Warning:* $line]} {
-    lappend failures "constraints: [string range $line 9 end]"
+    lappend warnings [list [string range $line 9 end] {}]
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [llength $warnings] > 0} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list $pin]]
   }
+}
+foreach warning $warnings {
+  lassign $warning text pins
+  if {[string match *unclocked* $text]} {
+    set others [lsearch -all -inline -not -glob $pins {spare_*/CLK}]
+    if {[llength $others] == 0 && [llength $pins] > 0} {
+      puts "CHECK: [llength $pins] unclocked spare flop clock pins, tied until the tree"
+      continue
+    }
+    set text "[llength $others] unclocked register or latch pins besides the spare flops, [lindex $others 0] first"
+  }
+  lappend failures "constraints: $text"
 }
 
 # PLACEMENT
