@@ -27,6 +27,8 @@ $(error VARIANT is base or eco, not $(VARIANT))
 endif
 ROUTED_SPEF := $(ROUTED_DB:.odb=.spef)
 VARIANT_SUFFIX := $(if $(filter base,$(VARIANT)),-base)
+# The RTL and bench whose behaviour the layout carries, for the checks that simulate them.
+CHECK_DESIGN := $(if $(filter base,$(VARIANT)),design.json,designs/eco.json)
 
 .PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image layout-image-routed scan-table cts clock-report \
   clock-report-routed clock-report-signoff route-global route eco metal-eco final gds base-gds

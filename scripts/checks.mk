@@ -50,7 +50,7 @@ check-reset: $(CHECK_CELLS)
 	  $(CHECK_PENDING) | tee $(CHECKS)/reset-netlist/report.txt
 
 check-reset-rtl: $(CHECK_CELLS)
-	python3 scripts/reset_check.py bench --design design.json --cells $(CHECK_CELLS) $(CHECK_MODELS) --out $(CHECKS)/reset-rtl
+	python3 scripts/reset_check.py bench --design $(CHECK_DESIGN) --cells $(CHECK_CELLS) $(CHECK_MODELS) --out $(CHECKS)/reset-rtl
 	status=0; $(call simulate,$(CHECKS)/reset-rtl/files.f,reset_check_tb,$(CHECKS)/reset-rtl/sim.log,$(SIM_SECONDS)) \
 	  || status=$$?; \
 	  python3 scripts/reset_check.py judge --log $(CHECKS)/reset-rtl/sim.log --status $$status --key reset_outputs_rtl \
@@ -85,7 +85,7 @@ check-spares:
 BENCH_SEEDS ?= 2 3 4 5 6 7
 check-lanes:
 	mkdir -p $(CHECKS)
-	python3 scripts/lanes_bench.py --lanes 6 9 --seeds $(BENCH_SEEDS) --out build/lanes-bench --threads 4 \
+	python3 scripts/lanes_bench.py --design $(CHECK_DESIGN) --lanes 6 9 --seeds $(BENCH_SEEDS) --out build/lanes-bench --threads 4 \
 	  $(CHECK_PENDING) | tee $(CHECKS)/lanes.txt
 
 # BROKEN CASES

@@ -17,6 +17,7 @@ POWER_SECONDS ?= 5400
 POWER := build/idle-power
 POWER_CHECKS := build/checks/idle-power
 POWER_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+POWER_DESIGN_FILES = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 POWER_MODEL_FILES := models/fakeram_256x64.sv models/fakeram7_128x64.sv
 POWER_MODELS := $(addprefix --model ,$(POWER_MODEL_FILES))
 POWER_CASE := tests/cases/idle_power_high
@@ -32,19 +33,19 @@ $(POWER)/cells/cells.f: scripts/sim_cells.py
 
 # The stamp of the inputs is written only when the check passed, and lets the
 # hand-off views take the report without running it again.
-POWER_INPUTS := $(POWER_NETLIST) $(POWER_SPEF) $(RTL_FILES) tb/*.sv $(POWER_MODEL_FILES) design.json constraints/func.sdc \
+POWER_INPUTS = $(POWER_NETLIST) $(POWER_SPEF) $(POWER_DESIGN_FILES) $(POWER_MODEL_FILES) $(CHECK_DESIGN) constraints/func.sdc \
   scripts/idle_power.py scripts/idle_power.tcl scripts/sim_cells.py scripts/power.mk tools/activity_harness.cpp \
   tools/sim_tools.mk tools/flow_tools.mk
 
 check-idle-power: $(POWER)/cells/cells.f
 	rm -f $(POWER_CHECKS)/inputs.sha256
-	python3 scripts/idle_power.py bench --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --cells $< $(POWER_MODELS) \
+	python3 scripts/idle_power.py bench --design $(CHECK_DESIGN) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --cells $< $(POWER_MODELS) \
 	  --harness tools/activity_harness.cpp --out $(POWER)
 	$(call activity_bench,$(POWER)/rtl.f,$(POWER_BENCH_TOP),$(POWER)/harness.cpp,$(POWER)/rtl,$(POWER)/rtl.log,1800) \
 	  || { grep -v '^ *>' $(POWER)/rtl.log | tail -20; echo "FAIL idle power: cannot run: the RTL bench does not build"; exit 1; }
 	$(call activity_bench,$(POWER)/netlist.f,$(POWER_BENCH_TOP),$(POWER)/harness.cpp,$(POWER)/netlist,$(POWER)/netlist.log,1800) \
 	  || { grep -v '^ *>' $(POWER)/netlist.log | tail -20; echo "FAIL idle power: cannot run: the netlist bench does not build"; exit 1; }
-	python3 scripts/idle_power.py activity --out $(POWER) --slices $(POWER_SLICES) --slice-ns $(POWER_SLICE_NS) --span-ns $(POWER_SPAN_NS) \
+	python3 scripts/idle_power.py activity --design $(CHECK_DESIGN) --out $(POWER) --slices $(POWER_SLICES) --slice-ns $(POWER_SLICE_NS) --span-ns $(POWER_SPAN_NS) \
 	  --workers 4 --seconds $(POWER_SECONDS)
 	mkdir -p $(POWER_CHECKS)
 	workload=0; idle=0; \
