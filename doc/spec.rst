@@ -1235,9 +1235,12 @@ or resized, fill included.
   mapped from the registers back towards the ports, so that no patch net
   runs far.
 - A net that loses a pin (a tie net of a used spare, the old D net of a
-  register) loses its wires, since they end on a pin of another net now. A
-  net that only gains a pin keeps its wires, and the router adds the branch.
-  The new nets and the stripped ones keep to M2 to M4, under the M5 straps.
+  register) loses its wires, since they end on a pin of another net now. The
+  new nets and the stripped ones route on M2 and M3.
+- A net that only gains a pin keeps its wires. It gains the pin after the
+  global route, so that the detailed router adds a branch from its old wires
+  and moves nothing else. The layers that the branches reach are the layers
+  that the ECO changes, and the sign-off frozen check holds every other one.
 - The ECO stage fails on any router violation and on any slew or load
   violation at a spare pin, at the slow and the fast corner.
 
