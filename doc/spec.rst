@@ -837,7 +837,9 @@ stages fewer than the longest ones,
 which is 100 to 150 ps in LVT against the 80 ps skew limit, so they are padded
 to the decoder branch's latency. The wire values are those of M5 (19.3 ohm/um
 and 0.172 fF/um) rather than the platform's default clock estimate. The tree
-run replaces these estimates with measured figures.
+run replaces these estimates with measured figures. From release 1.2 the
+clock nets route on M5 to M7 and leave M4 to the rows' horizontal signals
+(DR-29).
 
 Floorplan
 ---------
