@@ -16,6 +16,44 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# SLEW AND LOAD ON EXTRACTED WIRES
+# Sign-off judges slew and load on every net, those that case analysis holds
+# constant too, but the constraints hold scan_en and test_mode, so no earlier
+# repair sees their nets. test_mode's inverter drives a net across the block,
+# and read 408 ps against the 320 ps limit at sign-off. The two ports are let
+# go for one design-rule repair on the extraction, and only what it adds or
+# resizes is placed and routed again with the port buffers.
+set new_cells {}
+set eco_nets {}
+set_dont_use $dont_use_cells
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/before_repair.spef
+read_spef $results/before_repair.spef
+set held_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $held_ports
+report_check_types -max_slew -max_capacitance -violators > $results/electrical_before.rpt
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  lappend new_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend eco_nets $net
+    }
+  }
+  puts "ECO: [$inst getName] ([[$inst getMaster] getName]) from the design-rule repair"
+}
+puts "ECO: [llength $new_cells] cells added or resized by the design-rule repair"
+read_sdc $::env(FLOW_SDC)
+
 # PORT BUFFERS
 # Where the placer had buffered a port itself, the port got no buffer of its
 # own at scan stitching, and a repair behind the tree can take the placer's
@@ -32,8 +70,7 @@ proc buffered {iterm} {
 }
 set port_master [$db findMaster $port_buffer_cell]
 set core [$block getCoreArea]
-set new_cells {}
-set eco_nets {}
+set repaired [llength $new_cells]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
@@ -50,7 +87,7 @@ foreach bterm [$block getBTerms] {
   } elseif {[llength $iterms] == 1 && [buffered [lindex $iterms 0]]} {
     continue
   }
-  set index [llength $new_cells]
+  set index [expr {[llength $new_cells] - $repaired}]
   set buffer [odb::dbInst_create $block $port_master "port_buffer_eco_$index"]
   set inner [odb::dbNet_create $block "port_net_eco_$index"]
   foreach iterm $iterms {
@@ -75,7 +112,7 @@ foreach bterm [$block getBTerms] {
   puts "ECO: port [$bterm getName] buffered"
 }
 global_connect
-puts "ECO: [llength $new_cells] ports buffered"
+puts "ECO: [expr {[llength $new_cells] - $repaired}] ports buffered"
 
 # LEGALIZATION
 # Fill goes, and every other cell is locked, so that only the new buffers move.
@@ -132,10 +169,13 @@ write_db $results/eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/eco.spef
 read_spef $results/eco.spef
+unset_case_analysis $held_ports
+report_check_types -max_slew -max_capacitance -violators > $results/electrical.rpt
+read_sdc $::env(FLOW_SDC)
 report_clock_skew > $results/skew.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded > $results/worst_paths.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded > $results/worst_hold_paths.rpt
 write_stage_summary $results/eco.rpt "port buffer ECO"
 set file [open $results/eco.rpt a]
-puts $file "port buffer ECO: [llength $new_cells] ports buffered, $drc_count violations"
+puts $file "port buffer ECO: $repaired cells from the design-rule repair, [expr {[llength $new_cells] - $repaired}] ports buffered, $drc_count violations"
 close $file
