@@ -163,3 +163,26 @@ data that gives 37.6 ps, since the reference registers are now sign-off's and
 the tool's difference stays. The library list also read two FF issues of the
 RVT simple cells in a session at FF, and now reads the first, as sign-off
 does. The figures on the base and on the ECO are below and in record 020.
+
+The first sign-off of the base
+==============================
+
+``make signoff VARIANT=base`` on a clean clone of commit ``b8aa1a4`` ran 25 of
+the checks to their end before it was stopped for the fix below: 23 passed,
+among them frozen-free checks such as equiv, rtl, constrained, clocks, slack,
+gatesim, DRC, LVS and power, and mutants stayed open on the same 25 of 30 as
+release 1.1. Electrical failed:
+
+.. code-block:: text
+
+   fail slew/func/SS: 4 pins over; worst load_slew14313/A 0.4078 ns (at most 0.32), _117210_/A 0.4025 ns (at most 0.32)
+
+The four pins are the loads and driver of ``test_mode``'s inverter, whose net
+runs 221 um across the block (48 fF of wire). Both modes hold ``test_mode`` by
+case analysis, so no repair of the flow had seen the net, while sign-off
+judges slew on every net. The port buffer ECO stage now repairs slew and load
+on the routed extraction with ``scan_en`` and ``test_mode`` let go first. On
+the base it finds the one net, rebuffers it with 13 cells and resizes its
+inverter, and leaves no slew or load violation on the flow's extraction. A
+sign-off of the ECO's layout with ``--only frozen,goals,electrical`` then
+passed electrical at every corner and mode.
