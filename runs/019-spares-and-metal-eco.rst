@@ -168,8 +168,8 @@ The first sign-off of the base
 ==============================
 
 ``make signoff VARIANT=base`` on a clean clone of commit ``b8aa1a4`` ran 25 of
-the checks to their end before it was stopped for the fix below: 23 passed,
-among them frozen-free checks such as equiv, rtl, constrained, clocks, slack,
+the checks to their end before it was stopped for the fix below. 23 passed,
+among them equiv, rtl, constrained, clocks, slack,
 gatesim, DRC, LVS and power, and mutants stayed open on the same 25 of 30 as
 release 1.1. Electrical failed:
 
