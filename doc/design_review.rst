@@ -342,7 +342,7 @@ been carried out on the design.
        edge a track over in three layouts, and the clock nets moved to M5
        to M7 to leave M4 to the rows' signals.
      - sign-off constrained and clocks on the base and on the ECO
-     - not yet run
+     - passed on the base and on the ECO (records 019 and 020)
    * - DR-30
      - The patch's last gates landed 26 um from the registers that they
        drive, on NOR2xp33 spares. Estimated at SS with 1.2 times the
@@ -354,7 +354,8 @@ been carried out on the design.
        taps, mapped from the registers back. The ECO stage fails on any slew
        or load violation at a spare pin.
      - the ECO stage's electrical report, sign-off electrical on the ECO
-     - 0 violations at spare pins (ECO stage); sign-off not yet run
+     - 0 violations at spare pins (ECO stage), electrical passed on the ECO
+       (record 020)
    * - DR-31
      - The 29 gates empty three clusters near the register block down to
        one spare of a kind each, so a second change there would reach 38 to
@@ -377,8 +378,8 @@ been carried out on the design.
        global route, and the detailed router adds the branch from the old
        wires.
      - sign-off frozen on the ECO
-     - three routes compared with the frozen check (record 019); not yet run
-       in a whole sign-off
+     - three routes compared with the frozen check (record 019), and frozen
+       passed with V6 and every layer from M7 up held (record 020)
    * - DR-33
      - The router may move neighbours and clock wires on the layers that the
        ECO changes, which the frozen check's clock_tree item (cells, places,
@@ -387,7 +388,7 @@ been carried out on the design.
      - nets_rerouted is bounded by the 55 nets that the ECO touches, so a
        moved neighbour fails the goals.
      - sign-off goals on the ECO
-     - 55 nets rerouted in the chosen route (record 019)
+     - 55 nets rerouted, no neighbour moved (records 019 and 020)
    * - DR-34
      - The plan edited the register block in place and kept release 1.1 in
        a second folder, and the bench carried a define for each release.
@@ -398,7 +399,7 @@ been carried out on the design.
        ``eco/tb.patch`` are applied by make to copies under ``build/eco``,
        which the ECO's design description names.
      - sign-off bench, rtl and equiv on the ECO
-     - not yet run
+     - passed on the patched copies (record 020)
    * - DR-35
      - An access taken at one of the two ``hclk`` edges after ``hresetn``
        rises, while the fabric reset synchronizer releases, is ignored with
@@ -454,7 +455,7 @@ been carried out on the design.
      - The integration notes list the first three for the chip team. equiv
        and rtl prove the last on the ECO's netlist.
      - sign-off equiv and rtl on the ECO
-     - not yet run
+     - passed (record 020)
 
 Zero-delay simulation cannot make the toggle of DR-20 overtake its in-reset
 flag. The reset runs show that the receivers follow the rule, and the

@@ -794,8 +794,8 @@ on those spares (run record 019). Against the base layout it adds, removes,
 moves and resizes no cell, fill included, so every base layer is unchanged.
 It changes M1 (via landings on the spare pins) to M6 and V1 to V5 on 55 nets,
 and V6 and every layer from M7 up are unchanged. The kit gives no antenna
-rules, so the ECO's nets were not checked for antennas beyond the flow's own
-check. The chip's scan patterns must be made again for the changed logic.
+rules, so sign-off's antenna check has nothing to judge, and the ECO's longer
+nets were checked only by the flow's own antenna report. The chip's scan patterns must be made again for the changed logic.
 
 Hand-off views
 ==============
