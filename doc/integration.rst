@@ -12,12 +12,27 @@ SRAM macros, where L is the ``LANES`` value that the block is built with.
 
 These notes say what the chip must provide around the block. The behaviour
 seen at the ports and registers is given in full in the interface description,
-and the reasons in the specification. Release 1.1 keeps the outline
-(311.04 x 155.52 um), the pins and the pin order of release 1.0, and only the
-floorplan inside the block has changed (specification, section Floorplan).
-The figures are those of release 1.1's routed layout at ``LANES`` = 6, which
-every sign-off check passes but the mutant bar, so the block is not signed off
-(section Open items).
+and the reasons in the specification. The figures are those of release 1.2's
+routed layout at ``LANES`` = 6, which every sign-off check passes but the
+mutant bar, so the block is not signed off (section Open items).
+
+Release 1.2 keeps the outline (311.04 x 155.52 um), the pins and the pin
+order of releases 1.0 and 1.1, and the LEF is byte for byte that of release
+1.1. Seen from the chip it changes this:
+
+- An access to an unlisted register address gets the ERROR response instead
+  of OKAY (interface description, Unlisted addresses and Changes). Software
+  that relied on reading 0 there must not.
+- The layout was built again with spare cells, so every layer of the block
+  differs from release 1.1's. The change itself was then made in metal alone
+  on that base (section Spare cells and the metal-only ECO).
+- The clock trees were built again and route on M5 to M7, so the insertion
+  delays, the port margins and the hold left for flat timing below are new,
+  and the integration SDCs name new reference registers for the port budgets.
+
+The chip must therefore take again the GDS, the netlist, the SPEF, the
+Liberty models, the SDCs, the per-lane skew report and the idle-power
+report. The LEF and the pin order need not be taken again.
 
 Clocks
 ======
@@ -693,24 +708,23 @@ block's and must fit in the chip's share of its total budget.
      - average drop
      - worst point
    * - ``VDD``
-     - 9.65 mV, 1.38%
+     - 9.64 mV, 1.38%
      - 2.82 mV
      - supply pin of the weight macro (``u_solver.u_weights``) at x = 167.0,
        y = 49.7 um, in the central channel at the level of the lower row
    * - ``VSS``
-     - 9.68 mV, 1.38%
+     - 9.67 mV, 1.38%
      - 2.57 mV
      - supply pin of the weight macro at x = 167.0, y = 49.3 um
 
-These are from the release sign-off run of commit 4542f4a, record 018. Among
-the standard cells the worst drop is 6.4 mV on ``VDD`` (x = 194.6, y = 153.1
-um, the code input port buffers under the north edge) and 8.7 mV on ``VSS``
-(x = 97.1, y = 151.7 um, in the top row above lane 3's macros).
+These are from the release sign-off run of commit 61ee46e, record 020. Among
+the standard cells the worst drop is 6.8 mV on ``VDD`` and 8.9 mV on ``VSS``,
+both at x = 194.6, y = 152.6 um, the code input port buffers under the north
+edge.
 
 The IR run takes each instance's power from sign-off's power analysis of the
-bench's ``workload`` run on the final netlist (``func`` at TT): 137.0 mW in
-all, 96.0 mW of it in the 17 macros (4.9 to 5.8 mW each) and 41.0 mW in the
-standard cells. The macro power rests on the fakeram views, which are
+bench's ``workload`` run on the final netlist (``func`` at TT): 137.1 mW in
+all, 96.0 mW of it in the 17 macros and 41.1 mW in the standard cells. The macro power rests on the fakeram views, which are
 typical-only, so both worst points and most of the current are estimates.
 Power and IR drop were analysed at ``LANES`` = 6 only.
 

@@ -186,3 +186,66 @@ the base it finds the one net, rebuffers it with 13 cells and resizes its
 inverter, and leaves no slew or load violation on the flow's extraction. A
 sign-off of the ECO's layout with ``--only frozen,goals,electrical`` then
 passed electrical at every corner and mode.
+
+The whole sign-off of the base
+==============================
+
+The fix above is in commit 61ee46e, release 1.2. In a clean clone of it a
+first make call built the base (``make synth eco-synth gds base-gds
+equivalence view-files VARIANT=base``), and ``make signoff VARIANT=base``
+then ran the whole sign-off of the base beside the release run of record 020::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  equiv        6 of 6 items passed, 1027 s
+    PASS  electrical   13 of 13 items passed, 1787 s
+    PASS  slack        45 of 45 items passed, 1799 s
+    PASS  clocks       28 of 28 items passed, 3222 s
+    PASS  constrained  19 of 19 items passed, 3222 s
+    PASS  bench        17 of 17 items passed, 3387 s
+    PASS  rtl          7 of 7 items passed, 4138 s
+    PASS  gatesim      22 of 22 items passed, 4562 s
+    PASS  drc          3 of 3 items passed, 4740 s
+    OPEN  mutants      1 of 2 items passed, 5124 s
+    PASS  power        6 of 6 items passed, 5280 s
+    PASS  ir           2 of 2 items passed, 5424 s
+    SIGNOFF OPEN mce-base (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+Every target of the specification is met on the base, as on release 1.1, and
+the mutant bar stays open with the same 25 of 30 on release 1.1's RTL and
+bench. ``--record`` wrote its figures under the name ``mce-base``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (record 018)
+     - base
+   * - setup, ``func`` and ``shift`` at SS
+     - +18.2 and +466.3 ps
+     - +22.2 and +454.8 ps
+   * - hold at SS and at FF
+     - +42.2 and +12.7 ps
+     - +36.2 and +13.9 ps
+   * - IR drop, worst rail
+     - 1.38%
+     - 1.38%
+   * - placed cells and standard-cell area
+     - 94,273 and 14,379.9 um2
+     - 96,431 and 14,583.5 um2, with the 2,349 spare cells
+   * - routed wire and vias
+     - 708,179 um and 990,776
+     - 708,845 um and 998,284
+   * - workload power at TT, of it macros
+     - 137.0 mW, 96.0 mW
+     - 137.1 mW, 96.0 mW
+   * - clk_core mean arrival and skew (sign-off)
+     - 286.7 ps, 26.1 ps
+     - 266.0 ps, 27.0 ps
+   * - lines and branches covered
+     - 99.06% and 96.25%
+     - 99.06% and 96.25%
+
+The standard-cell area grew by 204 um2 over release 1.1: the spares take 242
+um2, and the other cells 38 um2 less. Routed wire grew by 0.1%. The
+clock trees on M5 to M7 arrive 20.7 ps earlier at SS with 0.9 ps more skew.
