@@ -372,6 +372,7 @@ def read_power(path, status):
         raise CannotRun(f"{path}: {errors[0][:160]}")
     result = {"groups": {}, "annotation": {}}
     inside = False
+    unannotated = None
     for line in lines:
         match = re.fullmatch(r"NETS (\d+)", line.strip())
         if match:
@@ -379,6 +380,19 @@ def read_power(path, status):
         match = re.fullmatch(r"Found (\d+) unannotated drivers\.", line.strip())
         if match:
             result["unextracted"] = int(match.group(1))
+            unannotated = []
+            continue
+
+        # A free spare's output drives no wire, so it has no parasitics by design,
+        # and the netlist still gives it a net.
+        if unannotated is not None:
+            if re.fullmatch(r"\S+/\S+", line.strip()):
+                unannotated.append(line.strip())
+                continue
+            free_spares = sum(1 for pin in unannotated if pin.startswith("spare_"))
+            result["unextracted"] -= free_spares
+            result["free_spare_outputs"] = free_spares
+            unannotated = None
         if re.fullmatch(r"Annotated \d+ pin activities\.", line.strip()):
             inside = True
             continue

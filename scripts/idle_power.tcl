@@ -10,7 +10,7 @@ link_design mce
 read_sdc $::env(POWER_SDC)
 read_spef $::env(POWER_SPEF)
 puts "NETS [llength [get_nets *]]"
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 # ACTIVITY OF ONE RUN
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)

@@ -181,7 +181,8 @@ def rtl_sources(design):
         files = json.load(file)["files"]
     if not files:
         raise CannotRun(f"{design} lists no RTL files")
-    return [os.path.join(os.path.dirname(os.path.abspath(design)), path) for path in files]
+    # Paths count from the project's root, where the command runs, as sign-off reads them.
+    return [os.path.abspath(path) for path in files]
 
 
 # JUDGE
