@@ -90,10 +90,10 @@ timing).
 
 The figures come from the clock report on the routed layout with the flow
 extraction (``make clock-report-signoff``, one session a corner and mode), as
-the release run of record 018 wrote it into ``views/mce_clock_report.rpt``.
+the release run of record 020 wrote it into ``views/mce_clock_report.rpt``.
 ``func`` and ``shift`` gave identical arrivals at every corner. The last
 column is sign-off's mean clock arrival, from sign-off's own extraction
-(release sign-off run of commit 4542f4a, record 018).
+(release sign-off run of commit 61ee46e, record 020).
 
 .. list-table::
    :header-rows: 1
@@ -108,107 +108,107 @@ column is sign-off's mean clock arrival, from sign-off's own extraction
      - sign-off mean (ps)
    * - ``clk_core``
      - SS
-     - 16,507
-     - 294.1
-     - 311.0
-     - 334.8
-     - 285.1
-     - 286.7
+     - 16,669
+     - 273.4
+     - 288.3
+     - 307.6
+     - 264.1
+     - 266.0
    * - ``clk_core``
      - TT
-     - 16,507
-     - 219.6
-     - 231.2
-     - 247.1
-     - 212.8
+     - 16,669
+     - 202.8
      - 214.6
+     - 232.5
+     - 197.4
+     - 199.4
    * - ``clk_core``
      - FF
-     - 16,507
-     - 175.4
-     - 186.7
-     - 198.4
-     - 172.5
-     - 174.3
+     - 16,669
+     - 161.6
+     - 174.0
+     - 191.5
+     - 160.7
+     - 162.7
    * - ``fbrx_clk0``
      - SS
      - 452
-     - 89.5
-     - 91.1
-     - 92.6
-     - 82.9
-     - 82.3
+     - 91.6
+     - 93.3
+     - 94.6
+     - 84.9
+     - 84.7
    * - ``fbrx_clk0``
      - TT
      - 452
-     - 65.2
-     - 66.1
+     - 66.2
+     - 67.4
+     - 68.4
+     - 61.7
+     - 61.6
+   * - ``fbrx_clk0``
+     - FF
+     - 452
+     - 51.6
+     - 53.0
+     - 54.0
+     - 48.7
+     - 48.7
+   * - ``fbrx_clk1``
+     - SS
+     - 452
+     - 93.6
+     - 95.1
+     - 96.3
+     - 86.5
+     - 86.3
+   * - ``fbrx_clk1``
+     - TT
+     - 452
      - 67.2
-     - 60.5
-     - 60.1
-   * - ``fbrx_clk0``
-     - FF
-     - 452
-     - 51.0
-     - 52.0
-     - 53.3
-     - 47.8
-     - 47.6
-   * - ``fbrx_clk1``
-     - SS
-     - 452
-     - 94.7
-     - 96.4
-     - 97.9
-     - 87.8
-     - 86.8
-   * - ``fbrx_clk1``
-     - TT
-     - 452
-     - 68.2
-     - 69.4
-     - 70.7
-     - 63.6
-     - 63.1
+     - 68.7
+     - 70.1
+     - 62.8
+     - 62.7
    * - ``fbrx_clk1``
      - FF
      - 452
-     - 53.5
-     - 54.6
-     - 55.8
-     - 50.2
-     - 49.9
+     - 52.5
+     - 54.0
+     - 55.7
+     - 49.6
+     - 49.5
    * - ``hclk``
      - SS
      - 408
-     - 147.0
-     - 148.8
-     - 150.4
-     - 135.1
-     - 134.0
+     - 145.7
+     - 147.5
+     - 149.5
+     - 133.9
+     - 133.0
    * - ``hclk``
      - TT
      - 408
-     - 104.7
-     - 106.7
-     - 108.7
-     - 97.5
-     - 96.9
+     - 103.6
+     - 105.6
+     - 107.6
+     - 96.5
+     - 96.1
    * - ``hclk``
      - FF
      - 408
-     - 81.9
-     - 84.0
-     - 85.6
-     - 77.0
-     - 76.6
+     - 80.7
+     - 83.0
+     - 84.5
+     - 76.1
+     - 75.7
 
-The 17 macro clock pins lie between 306.1 and 334.8 ps late at SS, so the
+The 17 macro clock pins lie between 288.1 and 307.6 ps late at SS, so the
 latest ``clk_core`` sink is a capture code macro
-(``u_capture.u_buffer.g_macro[0].u_code``). The mid mean is unchanged to
-0.1 ps when the macros are left out.
+(``u_capture.u_buffer.g_macro[0].u_code``). The ``clk_core`` sinks include the
+162 spare flops (section Spare cells and the metal-only ECO).
 
-Sign-off's mean lies within 1.8 ps of the mid mean for every clock at every
+Sign-off's mean lies within 2.0 ps of the mid mean for every clock at every
 corner, later for ``clk_core`` and earlier for the lane clocks and ``hclk``.
 The two extractions differ. The Liberty models and the written SDCs are built
 on the flow extraction, as the clock report is.
@@ -391,44 +391,44 @@ Mode ``func``:
      - FF hold
    * - codes (``code_data``, ``code_valid``)
      - 113
-     - 111.1
-     - 59.2
-     - 211.9
-     - 36.1
-     - 276.7
-     - 20.7
+     - 110.6
+     - 76.0
+     - 217.2
+     - 49.6
+     - 283.3
+     - 26.5
    * - lane 0 (``fbrx0_data``, ``fbrx0_valid``)
      - 25
-     - 968.9
-     - 297.5
-     - 1,002.9
-     - 288.4
-     - 1,016.4
-     - 281.4
+     - 971.4
+     - 295.0
+     - 1,004.4
+     - 286.7
+     - 1,017.3
+     - 280.1
    * - lane 1 (``fbrx1_data``, ``fbrx1_valid``)
      - 25
-     - 972.9
-     - 294.2
-     - 1,005.1
-     - 287.1
-     - 1,018.8
-     - 281.2
+     - 971.7
+     - 294.5
+     - 1,004.3
+     - 287.4
+     - 1,018.1
+     - 281.7
    * - AHB-Lite inputs
      - 52
-     - 1,227.4
-     - 60.9
-     - 1,573.4
-     - 37.1
-     - 1,767.2
-     - 22.2
+     - 1,197.6
+     - 54.1
+     - 1,553.1
+     - 30.7
+     - 1,753.4
+     - 19.2
    * - ``scan_in``
      - 24
-     - 388.3
-     - 59.5
-     - 490.0
-     - 34.9
-     - 557.0
-     - 17.0
+     - 385.0
+     - 60.1
+     - 498.5
+     - 40.4
+     - 569.1
+     - 22.3
    * - ``scan_en``, ``test_mode``
      - 2
      - no timed path
@@ -439,28 +439,28 @@ Mode ``func``:
      - no timed path
    * - ``rst_core_n``, ``hresetn``
      - 2
-     - 808.3
+     - 718.4
      - no timed path
-     - 866.5
+     - 812.5
      - no timed path
-     - 897.6
+     - 864.1
      - no timed path
    * - ``drive_data``
      - 632
-     - 181.9
-     - 94.3
-     - 262.8
-     - 47.6
-     - 305.7
-     - 32.7
+     - 173.4
+     - 92.0
+     - 259.8
+     - 51.4
+     - 300.1
+     - 36.0
    * - AHB-Lite outputs
      - 34
-     - 2,006.9
-     - 128.6
-     - 2,099.9
-     - 83.6
-     - 2,153.1
-     - 57.2
+     - 2,019.7
+     - 139.5
+     - 2,108.8
+     - 89.8
+     - 2,158.8
+     - 61.0
    * - ``scan_out``
      - 24
      - no timed path
@@ -485,44 +485,44 @@ Mode ``shift``:
      - FF hold
    * - codes (``code_data``, ``code_valid``)
      - 113
-     - 7,291.1
-     - 59.2
-     - 7,391.9
-     - 36.1
-     - 7,456.7
-     - 20.7
+     - 7,290.6
+     - 76.0
+     - 7,397.2
+     - 49.6
+     - 7,463.3
+     - 26.5
    * - lane 0 (``fbrx0_data``, ``fbrx0_valid``)
      - 25
-     - 7,538.1
-     - 71.9
-     - 7,597.2
-     - 42.9
-     - 7,624.8
-     - 24.6
+     - 7,538.4
+     - 71.4
+     - 7,597.3
+     - 42.5
+     - 7,624.6
+     - 24.2
    * - lane 1 (``fbrx1_data``, ``fbrx1_valid``)
      - 25
      - 7,537.3
-     - 72.5
-     - 7,596.1
-     - 44.5
-     - 7,624.4
-     - 26.7
+     - 71.9
+     - 7,596.3
+     - 43.8
+     - 7,624.9
+     - 26.3
    * - AHB-Lite inputs
      - 52
-     - 6,647.4
-     - 61.1
-     - 6,993.4
-     - 37.2
-     - 7,187.2
-     - 22.2
+     - 6,617.6
+     - 54.1
+     - 6,973.1
+     - 30.7
+     - 7,173.4
+     - 19.7
    * - ``scan_in``
      - 24
-     - 7,318.3
-     - 59.5
-     - 7,420.0
-     - 34.9
-     - 7,487.0
-     - 17.0
+     - 7,315.0
+     - 60.1
+     - 7,428.5
+     - 40.4
+     - 7,499.1
+     - 22.3
    * - ``scan_en``, ``test_mode``
      - 2
      - no timed path
@@ -533,76 +533,80 @@ Mode ``shift``:
      - no timed path
    * - ``rst_core_n``, ``hresetn``
      - 2
-     - 808.3
+     - 718.4
      - no timed path
-     - 866.5
+     - 812.5
      - no timed path
-     - 897.6
+     - 864.1
      - no timed path
    * - ``drive_data``
      - 632
-     - 7,461.9
-     - 94.3
-     - 7,542.8
-     - 47.6
-     - 7,585.7
-     - 32.7
+     - 7,453.4
+     - 92.0
+     - 7,539.8
+     - 51.4
+     - 7,580.1
+     - 36.0
    * - AHB-Lite outputs
      - 34
-     - 7,426.9
-     - 128.6
-     - 7,519.9
-     - 83.6
-     - 7,573.1
-     - 57.2
+     - 7,439.7
+     - 139.5
+     - 7,528.8
+     - 89.8
+     - 7,578.8
+     - 61.0
    * - ``scan_out``
      - 24
-     - 7,122.9
-     - 202.2
-     - 7,322.5
-     - 126.0
-     - 7,401.3
-     - 90.0
+     - 7,119.8
+     - 204.4
+     - 7,300.8
+     - 117.0
+     - 7,389.9
+     - 92.3
 
 The tightest setup margin is on ``code_valid`` into the enable of the decoder's
-datapath clock gate (111.1 ps at SS), and the tightest on the drive bus is
-``drive_data[483]`` (181.9 ps at SS). The smallest hold margins are at FF:
-``scan_in`` 17.0 ps, the codes 20.7 ps, the AHB-Lite inputs 22.2 ps and
-``drive_data`` 32.7 ps in both modes, and the lane inputs 24.6 ps in
-``shift``, whose budget counts from the lane clock's mean arrival rather than
-its pin.
+datapath clock gate (110.6 ps at SS), and the tightest on the drive bus is
+``drive_data[16]`` (173.4 ps at SS). The smallest hold margins are at FF: the
+AHB-Lite inputs 19.2 ps in ``func`` and 19.7 ps in ``shift``, ``scan_in``
+22.3 ps, the codes 26.5 ps and ``drive_data`` 36.0 ps in both modes, and the
+lane inputs 24.2 ps in ``shift``, whose budget counts from the lane clock's
+mean arrival rather than its pin.
 
 Hold left for flat chip timing
 ------------------------------
 
 Block-internal hold has been seen 4 to 6 ps worse when a block is timed flat in
 the chip than when it is timed alone with this kit. That was not measured on
-this block. The block's worst internal hold is 12.7 ps at FF, the same in
-``func`` and ``shift`` (release sign-off run of commit 4542f4a, record 018).
-Its paths at FF are:
+this block. The block's worst internal hold is 13.9 ps at FF, the same in
+``func`` and ``shift`` (release sign-off run of commit 61ee46e, record 020).
+The worst hold path of each clock at FF is:
 
 .. list-table::
    :header-rows: 1
 
    * - hold slack (ps)
+     - clock
      - startpoint
      - endpoint
-   * - 12.7
-     - ``u_capture.u_codes.write_word[4]``
-     - capture code macro ``u_capture.u_buffer.g_macro[0].u_code.u_ram``
-   * - 13.4
-     - ``u_decoder.spine_level[44]``
-     - ``u_solver.g_lane[0].u_lane.addr_a_q[7]``
-   * - 15.3
-     - ``u_decoder.spine_level[4]``
-     - ``u_solver.return_lane_d[2][1]``
-   * - 15.3
-     - ``u_capture.u_codes.write_data[4]``
-     - capture code macro ``u_capture.u_buffer.g_macro[0].u_code.u_ram``
+   * - 13.9
+     - ``clk_core``
+     - ``u_decoder.g_segment[0].u_segment.redecode_x[2]``
+     - ``u_decoder.g_segment[0].u_segment.active_entry[54]``
+   * - 18.4
+     - ``hclk``
+     - ``u_regs.held_gain_q[12]``
+     - ``u_regs.held_align_position_q[2]``
+   * - 20.0
+     - ``fbrx_clk0``
+     - ``u_lane0.u_fifo.storage[374]``
+     - ``u_lane0.u_fifo.storage[352]``
+   * - 20.1
+     - ``fbrx_clk1``
+     - ``u_lane1.capture_word[12]``
+     - ``u_lane1.capture_word[13]``
 
-Flat chip timing therefore leaves 6.7 to 8.7 ps of hold margin inside the
-block. The first and the last path end at a fakeram macro, whose hold time is
-an estimate. The port hold margins above are larger, and the chip's own paths to
+Flat chip timing therefore leaves 7.9 to 9.9 ps of hold margin inside the
+block. The port hold margins above are larger, and the chip's own paths to
 and from the ports replace the budgets that they are measured against.
 
 Scan
@@ -729,8 +733,9 @@ typical-only, so both worst points and most of the current are estimates.
 Power and IR drop were analysed at ``LANES`` = 6 only.
 
 The project's idle-power check measures the idle standard-cell power on the
-bench's ``idle`` run at 2.89 mW, 6.8% of the 42.30 mW under full load, from
-three 20 us slices of the solve (record 018).
+bench's ``idle`` run at 2.91 mW, 6.9% of the 42.40 mW under full load, from
+three 20 us slices of the solve (record 020). The spare flops on the
+``clk_core`` leaves are part of both figures.
 
 Lane count
 ==========
@@ -988,8 +993,8 @@ Open items
 ==========
 
 Sign-off gives SIGNOFF OPEN on this layout: every check passes but the
-mutant bar, so the block is not signed off (release sign-off run of commit 4542f4a,
-record 018). These items stay open:
+mutant bar, so the block is not signed off (release sign-off run of commit 61ee46e,
+record 020). These items stay open:
 
 - The mutant bar. The benches catch 25 of 30 drawn mutants (83.3%) against
   85%, and 17 of 20 in control logic (85%, against 70%). Two survivors change
@@ -999,10 +1004,9 @@ record 018). These items stay open:
   port by hand analysis. The check's proofs of all five end on their CPU
   limit (records 013 and 014).
 - The fakeram macros have typical-only views, one for every corner. Every
-  figure that touches them is an estimate: the macro setup and hold paths
-  (the worst hold path at FF ends at a capture macro, 12.7 ps), the
-  96.0 mW of macro power, and the IR drop, whose worst points are macro supply
-  pins.
+  figure that touches them is an estimate: the macro setup and hold paths,
+  the 96.0 mW of macro power, and the IR drop, whose worst points are macro
+  supply pins.
 - The idle-power check samples three 20 us slices in the first 240 us of the
   1.09 ms solve. Slices at 237, 600 and 964 us, run by hand outside the check,
   gave standard-cell power within 1.4% of the judged figure and an idle share
@@ -1015,3 +1019,6 @@ record 018). These items stay open:
   not measured on this block (section Hold left for flat chip timing).
 - The LEF has no antenna figures and has not been placed in a chip
   floorplan (run record on the hand-off views).
+- The ECO's nets were checked for antennas by the flow alone, since the kit
+  gives no antenna rules, and the chip's scan patterns must be made again
+  for the changed logic, with the spares as untestable faults.

@@ -110,8 +110,9 @@ three old D nets) run on M2 and M3, and each of the 20 tapped nets gains a
 branch from wherever the detailed router joins its old wires, up to M6. No
 neighbour moved, and V6 and every layer from M7 up are as in the base. The
 stage reports no router violation and no slew or load violation at a spare
-pin at SS or FF. In the flow's own timing, the worst setup path through the
-patch has 573 ps of slack and the worst hold path 40.6 ps.
+pin at SS or FF. In the flow's own timing of the release layout, the worst
+setup path through the patch has 574 ps of slack and the worst hold path
+40.4 ps (record 020).
 
 Before the release run, sign-off checked the ECO's layout alone
 (``--only frozen,goals,equiv,rtl,structure``): frozen passed all 13 items,
