@@ -31,3 +31,8 @@ route,658644e,6,100934,14574.1,10.5,0.0,13.0,0,0,"a tenth of M5 to M7 held back 
 signoff,658644e,6,94272,14379.8,18.2,,12.7,,0,"make signoff on a clean clone: SIGNOFF FAIL on rebuilt (written SDCs name other reference registers), and electrical failed on code_valid without a port buffer, seen only in the next run (record 018)"
 route,4542f4a,6,100935,14574.2,10.5,0.0,13.0,0,0,"port buffer ECO on the routed database: code_valid buffered, no router violation, routed wire +1 um (record 018)"
 signoff,4542f4a,6,94273,14379.9,18.2,,12.7,,0,"release 1.1, make signoff on a clean clone, eight jobs: SIGNOFF OPEN, 28 passed, mutants 25 of 30 open; every project check passes; wire -2.9% and standard-cell power -1.2% against release 1.0 (records 017 and 018)"
+route,229a9af,6,103079,14776.2,13.6,0.0,20.0,0,,"spare cells in the base; clock nets on M5 to M7 cleared the last M4 gcell edge over; seven placements of the spares judged at global route (record 019)"
+signoff,b8aa1a4,6,96418,,,,,,0,"base, make signoff VARIANT=base: electrical failed on test_mode's inverter net (408 ps against 320 ps); stopped after 25 checks (record 019)"
+route,61ee46e,6,103093,14777.7,14.6,0.0,16.1,0,0,"base: ECO stage repairs slew on the routed extraction with scan_en and test_mode let go, 14 cells; metal-only ECO on it: 29 spares, 55 nets, 0 violations (records 019 and 020)"
+signoff,61ee46e,6,96431,14583.5,22.2,,13.9,,0,"base, make signoff VARIANT=base on a clean clone: SIGNOFF OPEN, 28 passed, mutants 25 of 30 open (record 019)"
+signoff,61ee46e,6,96431,14583.5,22.2,,13.9,,0,"release 1.2, make signoff on a clean clone: SIGNOFF OPEN, 29 passed, frozen and ECO goals met, mutants 25 of 30 open; two project check scripts fixed in a302a92 (record 020)"
