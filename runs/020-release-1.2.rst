@@ -54,7 +54,9 @@ cells). rtl passed against the patched RTL, with 725 of 55,353 compare points
 of the multipliers and the selector resting on 20,000 random cycles, as the
 check notes. The bench ran the patched bench's eleven runs, the unlisted
 addresses in ``ahb`` among them. ``--record`` wrote 21 figures under the name
-``mce-eco`` into ``runs/signoff.csv``.
+``mce-eco`` into ``runs/signoff.csv``, and the base's run wrote its own under
+``mce-base``. The file now holds those two sets. Release 1.1's figures, under
+the configuration's former name ``mce``, are left to record 018.
 
 The mutant check drew over the patched RTL and gave 25 of 30 (83.3%) and 17
 of 20 in control logic, with the same survivors as release 1.1: the one-line

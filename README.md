@@ -141,8 +141,8 @@ Known weaknesses:
   against a reference register from that register's early arrival with
   pessimism removal, where sign-off counts from its late arrival: a
   difference of 32.4 ps on a `scan_out` path in the release run (record 020),
-  against 35.1 ps at release 1.1 (record 019). No option of the tool changes
-  it.
+  31.9 ps on the base and 35.1 ps at release 1.1 (record 019). No option of
+  the tool changes it.
 - The idle-power check samples three 20 us slices in the first 240 us of the
   1.09 ms solve, and the idle-gate check reads one 20 us idle window.
 - Figures that touch the fakeram macros (their timing, power and IR) rest on
