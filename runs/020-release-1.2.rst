@@ -208,10 +208,10 @@ in that session.
 Test command
 ============
 
-``bash .ci/run`` passed on a clean clone of commit 2372713 with an empty
-``HOME``, in 997 s, and on baac130 before it in 1,266 s while both sign-off
-runs were going. Commits after 2372713 change project check scripts (a302a92,
-above), documents, views and run records.
+``bash .ci/run`` passed on a clean clone of commit 1328df2 with an empty
+``HOME``, in 949 s, after a302a92's fix of the two check scripts. It had
+passed on 2372713 in 997 s and on baac130 in 1,266 s, while the sign-off
+runs were going.
 
 Not run or not checked
 ======================

@@ -224,9 +224,10 @@ base's, the reference model's tests, the project checks on their broken cases,
 and `make ci`: synthesis, the flow through global placement with scan
 stitching and the spare cells, equivalence of that netlist to the base's RTL,
 the early sign-off on the placed DEF, and the floorplan check with the unit
-centroid and spare reach checks. On a clean clone of commit `2372713` (release
-1.2 with its records so far) it passed in 17 minutes, with the sign-off step
-beside the others (record 020).
+centroid and spare reach checks. On a clean clone of commit `1328df2` (release
+1.2 with its run records) it passed in 16 minutes, with the sign-off step
+beside the others (record 020); later commits change run records and this
+page.
 
 | target | what it does |
 |---|---|
