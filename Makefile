@@ -3,12 +3,32 @@ SHELL := bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
+# PRODUCTS
+# mce is the six-lane block (release 1.2: its base and metal-only ECO), mce8
+# the eight-lane derivative, a full-mask layout of its own. Each product builds
+# in a folder of its own: make PRODUCT=mce8 ...
+PRODUCT ?= mce
+ifeq ($(PRODUCT),mce)
+BUILD := build
+DESIGN := design.json
+SIGNOFF_DEFINE = -D variant=$(VARIANT)
+SIGNOFF_LAYOUT_DEFINE := -D variant=base
+else ifeq ($(PRODUCT),mce8)
+BUILD := build/mce8
+DESIGN := designs/mce8.json
+DERIVATIVE_LANES := 8
+SOURCES_DONE := $(BUILD)/src/sources.done
+else
+$(error PRODUCT is mce or mce8, not $(PRODUCT))
+endif
+export FLOW_PRODUCT := $(PRODUCT)
+SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
+
 include tools/tools.mk
 -include flow/flow.mk
 
-BUILD := build
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
-RTL_FILES := $(call design_files,design.json)
+RTL_FILES := $(call design_files,$(DESIGN))
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so that a stage
 # is redone on a change of content and never on a change of date alone.
@@ -21,12 +41,12 @@ endef
 .PHONY: all synth lanes equivalence early early-synth ci signoff clean FORCE
 FORCE:
 
-all: synth lanes ci
+all: synth $(if $(filter mce,$(PRODUCT)),lanes) ci
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mce.synth.v
-RTL_LANES := $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/mce.sv)
+RTL_LANES := $(if $(filter mce8,$(PRODUCT)),$(DERIVATIVE_LANES),$(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/mce.sv))
 
 # $(call synthesis_rules,FOLDER,RTL_FILES[,PREREQUISITE])
 define synthesis_rules
@@ -42,7 +62,7 @@ $(1)/mce.synth.v: $(1)/inputs.sha256
 	mv $$@.new $$@
 endef
 
-$(eval $(call synthesis_rules,$(SYNTH_DIR),$(RTL_FILES)))
+$(eval $(call synthesis_rules,$(SYNTH_DIR),$(RTL_FILES),$(SOURCES_DONE)))
 
 synth: $(SYNTH_NETLIST)
 
@@ -98,10 +118,10 @@ equivalence: $(EQ_DIR)/proved.txt
 # EARLY SIGN-OFF
 early: $(FLOW_PLACED_DEF)
 	@test -n "$(FLOW_PLACED_DEF)" || { echo "the flow gives no placed DEF (FLOW_PLACED_DEF)"; exit 1; }
-	signoff run signoff/mce.toml -D variant=base -j 4 --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT_DEFINE) -j 4 --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff-early
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run signoff/mce.toml -D variant=base -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT_DEFINE) -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
 # CONTINUOUS INTEGRATION
 ci: synth ci-flow equivalence early check-floorplan
@@ -113,22 +133,28 @@ ci: synth ci-flow equivalence early check-floorplan
 # The project's own checks and the rest of the views run beside it, the closure excerpts after it,
 # and the target fails if any of them does.
 # make signoff judges release 1.2, the base with its metal-only ECO, against the base's final DEF.
-# make signoff VARIANT=base judges the base alone.
-SIGNOFF_JOBS ?= 8
+# make signoff VARIANT=base judges the base alone, and make signoff PRODUCT=mce8 the derivative.
+# The derivative's larger database runs sign-off on fewer jobs, to stay within memory.
+SIGNOFF_JOBS ?= $(if $(filter mce8,$(PRODUCT)),4,8)
 SIGNOFF_OUT := $(BUILD)/signoff$(VARIANT_SUFFIX)
-signoff: synth eco-synth gds base-gds equivalence view-files
-	signoff run signoff/mce.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) & run=$$!; \
+SIGNOFF_PREREQUISITES := synth gds equivalence view-files $(if $(filter mce,$(PRODUCT)),eco-synth base-gds)
+signoff: $(SIGNOFF_PREREQUISITES)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINE) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) & run=$$!; \
 	  checks=0; $(MAKE) signoff-checks || checks=1; $(MAKE) views || checks=1; \
 	  status=0; wait $$run || status=1; \
 	  $(MAKE) closure-excerpts || checks=1; \
-	  test $$checks -eq 0 || echo "make signoff: a project check or a view failed (build/checks, build/views)"; \
+	  test $$checks -eq 0 || echo "make signoff: a project check or a view failed ($(BUILD)/checks, $(BUILD)/views)"; \
 	  test $$status -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/lanes $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-early-synth $(BUILD)/signoff \
-	  $(BUILD)/signoff-base $(ECO_BUILD)
+	  $(BUILD)/signoff-base $(ECO_BUILD) $(BUILD)/src
 
 -include scripts/checks.mk
 -include scripts/power.mk
 
+ifeq ($(PRODUCT),mce)
 -include eco/eco.mk
+else
+-include designs/mce8.mk
+endif

@@ -1,22 +1,29 @@
 # PHYSICAL FLOW
 include tools/flow_tools.mk
 
-FLOW_BUILD := build/flow
-FLOW_NETLIST ?= build/synth/mce.synth.v
+FLOW_BUILD := $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/mce.synth.v
 FLOW_SDC ?= constraints/func.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/flow_tools.mk
+# The derivative's settings file follows the common one and changes its outline, pins and spare grid.
+FLOW_SETTINGS := flow/settings.tcl $(if $(filter mce8,$(PRODUCT)),flow/mce8.tcl)
+FLOW_COMMON := $(FLOW_SETTINGS) flow/libraries.tcl tools/flow_tools.mk
 FLOW_PLACED_DEF := $(FLOW_BUILD)/spares/spares.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
 # The base is release 1.1's RTL laid out with spare cells, and the release is
 # the base with its metal-only ECO. VARIANT=base makes the base's database and
 # final files the ones that every later step reads.
+# The derivative has no metal-only ECO: its routed database is that of the
+# port buffer ECO stage, and its final files stand in build/mce8/flow/final.
 VARIANT ?= eco
 BASE_ROUTED_DB := $(FLOW_BUILD)/eco/eco.odb
 BASE_FINAL := $(FLOW_BUILD)/final_base
 ECO_ROUTED_DB := $(FLOW_BUILD)/metal_eco/metal_eco.odb
 ECO_FINAL := $(FLOW_BUILD)/final
-ifeq ($(VARIANT),base)
+ifeq ($(PRODUCT),mce8)
+ROUTED_DB := $(BASE_ROUTED_DB)
+FINAL_DIR := $(ECO_FINAL)
+else ifeq ($(VARIANT),base)
 ROUTED_DB := $(BASE_ROUTED_DB)
 FINAL_DIR := $(BASE_FINAL)
 else ifeq ($(VARIANT),eco)
@@ -26,14 +33,14 @@ else
 $(error VARIANT is base or eco, not $(VARIANT))
 endif
 ROUTED_SPEF := $(ROUTED_DB:.odb=.spef)
-VARIANT_SUFFIX := $(if $(filter base,$(VARIANT)),-base)
+VARIANT_SUFFIX := $(if $(filter mce,$(PRODUCT)),$(if $(filter base,$(VARIANT)),-base))
 # The RTL and bench whose behaviour the layout carries, for the checks that simulate them.
-CHECK_DESIGN := $(if $(filter base,$(VARIANT)),design.json,designs/eco.json)
+CHECK_DESIGN := $(if $(filter mce8,$(PRODUCT)),$(DESIGN),$(if $(filter base,$(VARIANT)),design.json,designs/eco.json))
 
 .PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image layout-image-routed scan-table cts clock-report \
   clock-report-routed clock-report-signoff route-global route eco metal-eco final gds base-gds
 
-# $(call flow_stage,STAGE,INPUT[,SCRIPT]): run flow/STAGE.tcl, or SCRIPT, with its results in build/flow/STAGE
+# $(call flow_stage,STAGE,INPUT[,SCRIPT]): run flow/STAGE.tcl, or SCRIPT, with its results in $(FLOW_BUILD)/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
   FLOW_SDC=$(FLOW_SDC) FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(call layout_script,$(or $(3),flow/$(1).tcl),$(FLOW_BUILD)/$(1)/$(1).log) \
   || { grep -v '^read ' $(FLOW_BUILD)/$(1)/$(1).log | tail -30; exit 1; }
@@ -186,8 +193,12 @@ $(1)/mce.gds: $(1)/gds.sha256 $(1)/mce.def
 $(1)/mce.v: $(1)/mce.def
 endef
 
+ifeq ($(PRODUCT),mce8)
+$(eval $(call final_rules,$(ECO_FINAL),$(BASE_ROUTED_DB)))
+else
 $(eval $(call final_rules,$(BASE_FINAL),$(BASE_ROUTED_DB)))
 $(eval $(call final_rules,$(ECO_FINAL),$(ECO_ROUTED_DB)))
+endif
 
 BASE_FINAL_DEF := $(BASE_FINAL)/mce.def
 FINAL_DEF := $(FINAL_DIR)/mce.def
@@ -246,10 +257,10 @@ clock-report-signoff: $(FINAL_DEF)
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_PLACED_DEF) check-floorplan-cases check-centroids-case check-spares-case
-	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --settings flow/settings.tcl --pending signoff/pending
+	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --settings $(FLOW_SETTINGS) --pending signoff/pending
 	python3 scripts/unit_centroids.py --def $(FLOW_PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --lanes $(RTL_LANES) \
 	  --pending signoff/pending
-	python3 scripts/spare_reach.py --def $(FLOW_PLACED_DEF) --settings flow/settings.tcl $(addprefix --lef ,$(CHECK_LEFS)) \
+	python3 scripts/spare_reach.py --def $(FLOW_PLACED_DEF) --settings $(FLOW_SETTINGS) $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --pending signoff/pending
 
 # The broken case must fail the check, and for the reasons that it was built with.
@@ -264,18 +275,21 @@ layout-image: $(FLOW_PLACED_DEF)
 	FLOW_DIR=flow FLOW_IMAGE_DEF=$(FLOW_PLACED_DEF) FLOW_IMAGE=$(FLOW_BUILD)/layout-placed-full.png FLOW_IMAGE_WIDTH=2400 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/image.log; exit 1; }
-	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-placed-full.png doc/layout-placed.png --factor 3
+	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-placed-full.png $(PICTURE_PREFIX)layout-placed.png --factor 3
 
 # The routed picture is kept five times coarser, since its wires compress badly.
 layout-image-routed: $(FINAL_DEF)
 	FLOW_DIR=flow FLOW_IMAGE_DEF=$(FINAL_DEF) FLOW_IMAGE=$(FLOW_BUILD)/layout-routed-full.png FLOW_IMAGE_WIDTH=2400 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image-routed.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/image-routed.log; exit 1; }
-	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-routed-full.png doc/layout-routed.png --factor 5
+	python3 scripts/shrink_image.py $(FLOW_BUILD)/layout-routed-full.png $(PICTURE_PREFIX)layout-routed.png --factor 5
 
 # SCAN CHAIN TABLE
 scan-table: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
 	cp $(FLOW_BUILD)/scan_stitch/scan_chains.rst runs/scan-chains.rst
+# Pictures of the derivative carry its name.
+PICTURE_PREFIX := doc/$(if $(filter mce8,$(PRODUCT)),mce8-)
+
 -include flow/views.mk
 -include flow/closure.mk
 -include flow/pictures.mk

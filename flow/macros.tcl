@@ -13,8 +13,8 @@ proc snap_down {value step} {
 
 # COLUMNS
 # Width beyond the minimum widens the pair channels up to the full row length
-# first. The central channel is then centred on the clock and code pins as far
-# as the strips allow, since the code bus and the clock trunk run down it.
+# first. The central channel is then centred on the code pins as far as the
+# strips allow, since the code bus runs down it.
 set spare [expr {$core_x1 - $core_x0 - $core_width_min}]
 set pair_channel [expr {$pair_channel_min + min($pair_channel_max - $pair_channel_min, $spare / ($west_pairs + $east_pairs))}]
 set pair_channel [snap_down $pair_channel $macro_grid_x]
@@ -23,7 +23,7 @@ set west_width [expr {$west_pairs * $pair_width + ($west_pairs - 1) * $pair_gap}
 set east_width [expr {$east_pairs * $pair_width + ($east_pairs - 1) * $pair_gap}]
 set west_limit [snap_up [expr {$core_x0 + $west_strip_min + $west_width}] $macro_grid_x]
 set east_limit [snap_down [expr {$core_x1 - $east_strip_min - $east_width - $central_channel}] $macro_grid_x]
-set channel_x0 [snap_down [expr {$pin_centre_x - $central_channel / 2}] $macro_grid_x]
+set channel_x0 [snap_down [expr {$code_centre_x - $central_channel / 2}] $macro_grid_x]
 set channel_x0 [expr {min(max($channel_x0, $west_limit), $east_limit)}]
 set channel_x1 [expr {$channel_x0 + $central_channel}]
 

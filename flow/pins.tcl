@@ -51,10 +51,10 @@ spread_pins [lrange $drive 0 [expr {$west_count - 1}]] south $south_x0 [expr {$c
 spread_pins [lrange $drive $west_count end] south [expr {$clock_x + $clock_pin_gap}] $south_x1
 spread_pins {clk_core rst_core_n} south [expr {$clock_x - 1}] [expr {$clock_x + 1}]
 
-# NORTH: CODES ABOVE THE CLOCK PIN, SCAN IN THE EAST THIRD
+# NORTH: CODES ABOVE THE CENTRAL CHANNEL, SCAN IN THE EAST THIRD
 set code [concat [bus code_data [width_of code_data]] code_valid]
 set code_half [expr {$code_pin_span / 2}]
-spread_pins $code north [expr {$clock_x - $code_half}] [expr {$clock_x + $code_half}]
+spread_pins $code north [expr {$code_centre_x - $code_half}] [expr {$code_centre_x + $code_half}]
 set scan {scan_en test_mode}
 foreach in [bus scan_in [width_of scan_in]] out [bus scan_out [width_of scan_out]] {
   lappend scan $in $out

@@ -42,7 +42,8 @@ set region_density      0.5                  ;# of the boxes sized from their ce
 set pin_layer_ns        M5
 set pin_layer_ew        M4
 set pin_corner_keepout  4.0
-set pin_centre_x        180.402              ;# clock and code pins, fixed with the outline
+set pin_centre_x        180.402              ;# clock pin, fixed with the outline
+set code_centre_x       180.402              ;# code pins and central channel, fixed with the outline
 set code_pin_span       30.0                 ;# fixed with the outline
 set lane_pin_pitch      0.48
 set lane_pin_span       10.0                 ;# furthest lane pin from its clock pin
@@ -108,4 +109,10 @@ set spare_kinds {
   AOI21 AOI21x1_ASAP7_75t_R OAI21 OAI21x1_ASAP7_75t_R AOI22 AOI22x1_ASAP7_75t_R OAI22 OAI22x1_ASAP7_75t_R
   XOR2 XOR2x2_ASAP7_75t_R XNOR2 XNOR2x2_ASAP7_75t_R DFF DFFHQNx1_ASAP7_75t_R
   TIEHI TIEHIx1_ASAP7_75t_R TIELO TIELOx1_ASAP7_75t_R
+}
+
+# PRODUCT
+# The eight-lane derivative changes the outline, pins and spare grid in a file of its own.
+if {[info exists ::env(FLOW_PRODUCT)] && $::env(FLOW_PRODUCT) ne "mce"} {
+  source [file join [file dirname [info script]] $::env(FLOW_PRODUCT).tcl]
 }

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Every view is written from the routed database and its extraction, and the
 # copies are made again only when the flow's file changes in content.
-VIEWS := build/views
+VIEWS := $(BUILD)/views
 VIEW_WORK := $(VIEWS)/work
 VIEW_DATABASE := $(ROUTED_DB)
 VIEW_PARASITICS := $(ROUTED_SPEF)
@@ -119,10 +119,12 @@ view-reports: $(VIEW_REPORTS)
 # COMMITTED VIEWS
 # The views that the chip team reads first are kept in views/, and sign-off
 # compares the LEF, the SDCs and the pin order there with those just built.
+VIEW_COMMITTED_DIR := views/$(if $(filter mce8,$(PRODUCT)),mce8/)
 VIEW_COMMITTED := mce.lef mce_func.sdc mce_shift.sdc mce_pins.csv mce_clock_report.rpt mce_idle_power.txt
 
 views-commit: $(addprefix $(VIEWS)/,$(VIEW_COMMITTED))
-	cp $^ views/
+	mkdir -p $(VIEW_COMMITTED_DIR)
+	cp $^ $(VIEW_COMMITTED_DIR)
 
 # VIEW CHECK
 # Ports that carry no arc in a mode, and why:
@@ -143,8 +145,8 @@ check-views: $(VIEW_FILES)
 
 # The committed LEF, SDCs and pin order against the layout just built.
 check-views-committed: $(VIEW_FILES)
-	python3 scripts/check_views.py --def $(FINAL_DEF) --lef views/mce.lef --pins views/mce_pins.csv \
-	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=views/mce_$(mode).sdc --source-sdc $(mode)=constraints/$(mode).sdc) \
+	python3 scripts/check_views.py --def $(FINAL_DEF) --lef $(VIEW_COMMITTED_DIR)mce.lef --pins $(VIEW_COMMITTED_DIR)mce_pins.csv \
+	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEW_COMMITTED_DIR)mce_$(mode).sdc --source-sdc $(mode)=constraints/$(mode).sdc) \
 	  --netlist $(VIEWS)/mce.v | tee $(VIEW_WORK)/check-committed.txt
 
 # The broken case must fail the check, and for the reasons that it was built with.

@@ -554,7 +554,7 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="settings files, each later one overriding")
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--expect-failures", help="file of the checks that must fail, one a line")
     parser.add_argument("--pending", help="the project's pending list; rows keyed floorplan_CHECK hold a known miss open")
@@ -562,7 +562,9 @@ def main():
 
     check = Check("broken case: " if args.expect_failures else "")
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         lefs = args.lef
         if not lefs:
             platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")

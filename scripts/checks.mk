@@ -6,9 +6,9 @@ include tools/sim_tools.mk
 # (make project-checks CHECK_NETLIST=... CHECK_DEF=...).
 CHECK_NETLIST ?= $(FLOW_CI_NETLIST)
 CHECK_DEF ?= $(FLOW_PLACED_DEF)
-CHECK_SCAN_TABLE ?= build/flow/scan_stitch/scan_chains.rst
-CHECK_SYNTH ?= build/synth/mce.synth.v
-CHECKS := build/checks
+CHECK_SCAN_TABLE ?= $(FLOW_BUILD)/scan_stitch/scan_chains.rst
+CHECK_SYNTH ?= $(SYNTH_NETLIST)
+CHECKS := $(BUILD)/checks
 CHECK_CELLS := $(CHECKS)/cells/cells.f
 CHECK_MODELS := $(addprefix --model ,models/fakeram_256x64.sv models/fakeram7_128x64.sv)
 CHECK_PENDING := --pending signoff/pending
@@ -64,7 +64,7 @@ check-slvt:
 # UTILIZATION
 check-utilization:
 	mkdir -p $(CHECKS)
-	python3 scripts/utilization.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --settings flow/settings.tcl \
+	python3 scripts/utilization.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --settings $(FLOW_SETTINGS) \
 	  $(CHECK_PENDING) | tee $(CHECKS)/utilization.txt
 
 # UNIT CENTROIDS
@@ -76,7 +76,7 @@ check-centroids:
 # SPARE REACH
 check-spares:
 	mkdir -p $(CHECKS)
-	python3 scripts/spare_reach.py --def $(CHECK_DEF) --settings flow/settings.tcl $(addprefix --lef ,$(CHECK_LEFS)) \
+	python3 scripts/spare_reach.py --def $(CHECK_DEF) --settings $(FLOW_SETTINGS) $(addprefix --lef ,$(CHECK_LEFS)) \
 	  $(CHECK_PENDING) | tee $(CHECKS)/spares.txt
 
 # LANE COUNTS AND SEEDS IN THE BENCH
@@ -85,7 +85,7 @@ check-spares:
 BENCH_SEEDS ?= 2 3 4 5 6 7
 check-lanes:
 	mkdir -p $(CHECKS)
-	python3 scripts/lanes_bench.py --design $(CHECK_DESIGN) --lanes 6 9 --seeds $(BENCH_SEEDS) --out build/lanes-bench --threads 4 \
+	python3 scripts/lanes_bench.py --design $(CHECK_DESIGN) --lanes 6 9 --seeds $(BENCH_SEEDS) --out $(BUILD)/lanes-bench --threads 4 \
 	  $(CHECK_PENDING) | tee $(CHECKS)/lanes.txt
 
 # BROKEN CASES

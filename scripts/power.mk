@@ -14,8 +14,8 @@ POWER_SLICES ?= 3
 POWER_SLICE_NS ?= 20000
 POWER_SPAN_NS ?= 240000
 POWER_SECONDS ?= 5400
-POWER := build/idle-power
-POWER_CHECKS := build/checks/idle-power
+POWER := $(BUILD)/idle-power
+POWER_CHECKS := $(BUILD)/checks/idle-power
 POWER_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 POWER_DESIGN_FILES = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 POWER_MODEL_FILES := models/fakeram_256x64.sv models/fakeram7_128x64.sv
@@ -96,7 +96,7 @@ check-latency: check-idle-power
 	mkdir -p $(POWER_CHECKS)
 	python3 scripts/latency.py rtl=$(POWER)/runs/rtl-test-workload.log \
 	  $$(for log in $(POWER)/runs/workload-*.log; do echo netlist=$$log; done) \
-	  --pending signoff/pending | tee build/checks/latency.txt
+	  --pending signoff/pending | tee $(BUILD)/checks/latency.txt
 
 check-latency-case:
 	python3 scripts/latency.py case=tests/cases/latency_long/workload.txt --expect tests/cases/latency_long/expected.txt

@@ -15,19 +15,21 @@ SHARE_RANGE = (0.01, 0.02)
 OTHER_CLASSES = ("BLOCK", "CORE WELLTAP", "CORE SPACER", "ENDCAP")
 
 
-def read_kinds(path):
-    """The spare kinds and masters, and the tie source's master, from the flow settings."""
-    with open(path) as file:
-        text = file.read()
+def read_kinds(paths):
+    """The spare kinds and masters, and the tie source's master, from the flow settings (the last file that sets each)."""
+    text = ""
+    for path in paths:
+        with open(path) as file:
+            text += file.read() + "\n"
     found = {}
     for name in ("spare_kinds", "spare_tie_cell"):
-        match = re.search(rf"^\s*set\s+{name}\s+(\{{[^}}]*\}}|\S+)", text, re.M)
-        if not match:
-            raise CannotRun(f"{path} sets no {name}")
-        found[name] = match.group(1).strip("{}").split()
+        matches = re.findall(rf"^\s*set\s+{name}\s+(\{{[^}}]*\}}|\S+)", text, re.M)
+        if not matches:
+            raise CannotRun(f"{' '.join(paths)} set no {name}")
+        found[name] = matches[-1].strip("{}").split()
     words = found["spare_kinds"]
     if not words or len(words) % 2:
-        raise CannotRun(f"{path}: spare_kinds is not a list of kinds and masters")
+        raise CannotRun("spare_kinds is not a list of kinds and masters")
     kinds = [(words[index].lower(), words[index + 1]) for index in range(0, len(words), 2)]
     return kinds, found["spare_tie_cell"][0]
 
@@ -330,7 +332,7 @@ def main():
     parser = argparse.ArgumentParser(description="Reach of the free spare cells over the rows of a placed or routed DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="extend", nargs="+", help="cell, macro and site LEF files, repeatable")
-    parser.add_argument("--settings", required=True, help="flow settings with spare_kinds and spare_tie_cell")
+    parser.add_argument("--settings", required=True, nargs="+", help="flow settings with spare_kinds and spare_tie_cell")
     parser.add_argument("--limit", type=float, default=LIMIT, metavar="UM",
                         help="farthest that a row point may lie from a free spare of each kind")
     parser.add_argument("--pending")

@@ -105,7 +105,8 @@ def main():
     parser = argparse.ArgumentParser(description="Core utilization of a placed DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--synth", required=True, help="the synthesized netlist, whose cells the starting figure counts")
-    parser.add_argument("--settings", required=True, help="flow settings with target_utilization and utilization_tolerance")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="flow settings with target_utilization and utilization_tolerance, each later file overriding")
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--pending")
     parser.add_argument("--expect", help="failures that a broken case must show")
@@ -116,13 +117,14 @@ def main():
     try:
         expect = read_expected(args.expect) if args.expect else None
         settings = {}
-        with open(args.settings) as file:
-            for line in file:
-                match = re.match(r"\s*set\s+(target_utilization|utilization_tolerance)\s+([\d.]+)", line)
-                if match:
-                    settings[match.group(1)] = float(match.group(2))
+        for path in args.settings:
+            with open(path) as file:
+                for line in file:
+                    match = re.match(r"\s*set\s+(target_utilization|utilization_tolerance)\s+([\d.]+)", line)
+                    if match:
+                        settings[match.group(1)] = float(match.group(2))
         if len(settings) != 2:
-            raise CannotRun(f"{args.settings} lacks target_utilization or utilization_tolerance")
+            raise CannotRun(f"{' '.join(args.settings)} lack target_utilization or utilization_tolerance")
         lefs = args.lef or default_lefs()
         missing = [path for path in lefs if not os.path.isfile(path)]
         if missing:

@@ -1,0 +1,16 @@
+# FLOORPLAN
+# Eight lanes put five pairs in each macro row. At the derivative's outline the
+# strips give up 4 um each, so that the pair channels keep their 14 um of rows.
+set die_width           336.96               ;# um, from the first synthesis at LANES 8
+set die_height          168.48
+set west_strip_min      12.0
+set east_strip_min      12.0
+
+# PINS
+# The clock pin stands at the die centre under the tree's root, and the code
+# pins over the central channel, which the macro rows hold east of the centre.
+set pin_centre_x        168.48 
+set code_centre_x       195.66 
+
+# SPARE CELLS
+set spare_grid          {12 8}
