@@ -10,7 +10,12 @@ from a second review of the revised plan. DR-22 to DR-24 were found later, in
 the model study and the first synthesis and placement. DR-25 to DR-28 come from
 a review of the floorplan as redrawn for six lanes, before its first layout.
 DR-29 to DR-40 come from a review of the spare-cell plan and the plan of the
-metal-only ECO of release 1.2, before the base was laid out.
+metal-only ECO of release 1.2, before the base was laid out. DR-41 to DR-43
+come from a review of the eight-lane derivative's plan, before its first
+layout was judged. The review also worked through the k broadcast and the
+column gather across eight lanes, the code and drive buses on the longer
+edges, the weight macro's place, IR drop at 62 mW of macros, hold at the lane
+capture flops and the idle-power share, and found no fault there.
 
 Bench runs are named by their ``+test`` argument. The model study is
 ``model/study.py``. A result reads "not yet run" until that test or run has
@@ -456,6 +461,39 @@ been carried out on the design.
        and rtl prove the last on the ECO's netlist.
      - sign-off equiv and rtl on the ECO
      - passed (record 020)
+   * - DR-41
+     - The derivative's clk_core estimate scaled release 1.2's 307.6 ps by a
+       wire ratio of 348 to 321 um, but the 321 um was measured from release
+       1.0's root. From the root in the band the six-lane tree has 347 um,
+       the same as the derivative's 349 um, and the same outline gave
+       334.8 ps in release 1.1, so the derivative could reach 363 ps.
+     - serious
+     - The specification takes the insertion from the routed extraction at
+       every corner and mode, and names the upper row's macro clock pins and
+       the spare flops as sinks to watch beside the south corners.
+     - clock report on the routed layout; sign-off clocks
+     - pending the sign-off run (302.4 ps at SS on the flow's own
+       extraction)
+   * - DR-42
+     - The plan gave each lane 2,600 um2 of rows. Its region holds 2,247 um2
+       beside the macros and halos, and 1,945 um2 after the pin strips, so
+       the lanes fill it to 62% before the tree's repair and 65 to 74% after
+       it. At a target density of 0.62 one M2 gcell edge above lane 1's
+       first macro stayed a track over at global route.
+     - moderate
+     - The figures are corrected and the derivative places at a target
+       density of 0.60.
+     - global route of the derivative
+     - no gcell edge over capacity at global route
+   * - DR-43
+     - The plan gave 98 spare clusters, but the flow adds gap clusters where
+       a row point lies over 20 um from every cluster: two on this outline,
+       100 clusters, 2,900 cells and 298.9 um2.
+     - minor
+     - The specification states the gap clusters and the figures of the
+       layout.
+     - spare reach check on the derivative's DEF
+     - pending the sign-off run
 
 Zero-delay simulation cannot make the toggle of DR-20 overtake its in-reset
 flag. The reset runs show that the receivers follow the rule, and the

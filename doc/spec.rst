@@ -1292,6 +1292,192 @@ asynchronously and the decoder stages reset on the first ``clk_core`` edge, so
 neither adds to the length. The 16 ns minimum under Resets (4 ``hclk`` cycles)
 is three times the longest need.
 
+Eight-lane derivative
+=====================
+
+The derivative ``mce8`` is the planned configuration, L = 8 with 21 macros,
+for a transmit chain that wants the shorter update. It is a full-mask layout
+of its own beside the six-lane block, with the same top module, ports, clocks,
+modes, budgets and targets. Its RTL and bench are the six-lane block's latest
+behaviour: the frozen RTL and bench with release 1.2's change (an unlisted
+address gets the ERROR response), and ``LANES`` = 8, so that the configuration
+register reads 8. ``make PRODUCT=mce8`` builds it in a folder of its own, and
+the six-lane block's files are not touched.
+
+Size and update time
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan at L = 8
+     - first synthesis at L = 8
+   * - cells
+     - 56,500 (estimate), 52,000 for the mission
+     - 91,213 (70,497 without buffers, inverters and ties)
+   * - flops
+     - 19,450 (early count)
+     - 19,428
+   * - cell area
+     -
+     - 13,431.0 um2, 9.8% SLVT
+   * - macros
+     - 21, 14,406.0 um2
+     - 21: 4 capture, 16 lane, 1 weight
+
+An update takes the pass of 351 cycles and about 69 more, so about 420 cycles
+against the limit of 520. The bench measures it over the workload's solve.
+
+Outline
+-------
+
+The outline is derived as for the six-lane block, from the derivative's first
+synthesis: the synthesized cells with scan, the taps and the 21 macros fill
+54% of the core, the die is 2:1 and its height stands on a 1.08 um step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells, scan twins (19,338 flops), macros, taps (estimate)
+     - 13,431.0 + 1,409.7 + 14,406.0 + 279.5 = 29,526.2 um2
+   * - core at 54%
+     - 54,678 um2
+   * - die (2:1)
+     - 336.96 x 168.48 um, 56,771 um2
+   * - core (2.16 um margins)
+     - 332.64 x 164.16 um, 54,606 um2
+   * - utilization with scan twins and 7,861 taps
+     - 54.0%
+
+The outline is fixed with the derivative's RTL freeze below.
+
+Floorplan
+---------
+
+The rows follow the rule under Macro rows: ten pairs, five in each row, three
+west of the central channel and two east of it. Lanes 0 and 1 and the capture
+samples lie in the lower row west of the channel, lanes 2 and 3 east of it;
+lanes 4 and 5 and the capture codes lie in the upper row west, lanes 6 and 7
+east. Five pairs need a core of 335.88 um with 16 um strips, 3.24 um more than
+the outline gives, so the strips are 12 um at least. The west strip holds
+only the lane front ends and the capture columns (about 500 um2 in each half),
+and the east strip the register block and the core control (about 400 um2),
+which fit a 12 um strip on a core 164 um high. The pair channels keep their
+14 um of rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column or band
+     - x or y (um)
+     - width (um)
+   * - west strip
+     - 2.16 to 14.20
+     - 12.04
+   * - west pairs (capture, lane 0 or 4, lane 1 or 5)
+     - 14.20 to 175.64
+     - 3 x 52.36 and two gaps of 2.18
+   * - central channel
+     - 175.66 to 215.66
+     - 40.00
+   * - east pairs (lane 2 or 6, lane 3 or 7)
+     - 215.68 to 322.58
+     - 2 x 52.36 and a gap of 2.18
+   * - east strip
+     - 322.58 to 334.80
+     - 12.22
+   * - south band
+     - 2.16 to 16.16
+     - 14.00
+   * - lower macro row
+     - 19.44 to 61.44
+     - 42.00
+   * - middle band
+     - 63.44 to 121.12
+     - 57.68
+   * - upper macro row
+     - 123.12 to 165.12
+     - 42.00
+
+The pair channels are 18.90 um (14.90 um of rows). The weight macro stands in
+the central channel at x = 198.72 and y = 38.88 um, four sites from lane 2's
+first macro, as in the six-lane block. The middle band is 13 um taller than at
+L = 6. Each lane's region runs from its pair to the middle of the band, about
+54.5 x 74.6 um, of which the macros and their halos take 1,822 um2 and the pin
+strips at 40% another 302 um2, so about 1,945 um2 of rows serve about
+1,200 um2 of lane cells (62% before the tree's repair). The placer's target
+density is 0.60 for the derivative, since at the six-lane block's 0.62 the
+lanes packed to 65 to 74% of the rows after the repair and one M2 gcell edge
+above lane 1's first macro stayed a track over at global route (DR-42). The
+other regions follow the rules under Placement of the units.
+
+Pins stay on the same edges: drive bits on the south edge, codes on the north,
+the feedback lanes on the west and AHB-Lite on the east. The 113 code pins are
+centred on the central channel (x = 195.66 um), down which the code bus runs to
+the code input registers and the spine. ``clk_core`` and ``rst_core_n`` stand
+at the die centre (x = 168.48 um), under the tree's root, and the drive pins
+spread over the rest of the south edge. The interface description's pin
+tables give the six-lane block's places; the derivative's are in its pin order
+file.
+
+Core clock tree
+---------------
+
+The tree's root is the die centre in x and the middle of the band in y (168.48,
+92.28 um), fed by a trunk of about 92 um straight up from the clock pin. The
+unit clock gates stand beside the root. From there the farthest sinks, the
+drive registers at the south corners, are about 256 um away, so the longest
+path is about 349 um of wire. The six-lane block's tree, measured the same
+way from its own root in the band, has 347 um, so the wire alone predicts the
+same insertion as there. That insertion was 334.8 ps at SS in release 1.1
+and 307.6 ps in release 1.2, so the derivative's tree may come within 15 ps
+of the 350 ps limit, and its figure is taken from the routed extraction
+rather than scaled (DR-41). The upper row's macro clock pins lie at the top
+edge of each macro, 72.5 um above the root, and the spare flops hang on
+leaf nets after the tree is built, so these sinks are watched as well as the
+south corners. Clock nets route on M5 to M7 with their wire estimated on M5,
+the buffers and gates are LVT and the tree builder keeps its skew under
+50 ps against the 80 ps limit. Putting the clock pin under the channel
+instead would add about 27 um to the trunk.
+
+The two lane trees are local to the west strip and built as in the six-lane
+block: each lane clock pin stands in the middle of its 26 pins, the tree stays
+under 200 ps at SS, and the data-minus-clock arrivals at the 25 capture flops
+must lie within 40 ps.
+
+Power, scan, spares and thresholds
+----------------------------------
+
+- The grid is the six-lane block's, on the same strap pitches over the wider
+  core. The IR analysis counts 20 x 3 + 2 = 62 mW of macro power against
+  50 mW at L = 6. Current density rises with it by about 7%, against 1.38%
+  drop in release 1.2, so the 2.5% limit per rail keeps a margin.
+- The scan ports are those of the six-lane block, so the derivative keeps 24
+  chains: 21 core chains of 862 flops or fewer, one fabric chain and one chain
+  in each lane domain, none over 1,000.
+- Spare clusters stand on a 12 by 8 grid (27.72 x 20.52 um), which keeps the
+  six-lane block's reach over the larger core, with one cluster more at the
+  register block and at the core control, and gap clusters where a row point
+  lies over 20 um from every cluster (two on this outline): 100 clusters,
+  2,900 cells and 298.9 um2 (DR-43).
+- The threshold plan is unchanged: RVT flops and tree, LVT logic, SLVT only
+  where the slow corner needs it, at most 28% of cells (9.8% at synthesis).
+
+RTL freeze
+----------
+
+Placed timing of the derivative at SS, with scan flops, clock gates, 5% OCV
+and the uncertainty, is within 15 ps of the period on every logic path (the
+lane multipliers' partial products, as at L = 6). The worst placed endpoint,
+-61.9 ps, is the decoder's input valid flag at the north edge, reached from
+the core reset synchronizer through the reset's buffer tree, which the tree
+stage's repair rebuffers. No path of the wider die needed a pipeline stage,
+so the derivative's RTL is frozen as committed in bbeb1f1, and its outline
+with it.
+
 Changes
 =======
 
@@ -1301,6 +1487,10 @@ Changes
    * - release
      - change
      - reason
+   * - 1.3
+     - The eight-lane derivative (Eight-lane derivative), a layout of its own.
+     - The planned configuration, for a transmit chain that wants the shorter
+       update.
    * - 1.2
      - An access to an unlisted register address gets the ERROR response
        (interface description, Changes). Spare cells are placed in the

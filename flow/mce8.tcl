@@ -9,8 +9,14 @@ set east_strip_min      12.0
 # PINS
 # The clock pin stands at the die centre under the tree's root, and the code
 # pins over the central channel, which the macro rows hold east of the centre.
-set pin_centre_x        168.48 
-set code_centre_x       195.66 
+set pin_centre_x        168.48
+set code_centre_x       195.66
 
 # SPARE CELLS
 set spare_grid          {12 8}
+
+# PLACEMENT
+# At 0.62 the band's lanes packed to 65 to 74% of the rows after the tree's
+# repair, and one M2 gcell edge above lane 1's first macro stayed a track over
+# at global route.
+set place_density       0.60

@@ -22,6 +22,8 @@ UNITS = [
     ("lane3", "solver lane 3", "#93aa00"),
     ("lane4", "solver lane 4", "#f6768e"),
     ("lane5", "solver lane 5", "#cea262"),
+    ("lane6", "solver lane 6", "#00a3a3"),
+    ("lane7", "solver lane 7", "#b3446c"),
     ("centre", "solver centre", "#ff6800"),
     ("capture", "capture buffer", "#c10020"),
     ("front", "lane front ends", "#53377a"),
@@ -403,7 +405,7 @@ def main():
     # LEGEND
     legend_x = x1 + 20000
     row = 10000
-    entries = [(layer_of[key], name) for key, name, _ in UNITS]
+    entries = [(layer_of[key], name) for key, name, _ in UNITS if not top.shapes(layer_of[key]).is_empty()]
     entries += [(layer_of["lane0_macro"], "SRAM macro, hatched"), (layer_of[None], "no unit reached"),
                 (buffers, f"{args.clock} tree")]
     legend_y = (y0 + y1) // 2 + (len(entries) - 1) * row // 2
