@@ -1470,13 +1470,16 @@ RTL freeze
 ----------
 
 Placed timing of the derivative at SS, with scan flops, clock gates, 5% OCV
-and the uncertainty, is within 15 ps of the period on every logic path (the
-lane multipliers' partial products, as at L = 6). The worst placed endpoint,
--61.9 ps, is the decoder's input valid flag at the north edge, reached from
-the core reset synchronizer through the reset's buffer tree, which the tree
-stage's repair rebuffers. No path of the wider die needed a pipeline stage,
-so the derivative's RTL is frozen as committed in bbeb1f1, and its outline
-with it.
+and the uncertainty, is -26.9 ps (TNS -33.3 ps) on the layout's placement, within
+3% of the period. The worst path is the core control's read data register
+(``ack_rdata_q``), which takes a core resource's word across the die to the
+east strip. Every lane's worst path is met, on the multipliers' partial products as at
+L = 6. The first placement, at a target density of 0.62, read -61.9 ps on
+the decoder's input valid flag at the north edge, reached from the core reset
+synchronizer through the reset's buffer tree, which the tree stage's repair
+rebuffered to +23.4 ps. No path of the wider die needed a pipeline stage, so
+the derivative's RTL is frozen as committed in bbeb1f1, and its outline with
+it.
 
 Changes
 =======
