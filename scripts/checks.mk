@@ -85,7 +85,7 @@ check-spares:
 BENCH_SEEDS ?= 2 3 4 5 6 7
 check-lanes:
 	mkdir -p $(CHECKS)
-	python3 scripts/lanes_bench.py --design $(CHECK_DESIGN) --lanes 6 9 --seeds $(BENCH_SEEDS) --out $(BUILD)/lanes-bench --threads 4 \
+	python3 scripts/lanes_bench.py --design $(CHECK_DESIGN) --config $(SIGNOFF_CONFIG) --lanes 6 9 --seeds $(BENCH_SEEDS) --out $(BUILD)/lanes-bench --threads 4 \
 	  $(CHECK_PENDING) | tee $(CHECKS)/lanes.txt
 
 # BROKEN CASES

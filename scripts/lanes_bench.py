@@ -38,6 +38,19 @@ SIMULATOR_REPORT = re.compile(r"^- (Verilator:|S i m u l a t i o n|\S+:\d+: Veri
 LANES_DEFAULT = re.compile(r"parameter\s+int\s+LANES\s*=\s*\d+")
 
 
+# CONFIGURATION
+# The macros may stand in a file that the configuration includes. An include
+# named by a variable of the command (signoff/$variant.toml) holds no macro.
+def macro_models(path):
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
+    for included in config.get("include", []):
+        if "$" not in included:
+            models += macro_models(included)
+    return models
+
+
 # BUILD
 
 def copy_rtl(design, lanes, folder):
@@ -154,9 +167,9 @@ def main():
     try:
         with open(args.design) as file:
             design = json.load(file)
-        with open(args.config, "rb") as file:
-            config = tomllib.load(file)
-        models = [path for macro in config.get("macro", []) for path in macro.get("model", [])]
+        models = macro_models(args.config)
+        if not models:
+            raise CannotRun(f"{args.config} and its includes name no macro model")
         runs = list(design["bench"]["plusargs"] or [""])
         plusargs = list(dict.fromkeys(runs + [with_seed(words, seed) for seed in args.seeds for words in runs]))
         period = design["clocks"][0]["period_ns"]
