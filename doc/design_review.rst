@@ -472,8 +472,7 @@ been carried out on the design.
        every corner and mode, and names the upper row's macro clock pins and
        the spare flops as sinks to watch beside the south corners.
      - clock report on the routed layout; sign-off clocks
-     - pending the sign-off run (302.4 ps at SS on the flow's own
-       extraction)
+     - 302.4 ps at SS, skew 29.1 ps; sign-off clocks passed (record 021)
    * - DR-42
      - The plan gave each lane 2,600 um2 of rows. Its region holds 2,247 um2
        beside the macros and halos, and 1,945 um2 after the pin strips, so
@@ -493,7 +492,7 @@ been carried out on the design.
      - The specification states the gap clusters and the figures of the
        layout.
      - spare reach check on the derivative's DEF
-     - pending the sign-off run
+     - every kind within 20.8 um, 1.87% of the cells (record 021)
 
 Zero-delay simulation cannot make the toggle of DR-20 overtake its in-reset
 flag. The reset runs show that the receivers follow the rule, and the

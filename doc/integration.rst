@@ -14,7 +14,9 @@ These notes say what the chip must provide around the block. The behaviour
 seen at the ports and registers is given in full in the interface description,
 and the reasons in the specification. The figures are those of release 1.2's
 routed layout at ``LANES`` = 6, which every sign-off check passes but the
-mutant bar, so the block is not signed off (section Open items).
+mutant bar, so the block is not signed off (section Open items). Release 1.3
+adds the eight-lane derivative, a layout of its own at ``LANES`` = 8 that is
+signed off, and its figures stand in section Eight-lane derivative.
 
 Release 1.2 keeps the outline (311.04 x 155.52 um), the pins and the pin
 order of releases 1.0 and 1.1, and the LEF is byte for byte that of release
@@ -741,7 +743,9 @@ Lane count
 ==========
 
 The block is built with ``LANES`` = 6, and ``BUILD[3:0]`` reads 6. The
-top-level bench also passes at ``LANES`` = 9 (records 013 and 016). Another value
+top-level bench also passes at ``LANES`` = 9 (records 013 and 016). The
+eight-lane derivative is built and signed off as a product of its own
+(section Eight-lane derivative). Another value
 changes the macro count, the cell count, the update time and the outline, so
 every view must be built again. The ports stay the same.
 
@@ -989,12 +993,204 @@ straps' positions.
      - centre of the pin along its edge in microns, in x on the south and
        north edges and in y on the east and west edges
 
+Eight-lane derivative (mce8)
+============================
+
+The derivative is the block built with ``LANES`` = 8: 21 SRAM macros, the
+same top module ``mce``, the same ports, port names, clocks, modes and
+budgets, and release 1.2's behaviour (an unlisted address gets the ERROR
+response). ``BUILD[3:0]`` reads 8 and an update takes 418 cycles against 526
+at L = 6. It is a layout of its own, so none of the six-lane block's views
+serve it. The figures below are those of its release run (record 021), which
+gave SIGNOFF PASS.
+
+What differs from the six-lane block
+------------------------------------
+
+- Outline: 336.96 x 168.48 um (56,771 um2) against 311.04 x 155.52 um. The
+  core is 332.64 x 164.16 um with the same 2.16 um margins.
+- Pins stay on the same edges in the same order, at other places, and the
+  pin order file is the derivative's own (``views/mce8/mce_pins.csv``). The
+  table gives the span of each group along its edge, from the die's south-west
+  corner.
+- The clock insertion, the port margins, the hold left for flat timing and
+  the IR points below are the derivative's own.
+- 24 scan chains on the same ports, of at most 862 flops, and 100 spare
+  clusters (2,900 cells).
+- Workload power at TT is 164.6 mW, of which 117.8 mW is the macros'
+  (estimate), against 137.1 and 96.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - from (um)
+     - to (um)
+   * - ``drive_data[631:0]``, bit 0 at the west end
+     - south
+     - 4.24
+     - 332.70
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - 167.96
+     - 168.97
+   * - ``code_data[111:0]``, ``code_valid``
+     - north
+     - 180.78
+     - 210.54
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north
+     - 229.69
+     - 331.93
+   * - feedback lane 0, with ``fbrx_clk0`` in the middle
+     - west
+     - 120.35
+     - 132.35
+   * - feedback lane 1, with ``fbrx_clk1`` in the middle
+     - west
+     - 36.11
+     - 48.11
+   * - AHB-Lite
+     - east
+     - 42.49
+     - 126.01
+
+Views
+-----
+
+``make PRODUCT=mce8 views`` writes the derivative's views into
+``build/mce8/views/`` under the same file names. The LEF, both SDCs, the pin
+order, the per-lane skew report and the idle-power report are committed in
+``views/mce8/``. The SDCs name the derivative's own reference registers.
+
+Insertion delay
+---------------
+
+From the derivative's clock report on its routed layout with the flow
+extraction (``views/mce8/mce_clock_report.rpt``), late arrivals in ps.
+``func`` and ``shift`` gave identical arrivals. The last column is sign-off's
+mean clock arrival on its own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - min
+     - mean
+     - max
+     - mid mean
+     - sign-off mean
+   * - ``clk_core``
+     - SS
+     - 18,337
+     - 273.3
+     - 287.1
+     - 302.4
+     - 262.7
+     - 264.1
+   * - ``clk_core``
+     - TT
+     - 18,337
+     - 204.5
+     - 214.5
+     - 224.7
+     - 197.2
+     - 198.8
+   * - ``clk_core``
+     - FF
+     - 18,337
+     - 165.1
+     - 174.1
+     - 185.4
+     - 160.7
+     - 162.4
+   * - ``fbrx_clk0``
+     - SS
+     - 452
+     - 93.8
+     - 95.8
+     - 97.7
+     - 86.6
+     - 86.2
+   * - ``fbrx_clk1``
+     - SS
+     - 452
+     - 93.3
+     - 94.9
+     - 95.9
+     - 85.8
+     - 85.5
+   * - ``hclk``
+     - SS
+     - 408
+     - 141.1
+     - 150.1
+     - 151.9
+     - 136.4
+     - 136.0
+
+The 21 macro clock pins lie between 285.0 and 297.2 ps late at SS. The
+latest ``clk_core`` sink is a register of lane 1, and the skew at SS is
+29.1 ps (sign-off 23.1 ps). The lane trees' capture spread is at most 3.1 ps.
+
+Port margins
+------------
+
+Worst slack of the paths from or to each group in ``func``, with the
+constraints' budgets, from the same report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - codes
+     - 146.0
+     - 72.3
+     - 28.0
+   * - feedback lanes 0 and 1
+     - 973.3
+     - 292.9
+     - 278.0
+   * - AHB-Lite inputs
+     - 1,039.5
+     - 55.7
+     - 19.8
+   * - drive bus
+     - 184.8
+     - 88.6
+     - 30.6
+   * - AHB-Lite outputs
+     - 1,963.4
+     - 138.5
+     - 60.7
+
+Hold left for flat chip timing and IR drop
+------------------------------------------
+
+The worst hold slack inside the derivative is 12.8 ps at FF, in both modes
+(``u_capture.u_codes.level_min[3]`` to ``u_solver.u_fetch.found_code[0]``),
+which leaves 7 to 9 ps after the 4 to 6 ps that flat timing may take, as
+under Hold left for flat chip timing.
+
+Static IR drop, with 62 mW of macro power counted (20 x 3 mW and 2 mW), is
+1.46% on VDD and 1.26% on VSS, both at the weight macro's supply pins
+(207.1, 49.7 um), against 2.5% per rail. The grid, straps and supply pins
+are those of the six-lane block on the same pitches.
+
 Open items
 ==========
 
-Sign-off gives SIGNOFF OPEN on this layout: every check passes but the
-mutant bar, so the block is not signed off (release sign-off run of commit 61ee46e,
-record 020). These items stay open:
+Sign-off gives SIGNOFF OPEN on the six-lane layout: every check passes but
+the mutant bar, so the six-lane block is not signed off (release sign-off run
+of commit 61ee46e, record 020). The eight-lane derivative's run gives SIGNOFF
+PASS (record 021), and the items below that are not about the six-lane
+block's mutants or ECO hold for it too. These items stay open:
 
 - The mutant bar. The benches catch 25 of 30 drawn mutants (83.3%) against
   85%, and 17 of 20 in control logic (85%, against 70%). Two survivors change

@@ -736,7 +736,9 @@ centre to about 10,700, against 4,500 and 5,000 planned.
 
 The count at L = 6 is from the RTL with every unit in it. The others were
 taken just before the control units were committed, which moved L = 6 from
-83,357 to 81,513.
+83,357 to 81,513. The eight-lane derivative's own first synthesis, of
+the frozen RTL with release 1.2's change, gave 91,213 cells and 19,428 flops
+(section Eight-lane derivative).
 
 Capture and lane FIFOs
 ----------------------
@@ -1435,7 +1437,8 @@ way from its own root in the band, has 347 um, so the wire alone predicts the
 same insertion as there. That insertion was 334.8 ps at SS in release 1.1
 and 307.6 ps in release 1.2, so the derivative's tree may come within 15 ps
 of the 350 ps limit, and its figure is taken from the routed extraction
-rather than scaled (DR-41). The upper row's macro clock pins lie at the top
+rather than scaled (DR-41). On the routed layout it is 302.4 ps at SS,
+with 29.1 ps of skew. The upper row's macro clock pins lie at the top
 edge of each macro, 72.5 um above the root, and the spare flops hang on
 leaf nets after the tree is built, so these sinks are watched as well as the
 south corners. Clock nets route on M5 to M7 with their wire estimated on M5,

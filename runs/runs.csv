@@ -36,3 +36,10 @@ signoff,b8aa1a4,6,96418,,,,,,0,"base, make signoff VARIANT=base: electrical fail
 route,61ee46e,6,103093,14777.7,14.6,0.0,16.1,0,0,"base: ECO stage repairs slew on the routed extraction with scan_en and test_mode let go, 14 cells; metal-only ECO on it: 29 spares, 55 nets, 0 violations (records 019 and 020)"
 signoff,61ee46e,6,96431,14583.5,22.2,,13.9,,0,"base, make signoff VARIANT=base on a clean clone: SIGNOFF OPEN, 28 passed, mutants 25 of 30 open (record 019)"
 signoff,61ee46e,6,96431,14583.5,22.2,,13.9,,0,"release 1.2, make signoff on a clean clone: SIGNOFF OPEN, 29 passed, frozen and ECO goals met, mutants 25 of 30 open; two project check scripts fixed in a302a92 (record 020)"
+synth,bbeb1f1,8,91213,13431.0,,,,,,"derivative mce8, first synthesis of the frozen RTL with release 1.2's patch at LANES 8: 19,428 flops, 21 macros, SLVT 9.8%; outline 336.96 x 168.48 um derived from it (record 021)"
+place,bbeb1f1,8,111405,16108.6,-61.9,-165.4,30.0,0,,"derivative, place density 0.62: worst the decoder's input valid flag behind the core reset's buffer tree (record 021)"
+route_global,bbeb1f1,8,115901,16527.3,16.8,0.0,20.0,1,,"derivative, place density 0.62: one M2 gcell edge over above lane 1's first macro; stopped (record 021)"
+route_global,bbeb1f1,8,115846,16532.2,8.1,0.0,20.0,0,,"derivative, a fifth of the M2 tracks held back instead of a quarter: no edge over; not kept (record 021)"
+place,5015fef,8,111265,16108.0,-26.9,-33.3,29.9,0,,"derivative, place density 0.60: worst the core control's read data register (record 021)"
+route_global,5015fef,8,115793,16504.9,11.5,0.0,20.0,0,,"derivative, place density 0.60: no edge over, tightest area 91% (record 021)"
+route,5015fef,8,115806,16506.3,10.5,0.0,15.4,0,0,"derivative: detailed route with 0 violations; port buffer ECO stage adds 15 slew repair cells, no port buffer (record 021)"

@@ -136,6 +136,8 @@ def rows(layouts):
         table.append((f"{name}: cells", [entry["counts"][name] for entry in layouts], "{:,d}"))
         table.append((f"{name}: area (um2)", [entry["areas"][name] for entry in layouts], "{:,.1f}"))
     table.append(("standard cells: area (um2)", [sum(entry["areas"].values()) for entry in layouts], "{:,.1f}"))
+    table.append(("die area (um2)", figure("die_area_um2"), "{:,.1f}"))
+    table.append(("macro area (um2)", figure("macro_area_um2"), "{:,.1f}"))
     power = {"registers": "sequential_power_mw", "logic": "combinational_power_mw", "clock trees": "clock_power_mw"}
     for label, name in power.items():
         table.append((f"power at TT, {label} (mW)", figure(name), "{:.2f}"))
@@ -161,6 +163,7 @@ def rows(layouts):
                   [sum(values[1] for values in entry["power"].values()) for entry in layouts], "{:.2f}"))
     table.append(("standard cells: leakage at TT (mW)",
                   [sum(values[2] for values in entry["power"].values()) for entry in layouts], "{:.3f}"))
+    table.append(("static IR drop, worst rail (%)", figure("ir_drop_pct"), "{:.2f}"))
     table.append(("global-route overflow (gcell edges)", [entry["overflow"] for entry in layouts], "{:d}"))
     table.append(("DRC markers beyond the stock ones", figure("drc_violations"), "{:.0f}"))
     table.append(("router violations", figure("router_violations"), "{:.0f}"))
