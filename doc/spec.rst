@@ -1421,9 +1421,9 @@ the feedback lanes on the west and AHB-Lite on the east. The 113 code pins are
 centred on the central channel (x = 195.66 um), down which the code bus runs to
 the code input registers and the spine. ``clk_core`` and ``rst_core_n`` stand
 at the die centre (x = 168.48 um), under the tree's root, and the drive pins
-spread over the rest of the south edge. The interface description's pin
-tables give the six-lane block's places; the derivative's are in its pin order
-file.
+spread over the rest of the south edge. The pin order follows the interface
+description's rules, and the places are in the derivative's pin order file
+and its integration notes.
 
 Core clock tree
 ---------------
