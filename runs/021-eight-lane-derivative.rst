@@ -102,32 +102,40 @@ Sign-off on a clean clone
 =========================
 
 ``make signoff PRODUCT=mce8`` ran on two clean clones whose ``build/`` was a
-link to a new, empty folder. The first (commit cda9b90) had no lock folder
-beside it, so sign-off's lock check was not applicable there. It gave
-SIGNOFF PASS with 28 checks passed, and its build and figures are the ones
-below. The second (commit fc7ad11, whose layout inputs are the same) ran
-with the lock beside it, as the release run. Each synthesized the
+link to a new, empty folder, side by side for their first hour. The first
+(commit cda9b90) had no lock folder beside it, so sign-off's lock check was
+not applicable there, and it gave SIGNOFF PASS with 28 checks passed. The
+second (commit fc7ad11, whose layout and sign-off inputs are the same) ran
+with the lock beside it and is the release run. Each synthesized the
 derivative's sources, built the layout to its merged GDS and the views, ran
 the whole sign-off at four jobs with ``--record``, the project checks and
-``make views`` beside it, and the closure excerpts after it. The first took
-100 minutes, the second ran beside it::
+``make views`` beside it, and the closure excerpts after it, in 100 minutes.
+Their final DEF and GDS are byte for byte equal, and of sign-off's figures
+only the RTL simulation time differs. The release run gave::
 
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 2562 s
+    PASS  rtl          7 of 7 items passed, 3052 s
+    PASS  bench        17 of 17 items passed, 3113 s
+    PASS  coverage     3 of 3 items passed, 3407 s
+    PASS  routing      5 of 5 items passed, 3916 s
+    PASS  mutants      2 of 2 items passed, 5682 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS mce8: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and the first, whose timings are those of a run with the lock left out::
+
     PASS  equiv        6 of 6 items passed, 363 s
     PASS  lvs          7 of 7 items passed, 421 s
     PASS  crossings    10 of 10 items passed, 490 s
-    PASS  coverage     3 of 3 items passed, 2816 s
     PASS  electrical   13 of 13 items passed, 3017 s
     PASS  slack        45 of 45 items passed, 3019 s
-    PASS  bench        17 of 17 items passed, 3184 s
-    PASS  rtl          7 of 7 items passed, 3304 s
     PASS  clocks       28 of 28 items passed, 3923 s
     PASS  gatesim      22 of 22 items passed, 4732 s
     PASS  power        6 of 6 items passed, 4972 s
     PASS  ir           2 of 2 items passed, 5166 s
     PASS  drc          3 of 3 items passed, 5424 s
-    PASS  mutants      2 of 2 items passed, 5698 s
-    PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS mce8: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 The goals read ``die_area_um2 | 56771.0208 (at most 56772)``,
@@ -185,7 +193,7 @@ name ``mce8`` into ``runs/signoff.csv``.
 Project checks
 ==============
 
-Every project check passed on the final netlist and DEF in the first run:
+Every project check passed on the final netlist and DEF, in both runs (the release run's lines):
 
 .. code-block:: text
 
@@ -538,8 +546,10 @@ Views
 =====
 
 ``make views`` wrote every view of the derivative and its check passed on the
-built and on the committed views (``views/mce8/``). The per-lane skew report
-and the idle-power report were committed from the release run. Its final DEF
+built and on the committed views (``views/mce8/``); the built LEF, SDCs and
+pin order of the release run equal the committed ones. The per-lane skew
+report and the idle-power report were committed from the release run, and its
+built views are listed with their sizes and sha256 in the project overview. Its final DEF
 and GDS are byte for byte those of the builds in the working tree and in the
 first clone (DEF sha256 beginning ``b43d79b1f6a499eb``, GDS ``a3fc7351739fef4c``).
 
@@ -554,3 +564,14 @@ are byte for byte those of record 020 (ECO DEF ``fae260a29451d736``, GDS
 ``ff65bd442de9d30b``, base DEF ``bcaad66f7020d5a4``, base GDS
 ``5ef8c690bf656f8b``), so the six-lane sign-off was not run again. No later
 commit changes an input of the six-lane flow.
+
+Test command
+============
+
+``bash .ci/run`` on a clean clone of commit ad11033, with an empty HOME and a
+minimal environment, passed all eight steps in 18 minutes: the two
+products' sources, sign-off's lock, design, bench, coverage and mutants on
+release 1.2's sources (mutants still 25 of 30, the open row), the same
+checks but the lock on the derivative's (26 of 30, passed), design and bench
+on the base, the model tests, the broken cases, and ``make ci`` for each
+product. It ran beside the end of the release run.

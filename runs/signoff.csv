@@ -41,3 +41,24 @@ mce-eco,synth_cells,81459
 mce-eco,timed_endpoints,75011
 mce-eco,update_cycles_at_eight_lanes,394.5
 mce-eco,wire_length_um,709275
+mce8,bench_idle_from_ns,67453
+mce8,bench_idle_to_ns,87453
+mce8,bench_latency_cycles,4
+mce8,bench_power_from_ns,65217
+mce8,bench_power_to_ns,934521
+mce8,bench_solver_lanes,8
+mce8,bench_update_cycles,418
+mce8,cell_area_um2,16277.1
+mce8,core_area_um2,54606.2
+mce8,die_area_um2,56771
+mce8,excepted_endpoints,1424
+mce8,exceptions,36
+mce8,hold_slack_ns,0.012848
+mce8,max_delays_ns,1
+mce8,period_ns,1
+mce8,power_mw,164.564
+mce8,setup_slack_ns,0.020709
+mce8,synth_cells,91213
+mce8,timed_endpoints,82111
+mce8,update_cycles_at_eight_lanes,418
+mce8,wire_length_um,808564
