@@ -6,56 +6,66 @@ cell drive bits through a remap table. On request it captures 2,048 feedback
 samples beside the codes that produced them, solves for each unit cell's weight
 error by recursive least squares, and writes a new remap table that retires the
 eight worst of the 71 thermometer cells. It is one flat block in ASAP7 with
-6 solver lanes and 17 SRAM macros, registers on AHB-Lite, and two
-source-synchronous feedback lanes.
+registers on AHB-Lite and two source-synchronous feedback lanes, built in two
+products from one source:
 
-![Routed layout](doc/layout-routed.png)
+- `mce`, the six-lane block: 6 solver lanes and 17 SRAM macros, release 1.2.
+- `mce8`, the eight-lane derivative: the planned 8 solver lanes and 21 SRAM
+  macros at an outline of its own, release 1.3.
 
-Larger pictures: [the routed block](doc/layout-routed-large.png) and
-[the placement coloured by unit, with the clk_core tree](doc/layout-units.png),
-both from `make layout-pictures` on the release 1.2 layout.
+![Routed layout of the eight-lane derivative](doc/mce8-layout-routed.png)
 
-The design is **not signed off**. The whole sign-off run gives SIGNOFF OPEN:
-every check passes but the mutant bar, which stays listed in
-`signoff/pending` with a `tool:` reason (see Status). The figures below come
-from `make signoff` on a clean clone of commit `61ee46e`, whose layout and
-sign-off inputs are those of release 1.2 (record 020). It built the base and
-its metal-only ECO, judged the ECO's layout, and ran every project check and
-wrote the views beside it.
+Larger pictures of the derivative: [the routed block](doc/mce8-layout-routed-large.png)
+and [the placement coloured by unit, with the clk_core tree](doc/mce8-layout-units.png).
+Of the six-lane block: [small](doc/layout-routed.png), [large](doc/layout-routed-large.png)
+and [by unit](doc/layout-units.png). All come from `make layout-pictures` (with
+`PRODUCT=mce8` for the derivative) on the released layouts.
 
-The RTL was frozen at commit `44882b7`, with the outline derived in the
-specification (section Sizes and margins): a 2:1 die of 311.04 x 155.52 um
-(48,373 um2) and a core of 306.72 x 151.20 um (46,376 um2), which the
-synthesized cells with scan, the taps and the 17 macros fill to 54%. Commit
-`503fb04` changed the RTL once after the freeze, for the sign-off register
-check (record 011). `rtl/` and `tb/` hold that frozen design, release 1.1's.
-Release 1.2's change is a patch to copies of them (`eco/`), made in the layout
-as a metal-only ECO.
+The eight-lane derivative is **signed off**: `make signoff PRODUCT=mce8` on a
+clean clone of commit `fc7ad11` gives SIGNOFF PASS, and every project check
+passes (record 021). The six-lane block is **not signed off**: its release run
+gives SIGNOFF OPEN, with every check passing but the mutant bar, which stays
+listed in `signoff/pending` with a `tool:` reason (see Status). Its figures
+come from `make signoff` on a clean clone of commit `61ee46e`, whose layout and
+sign-off inputs are those of release 1.2 (record 020).
+
+The RTL in `rtl/` and the bench in `tb/` are release 1.1's, frozen at commit
+`44882b7` (and `503fb04`, for the sign-off register check, record 011).
+Release 1.2's change is a patch to copies of them (`eco/`), which the
+six-lane block carries as a metal-only ECO and the derivative in its RTL. The
+derivative's sources are those copies with `LANES` = 8, frozen at commit
+`bbeb1f1`. Each outline is derived in the specification from its product's
+first synthesis: 311.04 x 155.52 um (48,373 um2) for the six-lane block and
+336.96 x 168.48 um (56,771 um2) for the derivative, each filled to 54% by its
+synthesized cells with scan, the taps and its macros.
 
 ## Targets
 
-| target | limit | measured | from | state |
+Measured by each product's own release run: the derivative's of commit
+`fc7ad11` (record 021), the six-lane block's of commit `61ee46e` (record 020).
+
+| target | limit | `mce8`, release 1.3 | `mce`, release 1.2 | from |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 | +22.2 ps in `func`, +454.8 ps in `shift` | sign-off, routed and extracted | met |
-| hold at SS and FF | slack ≥ 0 | +36.2 ps at SS, +13.9 ps at FF, the same in `func` and `shift` | sign-off, both modes | met |
-| SLVT share of cells | ≤ 28% | 7.3% of 96,431 cells | project check, final netlist | met |
-| clk_core insertion delay | ≤ 350 ps | 307.6 ps at SS (sign-off mean arrival 266 ps) | own script, every corner and mode | met |
-| clk_core skew, every sink and macro | ≤ 80 ps | 34.3 ps at SS (sign-off 27.0 ps) | as above | met |
-| lane insertion from its clock pin | ≤ 350 ps | 94.6 and 96.3 ps at SS | as above | met |
-| lane data-minus-clock spread at its 25 capture flops | ≤ 40 ps | at most 4.6 ps | as above | met |
-| idle power against full-load standard-cell power | ≤ 15% | 6.9% (2.91 of 42.40 mW) | project check, final netlist, TT, routed parasitics | met |
-| code pin to drive pin | ≤ 4 cycles | 4 on the RTL and the final netlist | bench and project check | met |
-| static IR drop per rail | ≤ 2.5% | 1.38% | sign-off | met |
-| cycles per update × L / 8 | ≤ 520 | 526 × 6 / 8 = 394.5 | bench, `+test=workload` | met |
-| starting utilization | 54% | 54.1% with taps and macros | project check, final DEF | met |
-| line and branch coverage | ≥ 90% | 99.1% of lines, 96.4% of branches | sign-off | met |
-| mutants caught, all and control | ≥ 85%, ≥ 70% | 83.3% (25 of 30), 85% (17 of 20) | sign-off | open; two survivors are of kinds that the check sets aside (see Status) |
-| size | about 52,000 cells, an estimate; locked ceiling 104,000 | 81,314 cells synthesized from the frozen RTL for the layout (81,459 from the patched RTL), 96,431 placed (with clock, repair, hold and port buffers and 2,349 spare cells), 17 macros at LANES 6 | sign-off of `61ee46e` (record 020) | met; the specification corrects the planned size to the LANES 6 count (section Size, DR-24) |
-| die area, outline at RTL freeze | ≤ 48,373 um2 | 48,372.9 um2 (311.04 x 155.52 um) | sign-off of `61ee46e` (record 020) | met |
-| spare reach, each kind from every row point | ≤ 25 um | 21.2 um at most | project check, final DEF, free spares only | met |
-| spare area | 1 to 2% of the standard-cell area | 1.69% (242.1 um2) | as above | met |
-| ECO: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | sign-off frozen and goals against the base's final DEF | met |
-| ECO: nets rerouted, layers changed | recorded | 55 nets; M1 to M6 and V1 to V5, with V6 and M7 to M9 held | as above | recorded |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 | +20.7 ps in `func`, +371.2 ps in `shift` | +22.2 ps in `func`, +454.8 ps in `shift` | sign-off, routed and extracted |
+| hold at SS and FF | slack ≥ 0 | +40.0 ps at SS, +12.8 ps at FF | +36.2 ps at SS, +13.9 ps at FF | sign-off, both modes |
+| SLVT share of cells | ≤ 28% | 8.7% of 107,945 cells | 7.3% of 96,431 cells | project check, final netlist |
+| clk_core insertion delay | ≤ 350 ps | 302.4 ps at SS (sign-off mean 264.1 ps) | 307.6 ps at SS (sign-off mean 266.0 ps) | own script, every corner and mode |
+| clk_core skew, every sink and macro | ≤ 80 ps | 29.1 ps at SS (sign-off 23.1 ps) | 34.3 ps at SS (sign-off 27.0 ps) | as above |
+| lane insertion from its clock pin | ≤ 350 ps | 97.7 and 95.9 ps at SS | 94.6 and 96.3 ps at SS | as above |
+| lane data-minus-clock spread at its 25 capture flops | ≤ 40 ps | at most 3.1 ps | at most 4.6 ps | as above |
+| idle power against full-load standard-cell power | ≤ 15% | 6.3% (3.08 of 48.60 mW) | 6.9% (2.91 of 42.40 mW) | project check, final netlist, TT, routed parasitics |
+| code pin to drive pin | ≤ 4 cycles | 4 | 4 | bench on the RTL and project check on the final netlist |
+| static IR drop per rail | ≤ 2.5% | 1.46% with 62 mW of macros | 1.38% with 50 mW of macros | sign-off |
+| cycles per update × L / 8 | ≤ 520 | 418 × 8 / 8 = 418 | 526 × 6 / 8 = 394.5 | bench, `+test=workload` |
+| starting utilization | 54% | 54.0% | 54.1% | project check, final DEF |
+| die area, outline at RTL freeze | ≤ 56,772 um2 (`mce8`), ≤ 48,373 um2 (`mce`) | 56,771.0 um2 | 48,372.9 um2 | sign-off goal |
+| line and branch coverage | ≥ 90% | 99.1% of lines, 96.5% of branches | 99.1%, 96.4% | sign-off |
+| mutants caught, all and control | ≥ 85%, ≥ 70% | 86.7% (26 of 30), 95% (19 of 20) | 83.3% (25 of 30), 85% (17 of 20) | sign-off; open for `mce` (see Status) |
+| size | about 52,000 cells, an estimate; locked ceiling 104,000 | 91,213 synthesized, 107,945 placed, 21 macros | 81,314 synthesized (81,459 from the patched RTL), 96,431 placed, 17 macros | sign-off; the specification corrects the planned size (section Size, DR-24) |
+| spare reach, each kind from every row point | ≤ 25 um | 20.8 um at most | 21.2 um at most | project check, final DEF |
+| spare area | 1 to 2% of the standard-cell area | 1.87% (298.9 um2) | 1.69% (242.1 um2) | as above |
+| ECO: cells added, removed, moved, resized | 0 | no ECO | 0, 0, 0, 0 | sign-off frozen and goals against the base's final DEF |
+| ECO: nets rerouted, layers changed | recorded | no ECO | 55 nets; M1 to M6 and V1 to V5, with V6 and M7 to M9 held | as above |
 
 ## Status
 
@@ -104,10 +114,17 @@ Closed:
   with their wire share, the crossing bounds, clock slews and IR points
   (record 020, in the format of record 015), with pictures of the routed
   block and of the placement by unit.
+- The eight-lane derivative (specification, section Eight-lane derivative;
+  record 021): its sources (the frozen RTL and bench with release 1.2's
+  patches and `LANES` = 8), the outline from its first synthesis, the
+  floorplan for five pairs a row, the whole flow in `build/mce8/`, its views
+  in `views/mce8/`, a review of its plan (DR-41 to DR-43), and its whole
+  sign-off: SIGNOFF PASS, with every project check passing on its final
+  netlist and DEF and the comparison with release 1.2.
 
 Open (each is listed in `signoff/pending`):
 
-- The mutant bar: the benches catch 25 of 30 drawn mutants (83.3%) against
+- The six-lane block's mutant bar: the benches catch 25 of 30 drawn mutants (83.3%) against
   85%, and 17 of 20 in control logic (85%) against 70%. Two survivors change
   only power (the capture buffer's host access held on, a lane clock gate's
   test pin held at 1). The command's help sets such mutants aside, but on
@@ -141,8 +158,8 @@ Known weaknesses:
   against a reference register from that register's early arrival with
   pessimism removal, where sign-off counts from its late arrival: a
   difference of 32.4 ps on a `scan_out` path in the release run (record 020),
-  31.9 ps on the base and 35.1 ps at release 1.1 (record 019). No option of
-  the tool changes it.
+  31.9 ps on the base, 35.1 ps at release 1.1 (record 019) and 33.4 ps on the
+  derivative (record 021). No option of the tool changes it.
 - The idle-power check samples three 20 us slices in the first 240 us of the
   1.09 ms solve, and the idle-gate check reads one 20 us idle window.
 - Figures that touch the fakeram macros (their timing, power and IR) rest on
@@ -151,8 +168,63 @@ Known weaknesses:
   the first global placement.
 - The west outer column around the capture pairs is lightly filled (about
   10% in the review's count).
+- The derivative's mutant check passes, but its survivors got no new test:
+  two were traced by hand (a register write decode that only the unlisted
+  target reaches, which release 1.2's change sends to ERROR; a held
+  alignment field that differs only while software rewrites it during a
+  transfer), and the other three are those of the six-lane block (record
+  021).
+- The derivative's first placement read -61.9 ps on a reset distribution
+  path, and its RTL freeze rests on placed timing of -26.9 ps at the kept
+  density and on the tree stage's repair of the reset net, with no pipeline
+  stage added (specification, section Eight-lane derivative).
 
 The block is flat, so flat timing across a hierarchy does not apply.
+
+## Release 1.3
+
+Release 1.3 is commit `3cfd0d9`. It adds the eight-lane derivative
+`mce8` beside the six-lane block, whose release 1.2 it leaves as it was. The
+derivative's layout and sign-off inputs are those of commit `fc7ad11`, on a
+clean clone of which `make signoff PRODUCT=mce8` gave SIGNOFF PASS with 29
+checks passed, the lock and the die-area goal among them, and every project
+check passing (record 021). What it is:
+
+- `LANES` = 8 and 21 macros, with release 1.2's ERROR response to an unlisted
+  address in its RTL and bench; `BUILD[3:0]` reads 8 and an update takes 418
+  cycles;
+- an outline of 336.96 x 168.48 um from its first synthesis (91,213 cells),
+  five lane or capture pairs in each macro row, 12 um strips, the clock pin
+  under the tree's root at the die centre and the code pins over the central
+  channel;
+- the same ports, clocks, modes and budgets as the six-lane block, on the
+  same edges at other places, with its own pin order and views.
+
+The six-lane release builds from main as before: `make gds base-gds` on a
+clean clone of commit `bbeb1f1`, which added the derivative, gave final DEFs
+and GDS files byte for byte those of record 020, and no later commit changes
+an input of its flow. Release 1.2 builds from commit `a302a92`, release 1.1
+from `4542f4a` and release 1.0 from `d1e5969`.
+
+| view | where | from |
+|---|---|---|
+| `mce.lef`, `mce_func.sdc`, `mce_shift.sdc`, `mce_pins.csv` | committed in `views/mce8/`, and built in `build/mce8/views/` | `make PRODUCT=mce8 views`; sign-off compares the committed ones with those built |
+| `mce_clock_report.rpt` (per-lane skew report), `mce_idle_power.txt` (idle-power report) | committed in `views/mce8/`, and built in `build/mce8/views/` | the clock report and the idle-power check |
+| `mce.gds`, `mce.v`, `mce.spef`, Liberty models `mce_{func,shift}_{SS,TT,FF}.lib` | built in `build/mce8/views/` | `make PRODUCT=mce8 views`, one corner a session for each model |
+
+The built views of the derivative's release run, which are not committed:
+
+| file | bytes | sha256 |
+|---|---|---|
+| `mce.gds` | 146,497,394 | `a3fc7351739fef4ce713feff64639dc6c01c2c27bd6db851263881d19e34de2a` |
+| `mce.v` | 14,529,704 | `bbb31b63663dfa6a11248f65c968fbb5f6fb73e81ba375900a90c805c2fc15f9` |
+| `mce.spef` | 139,966,783 | `2e090d0112c6d8e20fadabe97c7df0a6c27a066b530bfc2ef17a7c12ebb4b3e0` |
+| `mce_func_SS.lib` | 2,629,570 | `74cecfe5979a4b9b5762a5cac876e80267551964d33343b8d15776fdf122a7d1` |
+| `mce_func_TT.lib` | 2,561,958 | `aa43cc0a008c800438c0a0c4e2948ed2d8ba57cb1442e64e7b01133e1d38b7fb` |
+| `mce_func_FF.lib` | 2,709,367 | `10cd4e44219afd71244ce1cad4d389843b7fdf37920136260ee552813ef8c827` |
+| `mce_shift_SS.lib` | 2,679,664 | `017f7b52e5a21fa9f5d69dbc8fb12da6d17470714a7a17bcb79ed923c6e968cc` |
+| `mce_shift_TT.lib` | 2,614,762 | `f0874ae8459b71ed1a53763bd0825dc6347e9b6b63d8a6c4d601578b307e50fe` |
+| `mce_shift_FF.lib` | 2,760,919 | `8f3696973e520072225fc668c33c97e9af51615f6c9f595a34d12831f1b56ec5` |
 
 ## Release 1.2
 
@@ -183,9 +255,6 @@ changed from release 1.1:
   the new clock tree; the LEF and the pin order are byte for byte those of
   release 1.1.
 
-Release 1.1 still builds from commit `4542f4a` (record 018) and release 1.0
-from commit `d1e5969` (record 016).
-
 | view | where | from |
 |---|---|---|
 | `mce.lef`, `mce_func.sdc`, `mce_shift.sdc`, `mce_pins.csv` | committed in `views/`, and built in `build/views/` | `make views`; sign-off compares the committed ones with those built |
@@ -209,7 +278,7 @@ The built views of the release run (record 020), which are not committed:
 The integration notes (`doc/integration.rst`) give the clocks, ports, margins,
 supplies, scan chains, spare cells, the layers that the ECO changed, the views
 to take again, and the open items of the release. `make signoff` on main
-rebuilds this layout until a later release replaces it and says so.
+rebuilds this layout, and `make signoff PRODUCT=mce8` the derivative's.
 
 ## Use
 
@@ -218,21 +287,24 @@ The test command, which CI runs, is
     bash .ci/run
 
 It copies the frozen RTL and bench with release 1.2's patches (`make
-eco-sources`), runs the sign-off command's lock, design, bench, coverage and
-mutants checks on release 1.2's sources and its design and bench checks on the
-base's, the reference model's tests, the project checks on their broken cases,
-and `make ci`: synthesis, the flow through global placement with scan
-stitching and the spare cells, equivalence of that netlist to the base's RTL,
-the early sign-off on the placed DEF, and the floorplan check with the unit
-centroid and spare reach checks. On a clean clone of commit `1328df2` (release
-1.2 with its run records) it passed in 16 minutes, with the sign-off step
-beside the others (record 020); later commits change run records and this
-page.
+eco-sources`) and the derivative's copies with `LANES` = 8 (`make PRODUCT=mce8
+sources`), runs the sign-off command's lock, design, bench, coverage and
+mutants checks on release 1.2's sources, its design, bench, coverage and
+mutants checks on the derivative's, and its design and bench checks on the
+base's, the reference model's tests, the project checks on their broken
+cases, and `make ci` for each product: synthesis, the flow through global
+placement with scan stitching and the spare cells, equivalence of that
+netlist to the RTL, the early sign-off on the placed DEF, and the floorplan
+check with the unit centroid and spare reach checks. On a clean clone of commit `ad11033`
+(release 1.3 before its run records) it passed in 18 minutes (record 021);
+later commits change run records, committed reports and this page.
 
 | target | what it does |
 |---|---|
 | `make signoff` | rebuilds everything from a clean checkout: the base (release 1.1's RTL with spare cells) to its merged GDS, the metal-only ECO of release 1.2 on it, and the views; runs the whole sign-off of the ECO's layout with `--record` (figures into `runs/signoff.csv`), beside it the project checks on the final netlist and DEF (`make signoff-checks`) and `make views`, and after it the closure excerpts |
 | `make signoff VARIANT=base` | the same for the base alone, into `build/signoff-base` |
+| `make signoff PRODUCT=mce8` | the same for the eight-lane derivative, in `build/mce8/`: its sources, synthesis, layout to the merged GDS, views, sign-off with `--record`, project checks and closure excerpts |
+| `make PRODUCT=mce8 TARGET` | any target below for the derivative, in `build/mce8/` (its views into `views/mce8/`, its pictures as `doc/mce8-*.png`) |
 | `make eco-sources` | copies the frozen `rtl/` and `tb/` to `build/eco/` and applies `eco/rtl.patch` and `eco/tb.patch` |
 | `make eco-synth` | synthesis of the patched RTL, which sign-off's equivalence of the ECO reads |
 | `make metal-eco` | the metal-only ECO on the base's routed database (`eco/metal_eco.tcl` with the gate-level patch `eco/unlisted_error.gates`) |
@@ -262,13 +334,13 @@ and equivalence tools, their versions and which of them runs each step are in
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | top-level testbench of release 1.1, frozen |
 | `eco/` | release 1.2's change: RTL and bench patches, the gate-level patch, the ECO script and its make rules |
-| `designs/` | the design description of release 1.2 (`eco.json`), which names the patched copies |
+| `designs/` | the design descriptions of release 1.2 (`eco.json`) and of the derivative (`mce8.json`), which name the patched copies, and the derivative's source rules (`mce8.mk`) |
 | `model/` | reference model, study, vector generator and their tests |
 | `constraints/` | SDC per mode |
-| `flow/` | layout stages, settings, view writer, picture and path scripts, and make rules |
-| `views/` | committed hand-off views (generated by `make views-commit`) |
+| `flow/` | layout stages, settings (the derivative's own in `mce8.tcl`), view writer, picture and path scripts, and make rules |
+| `views/` | committed hand-off views of the six-lane block, and of the derivative in `views/mce8/` (generated by `make views-commit`) |
 | `scripts/` | project checks and report scripts |
-| `signoff/` | sign-off configuration with its base and eco variants, locked limits, open items |
+| `signoff/` | sign-off configurations (`mce.toml` with its base and eco variants, `mce8.toml`, and the tables both share in `common.toml`), locked limits, open items |
 | `tests/cases/` | test inputs written by the project, and broken cases |
 | `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`) and run records |
 | `tools/` | tool commands, synthesis script, hooks, versions and log excerpts |
