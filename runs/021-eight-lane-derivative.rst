@@ -562,8 +562,9 @@ shared sign-off tables into ``signoff/common.toml``, rebuilt the six-lane
 base and its metal-only ECO in three minutes. The final DEF and GDS of both
 are byte for byte those of record 020 (ECO DEF ``fae260a29451d736``, GDS
 ``ff65bd442de9d30b``, base DEF ``bcaad66f7020d5a4``, base GDS
-``5ef8c690bf656f8b``), so the six-lane sign-off was not run again. No later
-commit changes an input of the six-lane flow.
+``5ef8c690bf656f8b``), so the six-lane sign-off was not run again. The same
+build on a clean clone of eb397a3, with the whole release, gave the same four
+sha256.
 
 Test command
 ============
@@ -574,4 +575,6 @@ products' sources, sign-off's lock, design, bench, coverage and mutants on
 release 1.2's sources (mutants still 25 of 30, the open row), the same
 checks but the lock on the derivative's (26 of 30, passed), design and bench
 on the base, the model tests, the broken cases, and ``make ci`` for each
-product. It ran beside the end of the release run.
+product. It ran beside the end of the release run. It passed again on a
+clean clone of eb397a3, which adds the run records, the reports and the
+project overview, in 17 minutes.

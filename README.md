@@ -201,9 +201,8 @@ check passing (record 021). What it is:
   same edges at other places, with its own pin order and views.
 
 The six-lane release builds from main as before: `make gds base-gds` on a
-clean clone of commit `bbeb1f1`, which added the derivative, gave final DEFs
-and GDS files byte for byte those of record 020, and no later commit changes
-an input of its flow. Release 1.2 builds from commit `a302a92`, release 1.1
+clean clone of commit `bbeb1f1`, which added the derivative, and again of
+`eb397a3` gave final DEFs and GDS files byte for byte those of record 020. Release 1.2 builds from commit `a302a92`, release 1.1
 from `4542f4a` and release 1.0 from `d1e5969`.
 
 | view | where | from |
@@ -295,9 +294,10 @@ base's, the reference model's tests, the project checks on their broken
 cases, and `make ci` for each product: synthesis, the flow through global
 placement with scan stitching and the spare cells, equivalence of that
 netlist to the RTL, the early sign-off on the placed DEF, and the floorplan
-check with the unit centroid and spare reach checks. On a clean clone of commit `ad11033`
-(release 1.3 before its run records) it passed in 18 minutes (record 021);
-later commits change run records, committed reports and this page.
+check with the unit centroid and spare reach checks. It passed on a clean
+clone of commit `ad11033` (release 1.3 before its run records) in 18 minutes
+and on one of `eb397a3` (release 1.3 with them) in 17 minutes (record 021);
+the commit after it changes only this page and record 021.
 
 | target | what it does |
 |---|---|
