@@ -1319,7 +1319,7 @@ Size and update time
      - 56,500 (estimate), 52,000 for the mission
      - 91,213 (70,497 without buffers, inverters and ties)
    * - flops
-     - 19,450 (early count)
+     - 2,450 in the decoder, the rest not planned
      - 19,428
    * - cell area
      -
@@ -1328,8 +1328,10 @@ Size and update time
      - 21, 14,406.0 um2
      - 21: 4 capture, 16 lane, 1 weight
 
-An update takes the pass of 351 cycles and about 69 more, so about 420 cycles
-against the limit of 520. The bench measures it over the workload's solve.
+The early synthesis at L = 8, before the control units were committed, gave
+93,802 cells and 19,450 flops (section Size). An update takes the pass of 351
+cycles and about 69 more, so about 420 cycles against the limit of 520. The
+bench measures it over the workload's solve (418 cycles).
 
 Outline
 -------
