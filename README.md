@@ -297,7 +297,8 @@ netlist to the RTL, the early sign-off on the placed DEF, and the floorplan
 check with the unit centroid and spare reach checks. It passed on a clean
 clone of commit `ad11033` (release 1.3 before its run records) in 18 minutes
 and on one of `eb397a3` (release 1.3 with them) in 17 minutes (record 021);
-the commit after it changes only this page and record 021.
+later commits change only this page, record 021 and the specification's
+text.
 
 | target | what it does |
 |---|---|
