@@ -1484,7 +1484,9 @@ the decoder's input valid flag at the north edge, reached from the core reset
 synchronizer through the reset's buffer tree, which the tree stage's repair
 rebuffered to +23.4 ps. No path of the wider die needed a pipeline stage, so
 the derivative's RTL is frozen as committed in bbeb1f1, and its outline with
-it.
+it. The derivative's locked limits now hold that outline as a die-area goal of
+at most 56,772 um2, which sign-off judges; the project's own sign-off
+configuration of the derivative no longer states it.
 
 Changes
 =======

@@ -1,7 +1,7 @@
 # Eight-lane derivative (LANES 8, 21 macros): the same ports, clocks, modes,
-# budgets and targets as the six-lane block. Its outline is derived from its
-# own first synthesis at 54% starting utilization and is added here as a
-# die-area goal at its RTL freeze.
+# budgets and targets as the six-lane block. Its outline, derived from its own
+# first synthesis at 54% starting utilization (a 2:1 die of 336.96 x 168.48 um),
+# is fixed at its RTL freeze as the die-area goal at the end of this file.
 kind = "block"
 kit = "asap7"
 cells = 104000
@@ -97,3 +97,8 @@ max = 4
 figure = "update_cycles_at_eight_lanes"
 value = "bench_update_cycles * bench_solver_lanes / 8"
 max = 520
+
+# OUTLINE, FIXED AT THE DERIVATIVE'S RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 56772

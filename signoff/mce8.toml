@@ -32,10 +32,3 @@ to_ns = "power_to_ns"
 synth = "build/mce8/synth/mce.synth.v"
 def = "build/mce8/flow/final/mce.def"
 gds = "build/mce8/flow/final/mce.gds"
-
-# OUTLINE
-# A die of 336.96 x 168.48 um (56,771.02 um2), derived from the first synthesis as the
-# specification's section on the derivative shows, until the lock takes it at RTL freeze.
-[[goal]]
-figure = "die_area_um2"
-max = 56772
