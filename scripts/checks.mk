@@ -80,12 +80,12 @@ check-spares:
 	  $(CHECK_PENDING) | tee $(CHECKS)/spares.txt
 
 # LANE COUNTS AND SEEDS IN THE BENCH
-# Builds the bench twice, about seven minutes each on four threads. Each build also runs every test
+# Builds the bench three times, about seven minutes each on four threads. Each build also runs every test
 # with the seeds below, which draw other codes, transfers and clock phases than sign-off's runs.
 BENCH_SEEDS ?= 2 3 4 5 6 7
 check-lanes:
 	mkdir -p $(CHECKS)
-	python3 scripts/lanes_bench.py --design $(CHECK_DESIGN) --config $(SIGNOFF_CONFIG) --lanes 6 9 --seeds $(BENCH_SEEDS) --out $(BUILD)/lanes-bench --threads 4 \
+	python3 scripts/lanes_bench.py --design $(CHECK_DESIGN) --config $(SIGNOFF_CONFIG) --lanes 6 8 9 --seeds $(BENCH_SEEDS) --out $(BUILD)/lanes-bench --threads 4 \
 	  $(CHECK_PENDING) | tee $(CHECKS)/lanes.txt
 
 # BROKEN CASES
