@@ -1,9 +1,13 @@
 diff --git a/tb/mce_ahb_master.sv b/tb/mce_ahb_master.sv
-index 7325602..e03b948 100644
+index 7325602..ff593fe 100644
 --- a/tb/mce_ahb_master.sv
 +++ b/tb/mce_ahb_master.sv
-@@ -22,6 +22,10 @@ module mce_ahb_master (
-   bit  abandon;        // set while the fabric is reset, so that a waiting transfer gives up
+@@ -19,9 +19,13 @@ module mce_ahb_master (
+   int  wait_limit;
+   int  errors;
+   int  transfers;
+-  bit  abandon;        // set while the fabric is reset, so that a waiting transfer gives up
++  bit  abandon;        // set while the fabric is reset, so that a transfer in its data phase gives up
    realtime address_time;   // edge that took the address phase of the last transfer
    realtime end_time;       // edge that ended it
 +  bit          hold_next;      // drive the next address phase through this data phase
@@ -51,7 +55,18 @@ index 7325602..e03b948 100644
    task automatic fail(input string message);
      errors++;
      $display("ERROR %0.1f ns ahb: %s", $realtime, message);
-@@ -95,32 +123,42 @@ module mce_ahb_master (
+@@ -82,7 +110,9 @@ module mce_ahb_master (
+ 
+   // SINGLE TRANSFER
+   // Waits are data-phase cycles with hreadyout low and hresp low. An ERROR must come as two
+-  // cycles, the first with hreadyout low.
++  // cycles, the first with hreadyout low. A fabric reset seen at any data-phase sample gives the
++  // transfer up, even at one that finds hreadyout high, because a reset after the sample of an
++  // ERROR's first cycle ends the response with the reset values of hreadyout and hresp.
+   task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                           input logic [31:0] data, output logic [31:0] read_data,
+                           output bit error, output int waits);
+@@ -95,36 +125,46 @@ module mce_ahb_master (
      error_first_cycle = 1'b0;
      cycles = 0;
  
@@ -113,8 +128,13 @@ index 7325602..e03b948 100644
      hwdata = write ? data : 32'($urandom);
      #(sample_delay - drive_delay);
      cycles = 0;
+-    while (hreadyout !== 1'b1) begin
++    while (hreadyout !== 1'b1 || abandon) begin
+       if (abandon) begin
+         error = 1'b1;
+         end_time = $realtime;
 diff --git a/tb/mce_tb.sv b/tb/mce_tb.sv
-index 8a48871..81c71a2 100644
+index 8a48871..bdf0cb7 100644
 --- a/tb/mce_tb.sv
 +++ b/tb/mce_tb.sv
 @@ -20,6 +20,9 @@ module mce_tb;
@@ -127,7 +147,199 @@ index 8a48871..81c71a2 100644
    localparam logic [31:0] CTRL_LANES = 32'h3;
    localparam logic [31:0] CTRL_PAUSE = 32'h4;
  
-@@ -1734,6 +1737,121 @@ module mce_tb;
+@@ -1389,6 +1392,99 @@ module mce_tb;
+       write_register(ADDR_ALIGN, 32'h0003_0A05);
+       read_register(ADDR_ALIGN, value);
+       expect_equal("ALIGN written after a fabric reset", value, 32'h0003_0A05);
++
++      check_release_window();
++    endtask
++
++    // The register block leaves reset at the second hclk edge after hresetn rises. A transfer
++    // whose address phase falls on edge 1, 2 or 3 after the rise is placed here, and the edge is
++    // checked against the master's record of it.
++    task automatic access_at_release(input int edge_number, input bit write, input logic [11:0] address,
++                                     input logic [31:0] data, output logic [31:0] read_data, output bit error,
++                                     output int waits);
++      realtime release_edge;
++      hresetn = 1'b0;
++      #(RESET_NS);
++      @(posedge hclk);
++      #(0.2);
++      fork
++        begin
++          repeat (edge_number - 1) @(posedge hclk);
++          #(0.2);
++          access(write, address, data, read_data, error, waits);
++        end
++        begin
++          @(posedge hclk);
++          release_edge = $realtime;
++          #(0.2);
++          hresetn = 1'b1;
++        end
++      join
++      fabric_ctrl = 0;
++      if (ahb.address_time - release_edge < (edge_number - 0.5) * hclk_period ||
++          ahb.address_time - release_edge > (edge_number + 0.5) * hclk_period) begin
++        fail($sformatf("address phase of 0x%03h %0.1f ns after the edge before release, not at edge %0d",
++                       address, ahb.address_time - release_edge, edge_number));
++      end
++    endtask
++
++    task automatic check_release_window();
++      logic [31:0] build;
++      logic [31:0] value;
++      logic [31:0] unused;
++      bit error;
++      int waits;
++      string what;
++
++      read_register(ADDR_BUILD, build);
++
++      // Ignored with OKAY at the first two edges, listed or not
++      for (int edge_number = 1; edge_number <= 2; edge_number++) begin
++        what = $sformatf("at edge %0d after hresetn rises", edge_number);
++        access_at_release(edge_number, 1'b0, ADDR_BUILD, '0, value, error, waits);
++        if (error || waits != 0 || value != 0) begin
++          fail($sformatf("BUILD read %s: error %0b after %0d wait states, data 0x%08h", what, error, waits, value));
++        end
++        access_at_release(edge_number, 1'b0, 12'h03C, '0, value, error, waits);
++        if (error || waits != 0 || value != 0) begin
++          fail($sformatf("read of unlisted 0x03C %s: error %0b after %0d wait states, data 0x%08h", what, error,
++                         waits, value));
++        end
++        access_at_release(edge_number, 1'b1, 12'h050, 32'hFFFF_FFFF, unused, error, waits);
++        if (error || waits != 0) begin
++          fail($sformatf("write to unlisted 0x050 %s: error %0b after %0d wait states", what, error, waits));
++        end
++        check_registers_at_reset({"after an unlisted write ", what});
++        access_at_release(edge_number, 1'b1, ADDR_GAIN, 32'h0012_3456, unused, error, waits);
++        if (error || waits != 0) begin
++          fail($sformatf("GAIN write %s: error %0b after %0d wait states", what, error, waits));
++        end
++        check_registers_at_reset({"after a GAIN write ", what});
++      end
++
++      // Answered from the third edge on
++      what = "at edge 3 after hresetn rises";
++      access_at_release(3, 1'b0, ADDR_BUILD, '0, value, error, waits);
++      if (error || waits != 0 || value != build) begin
++        fail($sformatf("BUILD read %s: error %0b after %0d wait states, data 0x%08h", what, error, waits, value));
++      end
++      access_at_release(3, 1'b0, 12'h03C, '0, value, error, waits);
++      if (!error || waits != 0 || value != 0) begin
++        fail($sformatf("read of unlisted 0x03C %s: error %0b after %0d wait states, data 0x%08h", what, error,
++                       waits, value));
++      end
++      access_at_release(3, 1'b1, 12'h050, 32'hFFFF_FFFF, unused, error, waits);
++      if (!error || waits != 0) begin
++        fail($sformatf("write to unlisted 0x050 %s: error %0b after %0d wait states", what, error, waits));
++      end
++      check_registers_at_reset({"after an unlisted write ", what});
++      access_at_release(3, 1'b1, ADDR_GAIN, 32'h0012_3456, unused, error, waits);
++      if (error || waits != 0) begin
++        fail($sformatf("GAIN write %s: error %0b after %0d wait states", what, error, waits));
++      end
++      read_register(ADDR_GAIN, value);
++      expect_equal({"GAIN written ", what}, value, 32'h0012_3456);
++      wait_link_idle();
+     endtask
+ 
+     // TEST: BOTH RESETS
+@@ -1691,6 +1787,8 @@ module mce_tb;
+       lane0_offset = 0;
+       write_align();
+ 
++      check_held_settings();
++
+       // A capture with no unmuted code observes no cell, and the solve clears the weights.
+       codes.mute_mode = codes.MUTED;
+       capture(1'b1);
+@@ -1704,6 +1802,82 @@ module mce_tb;
+       expect_refused(CMD_SOLVE, 1'b1, "second solve on one capture");
+     endtask
+ 
++    // HELD CAPTURE SETTINGS
++    // ALIGN is rewritten, D, p and both word offsets, while a capture runs. That capture must hold
++    // the settings of its start and the next must take the new ones. The lanes start aligned with
++    // both word offsets at 0.
++    task automatic check_held_settings();
++      logic [31:0] status;
++      int start_delay;
++      int start_position;
++      int new_delay;
++      int new_position;
++      int new_offset [2];
++      longint start_codes;
++      longint first_group;   // lane group popped in the first pop period of the capture
++      longint expected_group;
++      bit found;
++
++      start_delay = align_delay;
++      start_position = align_position;
++      new_delay = (align_delay < 60) ? align_delay + 3 : align_delay - 3;
++      new_position = (align_position + 7) % 16;
++      new_offset = '{1, 2};
++
++      capture_edge = codes.edges;
++      command(CMD_CAPTURE);
++      align_delay = new_delay;
++      align_position = new_position;
++      lane0_offset = new_offset[0];
++      lane1_offset = new_offset[1];
++      write_align();
++      read_status(status);
++      if (!status[ST_CAPTURE]) begin
++        fail($sformatf("capture ended before ALIGN was rewritten (STATUS 0x%08h)", status));
++      end
++      wait_status(32'h30, 32'h20, 4000.0 + 32.0 * 63, "capture with ALIGN rewritten did not finish", status);
++      if (!status[ST_FIT]) begin
++        fail($sformatf("an ALIGN write during a capture left it unfit (STATUS 0x%08h)", status));
++      end
++      words_read = {};
++      read_capture(0, 8);
++      read_capture(BUFFER_WORDS - 8, 8);
++      align_delay = start_delay;
++      align_position = start_position;
++      check_aligned("capture with ALIGN rewritten while it ran");
++
++      // The next capture, with the new settings
++      align_delay = new_delay;
++      align_position = new_position;
++      capture(1'b1);
++      words_read = {};
++      read_capture(0, 8);
++      read_capture(BUFFER_WORDS - 8, 8);
++      locate_capture(found);
++      if (found) begin
++        start_codes = found_code_start - longint'(new_position) + DECODER_CODES + longint'(feedback.loop_delay)
++                      - longint'(alignment_residue);
++        if (start_codes % 16 != 0) begin
++          fail($sformatf("capture after an ALIGN rewrite starts its codes at %0d with p %0d, off the pop cadence",
++                         found_code_start, new_position));
++        end
++        first_group = start_codes / 16;
++        for (int lane = 0; lane < 2; lane++) begin
++          expected_group = first_group + longint'(new_delay) - longint'(new_offset[lane]);
++          if (!lane_window_matches(lane, expected_group)) begin
++            fail($sformatf("capture after an ALIGN rewrite: lane %0d samples are %0d groups from D %0d and word offset %0d",
++                           lane, found_group[lane] - expected_group, new_delay, new_offset[lane]));
++          end
++        end
++      end
++
++      align_delay = start_delay;
++      align_position = start_position;
++      lane0_offset = 0;
++      lane1_offset = 0;
++      write_align();
++    endtask
++
+     // TEST: AHB
+     task automatic check_registers_at_reset(input string what);
+       logic [31:0] value;
+@@ -1734,6 +1908,131 @@ module mce_tb;
        expect_equal($sformatf("register 0x%03h after writing 0x%08h", address, written), value, expected);
      endtask
  
@@ -176,6 +388,8 @@ index 8a48871..81c71a2 100644
 +      int waits;
 +      int second_waits;
 +      string kind;
++      bit write_access;
++      real reset_fraction;   // of the hclk period, from the edge that starts the ERROR response
 +
 +      // Each gap read and written, with the listed registers away from their reset values
 +      set_kept_registers();
@@ -221,16 +435,19 @@ index 8a48871..81c71a2 100644
 +      end
 +      check_kept_registers("after unlisted accesses behind a core read", status);
 +
-+      // Fabric reset in the first ERROR cycle. It comes before the master samples that cycle, so
-+      // the master gives the transfer up instead of judging a response that the reset cut short.
-+      for (int write = 0; write < 2; write++) begin
++      // Fabric reset in the first ERROR cycle, before and after the master samples that cycle.
++      // Either way the master gives the transfer up instead of judging a response that the reset
++      // cut short.
++      for (int step = 0; step < 4; step++) begin
++        write_access = 1'(step % 2);
++        reset_fraction = (step < 2) ? 0.1 + 0.4 * step : 0.9;
 +        write_register(ADDR_IND_HI, 32'hC0DE_F00D);
 +        fork
-+          access(1'(write), 12'h03C, 32'hFFFF_FFFF, value, error, waits);
++          access(write_access, 12'h03C, 32'hFFFF_FFFF, value, error, waits);
 +          begin
 +            wait (hsel === 1'b1);
 +            @(posedge hclk);
-+            #((0.1 + 0.4 * write) * hclk_period);
++            #(reset_fraction * hclk_period);
 +            if (hresp !== 1'b1 || hreadyout !== 1'b0) begin
 +              fail($sformatf("no first ERROR cycle under way at the fabric reset (hresp %b, hreadyout %b)",
 +                             hresp, hreadyout));
@@ -238,6 +455,11 @@ index 8a48871..81c71a2 100644
 +            fabric_reset(RESET_NS);
 +          end
 +        join
++        if (!error) begin
++          kind = write_access ? "write" : "read";
++          fail($sformatf("unlisted %s cut by a fabric reset %0.1f ns into its first ERROR cycle answered OKAY",
++                         kind, reset_fraction * hclk_period));
++        end
 +        read_register(ADDR_IND_HI, value);
 +        expect_equal("IND_HI read first after a fabric reset in an ERROR response", value, 0);
 +        check_registers_at_reset("after a fabric reset in an ERROR response");
@@ -249,7 +471,7 @@ index 8a48871..81c71a2 100644
      task automatic test_ahb();
        logic [31:0] value;
        logic [31:0] unused;
-@@ -1766,13 +1884,12 @@ module mce_tb;
+@@ -1766,13 +2065,12 @@ module mce_tb;
        expect_equal("UPDATES at reset", value, 0);
        read_register(ADDR_CYCLES, value);
        expect_equal("CYCLES at reset", value, 0);
