@@ -158,3 +158,4 @@ ifeq ($(PRODUCT),mce)
 else
 -include designs/mce8.mk
 endif
+-include study/grade/grade.mk
