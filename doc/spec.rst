@@ -1488,6 +1488,313 @@ it. The derivative's locked limits now hold that outline as a die-area goal of
 at most 56,772 um2, which sign-off judges; the project's own sign-off
 configuration of the derivative no longer states it.
 
+Faster grades
+=============
+
+The next grade raises ``clk_core`` from 1.0 GHz. We timed the derivative's
+released routed layout at 1.1 GHz and 1.2 GHz (the RF-DAC at 8.8 and
+9.6 GS/s) to see which paths a faster clock fails before choosing the grade.
+Nothing in this section changes a product. ``make PRODUCT=mce8 grade-study``
+rebuilds the study in ``build/mce8/grade/`` on the released layout (final DEF
+sha256 beginning ``b43d79b1f6a499eb``) and copies its tables into
+``study/grade/results/``.
+
+Constraints of a grade
+----------------------
+
+The SDCs of a grade are generated from the committed ones, and at 1.0 GHz the
+generator writes them byte for byte. Only these figures move with the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+     - 1.2 GHz
+   * - ``clk_core`` period
+     - 1000 ps
+     - 909.1 ps
+     - 833.3 ps
+   * - lane clocks, a quarter of the code rate
+     - 2000 ps
+     - 1818.2 ps
+     - 1666.7 ps
+   * - setup uncertainty, 3% of each period
+     - 30 and 60 ps
+     - 27.3 and 54.5 ps
+     - 25.0 and 50.0 ps
+   * - code input budget (45%), drive output budget (55%)
+     - 450 and 550 ps
+     - 409.1 and 500.0 ps
+     - 375.0 and 458.3 ps
+   * - lane input window (15% to 45% of the lane period)
+     - 300 to 900 ps
+     - 272.7 to 818.2 ps
+     - 250.0 to 750.0 ps
+   * - clock-crossing bounds, one core period
+     - 1000 ps
+     - 909.1 ps
+     - 833.3 ps
+   * - scan port budgets, 20% of the chain's clock period
+     - 200 and 400 ps
+     - 181.8 and 363.6 ps
+     - 166.7 and 333.3 ps
+
+``hclk``, the AHB budgets, hold uncertainty (8 ps), the derates and the reset
+bounds (1000 ps, set by the reset's length and not by a period) stay as they
+are. The derivative's locked limits hold today's port budgets and setup
+uncertainty as minima, so a grade needs its own limits through the lock
+before its sign-off.
+
+Timing of the released layout
+-----------------------------
+
+Each grade was timed on sign-off's extraction of the layout, one corner a
+session, by the open timer that sign-off runs (on the final DEF) and by the
+flow's timer (on the routed database). At 1.0 GHz the first gives sign-off's
+slack at every path end, +20.7 ps at SS. Setup at SS in ``func``, WNS in ps
+and failing path ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.0 GHz
+     - 1.1 GHz
+     - 1.2 GHz
+     - worst path: cells, wire share
+   * - multiplier partial products
+     - +20.7
+     - -67.5, 559
+     - -141.0, 663
+     - 24, 0.4%
+   * - multiplier final add
+     - +34.9
+     - -53.2, 20
+     - -126.7, 120
+     - 22, 0.3%
+   * - solver lane datapath (scale, saturation, bounded flag)
+     - +42.7
+     - -45.5, 297
+     - -119.0, 2,677
+     - 19, 0.2%
+   * - selector
+     - +42.2
+     - -46.0, 9
+     - -119.5, 49
+     - 16, 0.4%
+   * - solver centre (cycle counter, adder tree)
+     - +68.3
+     - -19.9, 10
+     - -93.3, 198
+     - 26, 1.7%
+   * - capture
+     - +148.5
+     - +60.3
+     - -13.1, 6
+     - 15, 0.3%
+   * - core control
+     - +170.8
+     - +82.6
+     - +9.1
+     - 17, 7.2%
+   * - table writes (flop to macro)
+     - +175.2
+     - +87.1
+     - +13.6
+     - 11, 2.0%
+   * - decoder
+     - +184.5
+     - +96.3
+     - +22.8
+     - 17, 10.0%
+   * - code input ports
+     - +152.0
+     - +104.7
+     - +65.3
+     - 3, 7.1%
+   * - drive output ports
+     - +220.7
+     - +182.5
+     - +150.7
+     - 3, 3.5%
+   * - table reads (macro to flop)
+     - +594.1
+     - +505.9
+     - +432.4
+     - 2, 8.4%
+   * - lane crossings
+     - +628.4
+     - +537.5
+     - +461.8
+     - 5, 0.9%
+   * - register block crossings
+     - +371.2
+     - +280.3
+     - +204.5
+     - 7, 8.9%
+   * - all path ends
+     - +20.7
+     - -67.5, 895 (TNS -25.3 ns)
+     - -141.0, 3,713 (TNS -170.7 ns)
+     -
+
+The worst path of each class is the same path at every grade, and wire
+is under 2% of each failing class's worst path, so the misses are logic depth
+and not distance. By unit, at 1.1 GHz every solver lane fails by 54.2 to
+67.5 ps, the solver's centre by 65.6 ps and the selector by 46.0 ps, and every
+other unit meets timing. At 1.2 GHz the lanes fail by 127.7 to 141.0 ps, the
+centre by 139.0 ps, the selector by 119.5 ps and the capture unit by 13.1 ps.
+Hold does not move with the period (+40.0 ps at SS, +12.8 ps at FF), and
+``shift`` meets setup at every grade (+192.7 ps at 1.2 GHz).
+
+The drive outputs pass at both grades, counted as sign-off counts them. The
+flow's timer counts each of them 38 ps lower, because it takes the reference
+register's early arrival with clock-path pessimism removed (49.5 ps of
+late-minus-early at SS, less 11.9 ps given back). Counted again from the late
+arrival, the flow's figures agree with sign-off's within 0.54 ps on all 632
+outputs. On register paths the flow's timer reads up to 37.5 ps worse than
+sign-off's on about 1,600 path ends through the adders' carry outputs, whose
+nets both timers list without parasitics. This was not traced further.
+
+Trial placements
+----------------
+
+The released netlist was placed at each grade with only the clocks and budgets
+changed, from the released scan-swap database, and judged at placement with
+ideal clocks. At 1.0 GHz the trial gives the released placement byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade, step
+     - WNS (ps)
+     - failing
+     - utilization
+     - SLVT
+   * - 1.0 GHz, placed and fully repaired
+     - +34.5
+     - 0
+     - 55.9%
+     - 7.9%
+   * - 1.1 GHz, placed
+     - -138.8
+     - 92
+     - 56.0%
+     - 16.6%
+   * - 1.1 GHz, sizing
+     - -76.9
+     - 19
+     - 56.3%
+     - 16.6%
+   * - 1.1 GHz, sizing and SLVT
+     - -10.7
+     - 15
+     - 56.2%
+     - 13.5%
+   * - 1.1 GHz, full setup repair
+     - +24.5
+     - 0
+     - 56.0%
+     - 13.3%
+   * - 1.2 GHz, placed
+     - -141.4
+     - 580
+     - 56.2%
+     - 20.6%
+   * - 1.2 GHz, sizing and SLVT
+     - -32.3
+     - 472
+     - 56.5%
+     - 22.4%
+   * - 1.2 GHz, full setup repair
+     - +23.0
+     - 0
+     - 56.4%
+     - 19.3%
+
+Sizing recovers about 60 ps at either grade, and SLVT another 66 ps at 1.1 GHz
+and 50 ps at 1.2 GHz. At 1.0 GHz the fully repaired trial read +34.5 ps where
+sign-off of the routed layout read +20.7 ps, so about 14 ps is lost between
+the repaired placement and sign-off. No clock tree, routing or sign-off was
+run on the trials.
+
+Plan for 1.1 GHz
+----------------
+
+- RTL: none. Sizing and SLVT close the solver, the selector and the centre at
+  placement, and the code-to-drive latency stays at 4 cycles with the decoder
+  at +96.3 ps. The update stays at 418 cycles.
+- Floorplan and clock trees: unchanged (``clk_core`` 302.4 ps of insertion and
+  29.1 ps of skew at SS).
+- Flow: synthesis and every stage at the grade's SDC, and a setup margin of
+  about 15 ps in the repair after the tree, for the flow's timer's
+  pessimism on the carry nets and the loss to sign-off above.
+- Output budgets: after the tree, each budget that names a reference register
+  is restated without the reference, as the budget less that register's late
+  arrival for ``-max`` and less its early arrival for ``-min``. The flow then
+  counts the outputs as sign-off does (+37.6 ps at SS). The drive outputs
+  pass at both grades without it, so it only keeps the repair from working
+  on output paths that sign-off already passes.
+- Expected: a thin positive setup slack at sign-off (+24.5 ps at placement,
+  less about 14 ps), with SLVT near 13 to 16% of the 28% allowed and 0.4%
+  more cell area. Should the routed layout miss, the third multiplier stage of
+  the 1.2 GHz plan is the fallback, at 3 cycles an update.
+
+Plan for 1.2 GHz
+----------------
+
+The repair at placement reaches +23.0 ps only with ideal clocks, 472 path ends
+still failing after sizing and SLVT, and 3,713 failing by up to 141 ps on the
+routed layout, so this grade needs pipeline stages. The cycle costs below are
+estimates from the solver's schedule, not yet simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - paths it serves
+     - cycles an update
+   * - ``mce_multiplier`` in three stages (carry-save partial products, a
+       registered carry-save sum, a registered final add), in every lane and
+       at the centre
+     - multiplier partial products and final add
+     - +2 in the lanes (one drain and one gather cycle), +1 at the centre
+       (each pass's first k one cycle later; the weight write-back moves from
+       three to four cycles after its read, still inside the pass)
+   * - a lane stage for the forgetting scale and saturation, with the bounded
+       flag's compare moved into it
+     - solver lane datapath
+     - +2
+   * - the gather's row-sum read one stage earlier, with a same-row bypass
+     - solver lane datapath
+     - 0
+   * - the cycle counter in two halves with a registered carry, and the
+       column accumulator's select decoded ahead from the return delay line
+     - solver centre
+     - 0
+   * - the selector's magnitude stage split in two
+     - selector
+     - none (64 more of the 5,528 selection cycles, outside the update)
+   * - the reciprocal at two cycles a quotient bit, only if it still misses
+       after synthesis at the grade's period
+     - solver centre
+     - +30
+
+The update then takes about 423 cycles, or about 453 with the slower
+reciprocal, against the limit of 520. The decoder is not changed, so the
+code-to-drive latency stays at 4 cycles, and its worst path (+22.8 ps), the
+capture unit's (-13.1 ps), the core control's (+9.1 ps) and the table writes
+(+13.6 ps) are left to sizing. About 2,300 more flops (840 um2) raise the
+starting utilization to about 55.5% on the same outline. The clock trees stay
+as they are, with the lane branches watched for skew against 25 ps of setup
+uncertainty. The flow changes are those of 1.1 GHz.
+
+We can therefore reach 1.1 GHz with new limits and the flow changes alone, and
+1.2 GHz with the pipeline stages above as well, on the derivative's present
+outline and floorplan.
+
 Changes
 =======
 
