@@ -15,7 +15,11 @@ come from a review of the eight-lane derivative's plan, before its first
 layout was judged. The review also worked through the k broadcast and the
 column gather across eight lanes, the code and drive buses on the longer
 edges, the weight macro's place, IR drop at 62 mW of macros, hold at the lane
-capture flops and the idle-power share, and found no fault there.
+capture flops and the idle-power share, and found no fault there. DR-44 to DR-52 come from a review of the bench against the
+holes that release 1.3 listed and against every mutant that survived either
+product's mutant check. Where no port can show a survivor, the row gives the
+trace instead of a case, since a case that only a probe inside the design
+could fail would not serve the gate-level runs.
 
 Bench runs are named by their ``+test`` argument. The model study is
 ``model/study.py``. A result reads "not yet run" until that test or run has
@@ -493,6 +497,125 @@ been carried out on the design.
        layout.
      - spare reach check on the derivative's DEF
      - every kind within 20.8 um, 1.87% of the cells (record 021)
+   * - DR-44
+     - No case rewrote ALIGN while a capture ran, although the specification
+       (section Capture) copies D, p and the word offsets at the start. The
+       derivative's control mutant with the load condition of the held lane 1
+       word offset inverted survived.
+     - moderate
+     - The ``capture`` run rewrites ALIGN (D by 3, p by 7, word offsets from
+       0 and 0 to 1 and 2) while STATUS shows the capture busy, checks that
+       the capture lines up with the settings of its start and stays fit,
+       and that the next capture lines up with the new D, p and each lane's
+       offset. The mutant is not visible at a port: the held field keeps its
+       old value only at the edge that starts the ALIGN transfer, and the
+       open transfer keeps the bank clock running, so it is corrected one
+       ``hclk`` edge later, before the core takes the request. Only a
+       capture start copies the offsets, and a start comes with a COMMAND
+       transfer, which carries the corrected field.
+     - ``capture`` at LANES 6, 8 and 9, seeds 1 to 7; mutant check
+     - passes; mutant survives (record 022)
+   * - DR-45
+     - The interface description (section Unlisted addresses) ignores an
+       access with OKAY at either of the two ``hclk`` edges after
+       ``hresetn`` rises, and no case tested it.
+     - moderate
+     - The ``reset_fabric`` run places the address phase at edges 1, 2 and 3
+       after the rise, checked against the master's record of the edge. At
+       edges 1 and 2 a BUILD read, a read of unlisted 0x03C, a write to
+       unlisted 0x050 and a GAIN write each get OKAY with no wait state, read
+       0 and change no register. At edge 3 BUILD reads its value, GAIN is
+       written and both unlisted accesses get ERROR.
+     - ``reset_fabric`` at LANES 6, 8 and 9, seeds 1 to 7
+     - passes (record 022)
+   * - DR-46
+     - The bench's AHB-Lite master judged only a transfer whose ``hreadyout``
+       was low as cut by a fabric reset. A reset after its sample of the
+       first ERROR cycle let the next sample find the reset values and
+       report an ERROR that ended as OKAY, so the bench asserted the reset
+       early in the cycle only.
+     - minor
+     - The master gives up a transfer at any data-phase sample while the
+       fabric is in reset. The ``ahb`` run asserts the reset at 0.1, 0.5 and
+       0.9 of the first ERROR cycle, for a read and a write, and checks
+       that each transfer is given up and the registers are at reset. The
+       old master fails the late case in the same way.
+     - ``ahb`` at LANES 6, 8 and 9, seeds 1 to 7
+     - passes (record 022)
+   * - DR-47
+     - Survivor: a capture macro's host access held on
+       (``host_read | host_write`` stuck at 1), in both products.
+     - none
+     - Power only. When idle the macros read the host word every cycle and
+       the capture clock gate stays open. The pair registers are sampled by
+       the solver only in the cycle after its own read and by the host port
+       only after a new read, and during a capture the gate is not held
+       open. After a lane disable ends a capture, the level range differs
+       only in the window of DR-52, where the RTL already breaks the
+       specification. The idle-gate check stands in for it.
+     - trace; idle-gate check
+     - no port sees it
+   * - DR-48
+     - Survivor: the command-gap arm (``if (command_finished)`` never taken
+       in the logic of ``command_gap_q``), in both products.
+     - none
+     - Equivalent. The counter is read only while the sequencer steps a
+       command, and the only way into that step is from the decode step,
+       which loads 0 on the same edge, as reset does.
+     - trace
+     - no port sees it
+   * - DR-49
+     - Survivor: lane 0's start flag left out of reset, in both products.
+     - none
+     - Equivalent. The lane's write needs ``lane_enable``, which the lane
+       reset clears asynchronously and which returns only through its
+       two-flop synchronizer, so the first lane edge after the release
+       clocks the flag to 0 before a write can happen.
+     - trace
+     - no port sees it
+   * - DR-50
+     - Survivor: a register write-decode bit (``data_target_q[1]`` stuck at
+       1 in the CTRL decode), in both products.
+     - none
+     - Equivalent. The bit can only make the unlisted target decode as
+       CTRL. The register block takes an address only in its idle, write or
+       ERROR-end phase and loads the target on the same edge. A write phase
+       taken from an address needs a writable target, a held write keeps
+       its configuration target, a queued access leads only to a core
+       transfer or ERROR, and during the reset window the target stays
+       unlisted with the phase idle.
+     - trace
+     - no port sees it
+   * - DR-51
+     - Survivor: a clock gate's test pin held at 1 (the pin SE of the
+       solver's lane 0 gate, on the ``scan_en`` net), in the six-lane block.
+     - none
+     - Power only. The gate closes only after the lane's flush, once every
+       valid flag is 0. The extra edges reload idle values and recompute
+       terms that the centre reads only beside a valid column term, and the
+       macro's inputs move while its chip enable stays low. The idle-gate
+       check stands in for it.
+     - trace; idle-gate check
+     - no port sees it
+   * - DR-52
+     - After a capture that a lane disable ends (a CTRL write or a fabric
+       reset), the capture clock stops with up to three code words in the
+       codes unit's pipeline. They reach the level range at the next host
+       accesses to the capture buffer, with codes that arrived after the
+       capture ended, which breaks section Capture of the specification
+       (the level range holds from the end of a capture until the next
+       start). At seed 1 LEVELS read 0x221D after the stop and 0x3F1D after
+       reading the buffer, with codes of levels 29 to 34 stored.
+     - moderate
+     - Not mended, since the RTL is frozen in this release. The RTL change
+       that it calls for keeps the capture clock gate open while the codes
+       unit's pipeline holds a word, and counts in the level range only the
+       words that the buffer stores. The case stands in the bench behind
+       ``+levels_after_stop`` and runs in the lane-count check as a listed
+       miss.
+     - ``capture`` with ``+levels_after_stop`` at LANES 6, 8 and 9, seeds 1
+       to 7
+     - fails on the RTL; open (record 022)
 
 Zero-delay simulation cannot make the toggle of DR-20 overtake its in-reset
 flag. The reset runs show that the receivers follow the rule, and the

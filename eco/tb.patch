@@ -134,7 +134,7 @@ index 7325602..ff593fe 100644
          error = 1'b1;
          end_time = $realtime;
 diff --git a/tb/mce_tb.sv b/tb/mce_tb.sv
-index 8a48871..bdf0cb7 100644
+index 8a48871..2842b24 100644
 --- a/tb/mce_tb.sv
 +++ b/tb/mce_tb.sv
 @@ -20,6 +20,9 @@ module mce_tb;
@@ -247,19 +247,67 @@ index 8a48871..bdf0cb7 100644
      endtask
  
      // TEST: BOTH RESETS
-@@ -1691,6 +1787,8 @@ module mce_tb;
+@@ -1691,6 +1787,14 @@ module mce_tb;
        lane0_offset = 0;
        write_align();
  
 +      check_held_settings();
 +
++      // The frozen RTL fails this at some pop phases. Sign-off's capture run leaves it out, and the
++      // project's lane-count check runs it as a listed miss.
++      if ($test$plusargs("levels_after_stop")) begin
++        check_levels_after_stop();
++      end
++
        // A capture with no unmuted code observes no cell, and the solve clears the weights.
        codes.mute_mode = codes.MUTED;
        capture(1'b1);
-@@ -1704,6 +1802,82 @@ module mce_tb;
+@@ -1704,6 +1808,124 @@ module mce_tb;
        expect_refused(CMD_SOLVE, 1'b1, "second solve on one capture");
      endtask
  
++    // LEVELS AFTER A CAPTURE THAT A LANE DISABLE ENDED
++    // The code buffer is cleared first, so that the words that the capture stored are known. The
++    // codes move to other levels once the capture has ended, and LEVELS must hold through the reads.
++    task automatic check_levels_after_stop();
++      logic [31:0] held;
++      logic [31:0] value;
++      logic [31:0] unused;
++      int level_min;
++      int level_max;
++      bit error;
++      int waits;
++
++      set_index(SPACE_CODES, 0, 1'b1);
++      write_register(ADDR_IND_HI, 32'h0);
++      for (int n = 0; n < BUFFER_WORDS; n++) begin
++        access(1'b1, ADDR_IND_LO, 32'h0, unused, error, waits);
++      end
++      codes.mute_mode = codes.UNMUTED;
++      codes.level_low = 29;
++      codes.level_high = 34;
++      command(CMD_CAPTURE);
++      #(200.0);
++      stop_lanes();
++      #(100.0);
++      codes.level_low = 58;
++      codes.level_high = 63;
++      #(100.0);
++
++      read_register(ADDR_LEVELS, held);
++      words_read = {};
++      read_capture(0, BUFFER_WORDS);
++      capture_levels(buffer_codes, level_min, level_max);
++      expect_equal("LEVELS of a capture that a lane disable ended", held, {18'b0, 6'(level_max), 2'b0, 6'(level_min)});
++      read_register(ADDR_LEVELS, value);
++      expect_equal("LEVELS after reading the buffer of a capture that a lane disable ended", value, held);
++
++      codes.level_low = 0;
++      codes.level_high = 63;
++      start_lanes();
++      find_alignment();
++    endtask
++
 +    // HELD CAPTURE SETTINGS
 +    // ALIGN is rewritten, D, p and both word offsets, while a capture runs. That capture must hold
 +    // the settings of its start and the next must take the new ones. The lanes start aligned with
@@ -339,7 +387,7 @@ index 8a48871..bdf0cb7 100644
      // TEST: AHB
      task automatic check_registers_at_reset(input string what);
        logic [31:0] value;
-@@ -1734,6 +1908,131 @@ module mce_tb;
+@@ -1734,6 +1956,131 @@ module mce_tb;
        expect_equal($sformatf("register 0x%03h after writing 0x%08h", address, written), value, expected);
      endtask
  
@@ -471,7 +519,7 @@ index 8a48871..bdf0cb7 100644
      task automatic test_ahb();
        logic [31:0] value;
        logic [31:0] unused;
-@@ -1766,13 +2065,12 @@ module mce_tb;
+@@ -1766,13 +2113,12 @@ module mce_tb;
        expect_equal("UPDATES at reset", value, 0);
        read_register(ADDR_CYCLES, value);
        expect_equal("CYCLES at reset", value, 0);

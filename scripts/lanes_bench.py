@@ -117,6 +117,12 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
+# A listed miss keeps its key with any seed.
+def miss_key(misses, name):
+    words = [word for word in name.split(",") if not word.startswith("seed=")]
+    return misses.get(",".join(words), "lanes_bench")
+
+
 def run(folder, plusargs, period, limit):
     name = run_name(plusargs)
     log = os.path.join(folder, f"run-{re.sub(r'[^A-Za-z0-9_.=,-]', '_', name)}.log")
@@ -161,16 +167,24 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="*", default=[], help="each run again with these seeds")
     parser.add_argument("--run-seconds", type=int, default=300, help="time limit of one run")
     parser.add_argument("--pending")
+    parser.add_argument("--miss", action="append", default=[], metavar="KEY=PLUSARGS",
+                        help="a run outside the design's list, judged under KEY of its own")
     args = parser.parse_args()
 
-    verdict = Verdict("LANES bench", ["lanes_bench"])
+    misses = {}
+    for entry in args.miss:
+        key, _, words = entry.partition("=")
+        if not key or not words.strip() or ":" in key:
+            parser.error(f"--miss takes KEY=PLUSARGS, not {entry}")
+        misses[run_name(words)] = key
+    verdict = Verdict("LANES bench", ["lanes_bench"] + list(misses.values()))
     try:
         with open(args.design) as file:
             design = json.load(file)
         models = macro_models(args.config)
         if not models:
             raise CannotRun(f"{args.config} and its includes name no macro model")
-        runs = list(design["bench"]["plusargs"] or [""])
+        runs = list(design["bench"]["plusargs"] or [""]) + [entry.partition("=")[2] for entry in args.miss]
         plusargs = list(dict.fromkeys(runs + [with_seed(words, seed) for seed in args.seeds for words in runs]))
         period = design["clocks"][0]["period_ns"]
         missing = [path for path in models + design["files"] + design["bench"]["files"] if not os.path.isfile(path)]
@@ -213,9 +227,14 @@ def main():
         if not any(result[3] == lanes for result in mine) and not any(result[1] == "build" for result in mine):
             verdict.fail("lanes_bench", f"LANES {lanes}: no run printed FIGURE solver_lanes")
         for _, name, error, _, _ in failed:
-            verdict.fail("lanes_bench", f"LANES {lanes}, {name}: {error}")
-        if not failed and any(result[3] == lanes for result in mine):
-            verdict.passed("lanes_bench", f"LANES {lanes}: {len(mine)} runs pass, FIGURE solver_lanes {lanes}")
+            verdict.fail(miss_key(misses, name), f"LANES {lanes}, {name}: {error}")
+        listed = [result for result in mine if miss_key(misses, result[1]) == "lanes_bench"]
+        if not any(result[2] for result in listed) and any(result[3] == lanes for result in mine):
+            verdict.passed("lanes_bench", f"LANES {lanes}: {len(listed)} runs pass, FIGURE solver_lanes {lanes}")
+        for key in misses.values():
+            runs_of_key = [result for result in mine if miss_key(misses, result[1]) == key]
+            if runs_of_key and not any(result[2] for result in runs_of_key):
+                verdict.passed(key, f"LANES {lanes}: {len(runs_of_key)} runs pass")
     return verdict.finish(args.pending)
 
 
