@@ -74,12 +74,17 @@ Closed:
 - Specification, interface, integration notes and review record (`doc/`),
   and a bit-exact reference model with its study (`model/`, and the run
   record of the model study).
-- RTL at LANES 6 (`rtl/`), frozen, and the top-level testbench (`tb/`), which
-  passes all eleven runs at LANES 6 and at LANES 9, each also with seeds 2
-  to 7. Release 1.2's patches (`eco/rtl.patch`, `eco/tb.patch`) give an
+- RTL at LANES 6 (`rtl/`), frozen, and the top-level testbench (`tb/`) of
+  eleven runs. Release 1.2's patches (`eco/rtl.patch`, `eco/tb.patch`) give an
   unlisted address the ERROR response and test each unlisted gap, an unlisted
   access behind a waiting core read and a fabric reset during the ERROR
-  response.
+  response. Release 1.4 adds to the patched bench an ALIGN rewrite during a
+  capture, accesses at each of the two `hclk` edges after `hresetn` rises
+  and at the first edge answered after them, and a fabric reset late in the
+  first ERROR cycle, with the bench's AHB-Lite master mended for it (review
+  DR-44 to DR-46). Every run passes at LANES 6, 8 and 9, each with seeds 1
+  to 7, on both products' sources; the one case that fails on the RTL is the
+  listed miss below.
 - Constraints for `func` and `shift` (`constraints/`), and a scripted flow
   from synthesis through floorplan, power grid, scan swap and stitching (24
   chains, at most 784 flops), spare cells, placement, clock trees, global and
@@ -139,6 +144,11 @@ Open (each is listed in `signoff/pending`):
   macro caught the two power mutants (27 of 30), but sign-off bars a bench
   that reaches inside the design, so it was taken out (record 011).
 
+- The level range after a capture that a lane disable ends
+  (`capture_levels_after_stop`, a project row): the frozen RTL fails the
+  bench's case for it, which the lane-count check runs as a listed miss; the
+  RTL change that it calls for is in the review record (DR-52).
+
 Known weaknesses:
 
 - The frozen table's `layers` holds the layers listed, so it lists those that
@@ -148,18 +158,24 @@ Known weaknesses:
   and that moved their old upper wires and five neighbours (record 019).
 - Access points of the spare outputs in the base are not checked; the ECO
   found them for the 29 spares that it used.
-- An access at one of the two `hclk` edges after `hresetn` rises is ignored
-  with OKAY, unlisted or not (interface, Unlisted addresses). The bench does
-  not test that window.
-- The bench's AHB-Lite master could report a false failure for a fabric reset
-  asserted late in the first ERROR cycle, so the bench asserts it early in the
-  cycle only.
+- The frozen RTL changes the level range (`LEVELS`) after a capture that a
+  lane disable ends: up to three code words left in the codes unit's pipeline
+  reach it at the next host accesses to the capture buffer, which breaks the
+  specification (section Capture). The case stands in the bench behind
+  `+levels_after_stop` and fails at seed 1; sign-off's capture run leaves it
+  out, and the lane-count check runs it as the listed miss
+  `capture_levels_after_stop` (review DR-52). The RTL change that it calls
+  for is not made, since the RTL is frozen.
 - The flow session that times the worst paths again counts an output budget
   against a reference register from that register's early arrival with
   pessimism removal, where sign-off counts from its late arrival: a
   difference of 32.4 ps on a `scan_out` path in the release run (record 020),
   31.9 ps on the base, 35.1 ps at release 1.1 (record 019) and 33.4 ps on the
-  derivative (record 021). No option of the tool changes it.
+  derivative (record 021). No option of the tool changes it. The grade
+  study found that the flow's timer also reads up to 37.5 ps of setup worse
+  than sign-off's on about 1,600 register path ends through the adders'
+  carry outputs, whose nets neither timer finds parasitics for; this was not
+  traced further (specification, section Faster grades).
 - The idle-power check samples three 20 us slices in the first 240 us of the
   1.09 ms solve, and the idle-gate check reads one 20 us idle window.
 - Figures that touch the fakeram macros (their timing, power and IR) rest on
@@ -168,12 +184,11 @@ Known weaknesses:
   the first global placement.
 - The west outer column around the capture pairs is lightly filled (about
   10% in the review's count).
-- The derivative's mutant check passes, but its survivors got no new test:
-  two were traced by hand (a register write decode that only the unlisted
-  target reaches, which release 1.2's change sends to ERROR; a held
-  alignment field that differs only while software rewrites it during a
-  transfer), and the other three are those of the six-lane block (record
-  021).
+- No mutant survivor of either product can be caught through the ports: the
+  bench's new cases were run against each survivor applied by hand and none
+  failed, and each has a written trace in the review record (DR-44, DR-47 to
+  DR-51). Two of them change only power, and the idle-gate check stands in
+  for those.
 - The derivative's first placement read -61.9 ps on a reset distribution
   path, and its RTL freeze rests on placed timing of -26.9 ps at the kept
   density and on the tree stage's repair of the reset net, with no pipeline
@@ -316,7 +331,8 @@ text.
 | `make clock-report-signoff` | per-lane skew report, `build/flow/clocks/clock_report.rpt` |
 | `make check-idle-power` | idle-power report, `build/checks/idle-power/report.txt` |
 | `make check-idle-gates` | clock gates and macros over the idle window, `build/checks/idle-power/idle-gates.txt` (runs the idle-power check first) |
-| `make project-checks` | scan flush with the spare flops counted, reset checks, SLVT share, utilization, unit centroids, spare reach, bench at LANES 6 and 9 with seeds 1 to 7 |
+| `make project-checks` | scan flush with the spare flops counted, reset checks, SLVT share, utilization, unit centroids, spare reach, bench at LANES 6, 8 and 9 with seeds 1 to 7 and the listed miss `capture_levels_after_stop` |
+| `make PRODUCT=mce8 grade-study` | the faster-grade study on the derivative's released layout, in `build/mce8/grade/`, with its tables copied into `study/grade/results/` (specification, section Faster grades) |
 | `make check-cases` | each project check on its broken case in `tests/cases/` |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
@@ -344,4 +360,5 @@ and equivalence tools, their versions and which of them runs each step are in
 | `signoff/` | sign-off configurations (`mce.toml` with its base and eco variants, `mce8.toml`, and the tables both share in `common.toml`), locked limits, open items |
 | `tests/cases/` | test inputs written by the project, and broken cases |
 | `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`) and run records |
+| `study/grade/` | the faster-grade study: SDC generator, timing and report scripts, make rules and committed results |
 | `tools/` | tool commands, synthesis script, hooks, versions and log excerpts |
