@@ -1199,6 +1199,12 @@ block's mutants or ECO hold for it too. These items stay open:
   since it shows the idle state that both break. The other three change no
   port by hand analysis. The check's proofs of all five end on their CPU
   limit (records 013 and 014).
+- ``LEVELS`` after a capture that a lane disable or a fabric reset ended
+  can change at the next host accesses to the capture buffer, since up to
+  three code words left in the capture pipeline reach the level range then
+  (review DR-52). Such a capture ends without done and is never fit, so a
+  solve does not use it, but software should not read its level range. The
+  RTL change is listed for the next RTL release.
 - The fakeram macros have typical-only views, one for every corner. Every
   figure that touches them is an estimate: the macro setup and hold paths,
   the 96.0 mW of macro power, and the IR drop, whose worst points are macro

@@ -43,3 +43,5 @@ route_global,bbeb1f1,8,115846,16532.2,8.1,0.0,20.0,0,,"derivative, a fifth of th
 place,5015fef,8,111265,16108.0,-26.9,-33.3,29.9,0,,"derivative, place density 0.60: worst the core control's read data register (record 021)"
 route_global,5015fef,8,115793,16504.9,11.5,0.0,20.0,0,,"derivative, place density 0.60: no edge over, tightest area 91% (record 021)"
 route,5015fef,8,115806,16506.3,10.5,0.0,15.4,0,0,"derivative: detailed route with 0 violations; port buffer ECO stage adds 15 slew repair cells, no port buffer (record 021)"
+place,94917c0,8,112226,16200.5,-138.8,-3005.8,30.0,0,,"grade study at clk_core 1.1 GHz, released netlist with scaled clocks and budgets: flow's placed report; its full setup repair reaches +24.5 ps at 13.3% SLVT, ideal clocks (record 022)"
+place,94917c0,8,113478,16293.8,-141.4,-10523.1,30.0,0,,"grade study at clk_core 1.2 GHz: flow's placed report, 580 failing; sizing and SLVT leave -32.3 ps on 472, full setup repair +23.0 ps at 19.3% SLVT, ideal clocks (record 022)"
