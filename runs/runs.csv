@@ -45,3 +45,5 @@ route_global,5015fef,8,115793,16504.9,11.5,0.0,20.0,0,,"derivative, place densit
 route,5015fef,8,115806,16506.3,10.5,0.0,15.4,0,0,"derivative: detailed route with 0 violations; port buffer ECO stage adds 15 slew repair cells, no port buffer (record 021)"
 place,94917c0,8,112226,16200.5,-138.8,-3005.8,30.0,0,,"grade study at clk_core 1.1 GHz, released netlist with scaled clocks and budgets: flow's placed report; its full setup repair reaches +24.5 ps at 13.3% SLVT, ideal clocks (record 022)"
 place,94917c0,8,113478,16293.8,-141.4,-10523.1,30.0,0,,"grade study at clk_core 1.2 GHz: flow's placed report, 580 failing; sizing and SLVT leave -32.3 ps on 472, full setup repair +23.0 ps at 19.3% SLVT, ideal clocks (record 022)"
+signoff,4dd487e,6,96431,14583.5,22.2,,13.9,,0,"release 1.4, make signoff on a clean clone with the new bench: SIGNOFF OPEN, 29 passed, mutants 25 of 30 open; layout byte for byte that of record 020 (record 022)"
+signoff,4dd487e,8,107945,16277.1,20.7,,12.8,,0,"release 1.4, make signoff PRODUCT=mce8 on a clean clone with the new bench: SIGNOFF PASS, 29 passed, mutants 26 of 30; layout byte for byte that of record 021 (record 022)"
