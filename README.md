@@ -9,9 +9,13 @@ eight worst of the 71 thermometer cells. It is one flat block in ASAP7 with
 registers on AHB-Lite and two source-synchronous feedback lanes, built in two
 products from one source:
 
-- `mce`, the six-lane block: 6 solver lanes and 17 SRAM macros, release 1.2.
+- `mce`, the six-lane block: 6 solver lanes and 17 SRAM macros, with the
+  layout of release 1.2.
 - `mce8`, the eight-lane derivative: the planned 8 solver lanes and 21 SRAM
-  macros at an outline of its own, release 1.3.
+  macros at an outline of its own, with the layout of release 1.3.
+
+Release 1.4 changes neither layout. It adds bench cases for the holes that
+release 1.3 listed and a study of faster grades (see Release 1.4).
 
 ![Routed layout of the eight-lane derivative](doc/mce8-layout-routed.png)
 
@@ -22,27 +26,29 @@ and [by unit](doc/layout-units.png). All come from `make layout-pictures` (with
 `PRODUCT=mce8` for the derivative) on the released layouts.
 
 The eight-lane derivative is **signed off**: `make signoff PRODUCT=mce8` on a
-clean clone of commit `fc7ad11` gives SIGNOFF PASS, and every project check
-passes (record 021). The six-lane block is **not signed off**: its release run
-gives SIGNOFF OPEN, with every check passing but the mutant bar, which stays
-listed in `signoff/pending` with a `tool:` reason (see Status). Its figures
-come from `make signoff` on a clean clone of commit `61ee46e`, whose layout and
-sign-off inputs are those of release 1.2 (record 020).
+clean clone of commit `4dd487e`, with release 1.4's bench, gives SIGNOFF PASS,
+and every project check passes but the lane-count check, which is open on one
+listed miss of the RTL (record 022, and Status). The six-lane block is **not
+signed off**: `make signoff` on a clean clone of the same commit gives SIGNOFF
+OPEN, with every check passing but the mutant bar, which stays listed in
+`signoff/pending` with a `tool:` reason (see Status). The layouts of both are
+byte for byte those of releases 1.2 and 1.3 (records 020 to 022).
 
 The RTL in `rtl/` and the bench in `tb/` are release 1.1's, frozen at commit
 `44882b7` (and `503fb04`, for the sign-off register check, record 011).
 Release 1.2's change is a patch to copies of them (`eco/`), which the
 six-lane block carries as a metal-only ECO and the derivative in its RTL. The
 derivative's sources are those copies with `LANES` = 8, frozen at commit
-`bbeb1f1`. Each outline is derived in the specification from its product's
+`bbeb1f1`. Release 1.4 adds cases to the patched bench only. Each outline is derived in the specification from its product's
 first synthesis: 311.04 x 155.52 um (48,373 um2) for the six-lane block and
 336.96 x 168.48 um (56,771 um2) for the derivative, each filled to 54% by its
 synthesized cells with scan, the taps and its macros.
 
 ## Targets
 
-Measured by each product's own release run: the derivative's of commit
-`fc7ad11` (record 021), the six-lane block's of commit `61ee46e` (record 020).
+Measured by each product's own release run, both on clean clones of commit
+`4dd487e` (record 022). The layouts are those of records 020 and 021, so the
+timing, power and layout figures equal theirs.
 
 | target | limit | `mce8`, release 1.3 | `mce`, release 1.2 | from |
 |---|---|---|---|---|
@@ -59,7 +65,7 @@ Measured by each product's own release run: the derivative's of commit
 | cycles per update × L / 8 | ≤ 520 | 418 × 8 / 8 = 418 | 526 × 6 / 8 = 394.5 | bench, `+test=workload` |
 | starting utilization | 54% | 54.0% | 54.1% | project check, final DEF |
 | die area, outline at RTL freeze | ≤ 56,772 um2 (`mce8`), ≤ 48,373 um2 (`mce`) | 56,771.0 um2 | 48,372.9 um2 | sign-off goal |
-| line and branch coverage | ≥ 90% | 99.1% of lines, 96.5% of branches | 99.1%, 96.4% | sign-off |
+| line and branch coverage | ≥ 90% | 99.1% of lines, 96.7% of branches | 99.1%, 96.4% | sign-off |
 | mutants caught, all and control | ≥ 85%, ≥ 70% | 86.7% (26 of 30), 95% (19 of 20) | 83.3% (25 of 30), 85% (17 of 20) | sign-off; open for `mce` (see Status) |
 | size | about 52,000 cells, an estimate; locked ceiling 104,000 | 91,213 synthesized, 107,945 placed, 21 macros | 81,314 synthesized (81,459 from the patched RTL), 96,431 placed, 17 macros | sign-off; the specification corrects the planned size (section Size, DR-24) |
 | spare reach, each kind from every row point | ≤ 25 um | 20.8 um at most | 21.2 um at most | project check, final DEF |
@@ -129,20 +135,22 @@ Closed:
 
 Open (each is listed in `signoff/pending`):
 
-- The six-lane block's mutant bar: the benches catch 25 of 30 drawn mutants (83.3%) against
-  85%, and 17 of 20 in control logic (85%) against 70%. Two survivors change
-  only power (the capture buffer's host access held on, a lane clock gate's
-  test pin held at 1). The command's help sets such mutants aside, but on
-  this design its analysis of them stops on a 25 s CPU limit and their proofs
-  on a 20 s limit, and `patience = 8` lengthens neither, although the help
-  says that it multiplies every time-out (records 013 and 014). The row
+- The six-lane block's mutant bar: the benches catch 25 of 30 drawn mutants
+  (83.3%) against 85%, and 17 of 20 in control logic (85%) against 70%, in
+  release 1.4's run as in every run since record 011. Two survivors change
+  only power (the capture buffer's host access held on, the test pin of the
+  solver's lane 0 clock gate held at 1) and three change no port (the
+  command-gap arm, lane 0's start flag left out of reset, a register
+  write-decode bit). The new cases catch none of them, run against each by
+  hand, and the review record traces each (DR-47 to DR-51). The command's
+  rules would set the first two aside and prove the other three equivalent,
+  but on this design its analyses stop on a 25 s CPU limit and its proofs on
+  a 20 s limit, and `patience = 8` lengthens neither, although the help says
+  that it multiplies every time-out (records 013, 014 and 022). The row
   therefore starts with `tool:`, and the project's idle-gate check stands in
-  for those two (record 012). The other three survivors, and the three of the
-  control draw, change no port by hand analysis and end undecided on the same
-  limit. The release 1.1 run and release 1.2's run on the patched RTL gave the
-  same figures (records 018 and 020). A bench watch of every clock gate and
-  macro caught the two power mutants (27 of 30), but sign-off bars a bench
-  that reaches inside the design, so it was taken out (record 011).
+  for the two power mutants (record 012). A bench watch of every clock gate
+  and macro caught those two (27 of 30), but sign-off bars a bench that
+  reaches inside the design, so it was taken out (record 011).
 
 - The level range after a capture that a lane disable ends
   (`capture_levels_after_stop`, a project row): the frozen RTL fails the
@@ -162,7 +170,7 @@ Known weaknesses:
   lane disable ends: up to three code words left in the codes unit's pipeline
   reach it at the next host accesses to the capture buffer, which breaks the
   specification (section Capture). The case stands in the bench behind
-  `+levels_after_stop` and fails at seed 1; sign-off's capture run leaves it
+  `+levels_after_stop` and fails at five of seven seeds; sign-off's capture run leaves it
   out, and the lane-count check runs it as the listed miss
   `capture_levels_after_stop` (review DR-52). The RTL change that it calls
   for is not made, since the RTL is frozen.
@@ -196,6 +204,44 @@ Known weaknesses:
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
+## Release 1.4
+
+Release 1.4 is commit `b117a4c`. It changes neither product's RTL,
+constraints, flow or layout, and adds to the patched bench the cases that
+release 1.3 listed as holes: an ALIGN rewrite during a capture, accesses at
+each of the two `hclk` edges after `hresetn` rises and at the first one
+answered after them, and a fabric reset late in the first ERROR cycle, with
+the bench's AHB-Lite master mended for it. Every mutant survivor of both
+products was run against the new cases and none is caught, so each has a
+written trace in the review record (DR-44 to DR-51). The review found one
+fault in the frozen RTL, the level range after a capture that a lane disable
+ends, which stands in the bench as a listed miss (DR-52). Its figures come
+from `make signoff` and `make signoff PRODUCT=mce8` run side by side on clean
+clones of commit `4dd487e`, whose layouts, bench and sign-off inputs are
+those of the release (record 022):
+
+- the derivative gives SIGNOFF PASS with the new bench, 29 checks passed;
+- the six-lane block gives SIGNOFF OPEN, 29 checks passed and the mutant bar
+  open at 25 of 30, with the same survivors as before;
+- the final DEF and GDS of the six-lane base, its ECO and the derivative are
+  byte for byte those of records 020 and 021, as a separate clean build of
+  `3aa9318` also gave;
+- every project check passes on both, but the lane-count check, which is
+  open on its listed miss (its first run in each clone ran out of build time
+  on a crowded machine and was run again in the same clone).
+
+The release also holds a study of faster grades on the derivative's
+released layout (`make PRODUCT=mce8 grade-study`, `study/grade/`, and the
+specification's section Faster grades). At `clk_core` 1.1 GHz the layout
+misses by 67.5 ps and at 1.2 GHz by 141.0 ps, all in the solver, the
+selector and, at 1.2 GHz, the capture unit. The plan reaches 1.1 GHz with
+flow changes and new limits alone, and 1.2 GHz with pipeline stages in the
+multipliers and the lane datapath at about 5 cycles an update.
+
+Release 1.3 builds from commit `3cfd0d9`, release 1.2 from `a302a92`, release
+1.1 from `4542f4a` and release 1.0 from `d1e5969`. The views of both products
+are those of releases 1.2 and 1.3, listed below.
+
 ## Release 1.3
 
 Release 1.3 is commit `3cfd0d9`. It adds the eight-lane derivative
@@ -217,8 +263,7 @@ check passing (record 021). What it is:
 
 The six-lane release builds from main as before: `make gds base-gds` on a
 clean clone of commit `bbeb1f1`, which added the derivative, and again of
-`eb397a3` gave final DEFs and GDS files byte for byte those of record 020. Release 1.2 builds from commit `a302a92`, release 1.1
-from `4542f4a` and release 1.0 from `d1e5969`.
+`eb397a3` gave final DEFs and GDS files byte for byte those of record 020.
 
 | view | where | from |
 |---|---|---|
@@ -300,7 +345,7 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It copies the frozen RTL and bench with release 1.2's patches (`make
+It copies the frozen RTL and bench with the patches in `eco/` (`make
 eco-sources`) and the derivative's copies with `LANES` = 8 (`make PRODUCT=mce8
 sources`), runs the sign-off command's lock, design, bench, coverage and
 mutants checks on release 1.2's sources, its design, bench, coverage and
@@ -310,10 +355,10 @@ cases, and `make ci` for each product: synthesis, the flow through global
 placement with scan stitching and the spare cells, equivalence of that
 netlist to the RTL, the early sign-off on the placed DEF, and the floorplan
 check with the unit centroid and spare reach checks. It passed on a clean
-clone of commit `ad11033` (release 1.3 before its run records) in 18 minutes
-and on one of `eb397a3` (release 1.3 with them) in 17 minutes (record 021);
-later commits change only this page, record 021 and the specification's
-text.
+clone of commit `67f7842` (release 1.4 before its run record) with an empty
+HOME in 19 minutes, with the derivative's sign-off running beside it (record
+022); later commits change only this page, the run records and the review
+record.
 
 | target | what it does |
 |---|---|
