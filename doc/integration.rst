@@ -1187,18 +1187,19 @@ Open items
 ==========
 
 Sign-off gives SIGNOFF OPEN on the six-lane layout: every check passes but
-the mutant bar, so the six-lane block is not signed off (release sign-off run
-of commit 61ee46e, record 020). The eight-lane derivative's run gives SIGNOFF
-PASS (record 021), and the items below that are not about the six-lane
-block's mutants or ECO hold for it too. These items stay open:
+the mutant bar, so the six-lane block is not signed off (release 1.4's run on
+a clean clone of commit 4dd487e, record 022, as at release 1.2, record 020).
+The eight-lane derivative's run of the same commit gives SIGNOFF PASS, and
+the items below that are not about the six-lane block's mutants or ECO hold
+for it too. These items stay open:
 
 - The mutant bar. The benches catch 25 of 30 drawn mutants (83.3%) against
   85%, and 17 of 20 in control logic (85%, against 70%). Two survivors change
   only power (the capture buffer's host access held on, a lane clock gate's
   test pin held at 1). The project's idle-gate check stands in for them,
   since it shows the idle state that both break. The other three change no
-  port by hand analysis. The check's proofs of all five end on their CPU
-  limit (records 013 and 014).
+  port, as the review record traces (DR-48 to DR-50). The check's proofs of
+  all five end on their CPU limit (records 013, 014 and 022).
 - ``LEVELS`` after a capture that a lane disable or a fabric reset ended
   can change at the next host accesses to the capture buffer, since up to
   three code words left in the capture pipeline reach the level range then
