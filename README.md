@@ -357,8 +357,8 @@ netlist to the RTL, the early sign-off on the placed DEF, and the floorplan
 check with the unit centroid and spare reach checks. It passed on a clean
 clone of commit `67f7842` (release 1.4 before its run record) with an empty
 HOME in 19 minutes, with the derivative's sign-off running beside it (record
-022); later commits change only this page, the run records and the review
-record.
+022); later commits change only this page, the run records and the integration
+notes.
 
 | target | what it does |
 |---|---|
