@@ -19,9 +19,13 @@ module mce_ahb_master (
   int  wait_limit;
   int  errors;
   int  transfers;
-  bit  abandon;        // set while the fabric is reset, so that a waiting transfer gives up
+  bit  abandon;        // set while the fabric is reset, so that a transfer in its data phase gives up
   realtime address_time;   // edge that took the address phase of the last transfer
   realtime end_time;       // edge that ended it
+  bit          hold_next;      // drive the next address phase through this data phase
+  bit          next_write;
+  logic [11:0] next_address;
+  bit          address_taken;  // this address phase went with the last data phase
 
   initial begin
     hsel = 1'b0;
@@ -38,6 +42,10 @@ module mce_ahb_master (
     abandon = 1'b0;
     address_time = 0;
     end_time = 0;
+    hold_next = 1'b0;
+    next_write = 1'b0;
+    next_address = '0;
+    address_taken = 1'b0;
   end
 
   // TRANSFER SERVER
@@ -75,6 +83,26 @@ module mce_ahb_master (
     waits = reply_waits;
   endtask
 
+  // PIPELINED PAIR
+  // Two word transfers, the address phase of the second held on the bus through every wait
+  // state of the first, as a pipelining AHB-Lite master does.
+  task automatic request_pair(input bit first_write, input logic [11:0] first_address,
+                              input logic [31:0] first_data, input bit second_write,
+                              input logic [11:0] second_address, input logic [31:0] second_data,
+                              output logic [31:0] first_read, output bit first_error,
+                              output int first_waits, output logic [31:0] second_read,
+                              output bit second_error, output int second_waits);
+    wait (!pending);
+    hold_next = 1'b1;
+    next_write = second_write;
+    next_address = second_address;
+    request(first_write, first_address, 3'd2, first_data, first_read, first_error, first_waits);
+    hold_next = 1'b0;
+    address_taken = 1'b1;
+    request(second_write, second_address, 3'd2, second_data, second_read, second_error, second_waits);
+    address_taken = 1'b0;
+  endtask
+
   task automatic fail(input string message);
     errors++;
     $display("ERROR %0.1f ns ahb: %s", $realtime, message);
@@ -82,7 +110,9 @@ module mce_ahb_master (
 
   // SINGLE TRANSFER
   // Waits are data-phase cycles with hreadyout low and hresp low. An ERROR must come as two
-  // cycles, the first with hreadyout low.
+  // cycles, the first with hreadyout low. A fabric reset seen at any data-phase sample gives the
+  // transfer up, even at one that finds hreadyout high, because a reset after the sample of an
+  // ERROR's first cycle ends the response with the reset values of hreadyout and hresp.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                           input logic [31:0] data, output logic [31:0] read_data,
                           output bit error, output int waits);
@@ -95,36 +125,46 @@ module mce_ahb_master (
     error_first_cycle = 1'b0;
     cycles = 0;
 
-    @(posedge hclk);
-    #(drive_delay);
-    hsel = 1'b1;
-    haddr = address;
-    htrans = NONSEQ;
-    hwrite = write;
-    hsize = size;
-    #(sample_delay - drive_delay);
-    while (hreadyout !== 1'b1) begin
-      cycles++;
-      if (cycles > wait_limit) begin
-        $display("BENCH FAIL %0.1f ns ahb: address phase never accepted at 0x%03h", $realtime, address);
-        $finish;
+    if (!address_taken) begin
+      @(posedge hclk);
+      #(drive_delay);
+      hsel = 1'b1;
+      haddr = address;
+      htrans = NONSEQ;
+      hwrite = write;
+      hsize = size;
+      #(sample_delay - drive_delay);
+      while (hreadyout !== 1'b1) begin
+        cycles++;
+        if (cycles > wait_limit) begin
+          $display("BENCH FAIL %0.1f ns ahb: address phase never accepted at 0x%03h", $realtime, address);
+          $finish;
+        end
+        @(posedge hclk);
+        #(sample_delay);
       end
       @(posedge hclk);
-      #(sample_delay);
     end
 
-    @(posedge hclk);
     address_time = $realtime;
     end_time = $realtime;
     #(drive_delay);
-    hsel = 1'b0;
-    htrans = IDLE;
-    haddr = 12'($urandom);
-    hwrite = 1'b0;
+    if (hold_next) begin
+      hsel = 1'b1;
+      haddr = next_address;
+      htrans = NONSEQ;
+      hwrite = next_write;
+      hsize = 3'd2;
+    end else begin
+      hsel = 1'b0;
+      htrans = IDLE;
+      haddr = 12'($urandom);
+      hwrite = 1'b0;
+    end
     hwdata = write ? data : 32'($urandom);
     #(sample_delay - drive_delay);
     cycles = 0;
-    while (hreadyout !== 1'b1) begin
+    while (hreadyout !== 1'b1 || abandon) begin
       if (abandon) begin
         error = 1'b1;
         end_time = $realtime;
