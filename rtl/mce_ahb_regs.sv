@@ -348,7 +348,7 @@ module mce_ahb_regs #(
       TARGET_FORGET:   read_value = {28'd0, forget_view};
       TARGET_DELTA:    read_value = {1'b0, delta_view};
       TARGET_ALIGN:    read_value = {12'd0, align_lane1_view, align_lane0_view, 4'd0, align_position_view, 2'd0, align_delay_view};
-      TARGET_LINK:     read_value = {30'd0, ~armed, in_flight_q};
+      TARGET_LINK:     read_value = {30'd0, ~armed, in_flight_q | start_transfer};
       TARGET_IND_ADDR: read_value = {15'd0, auto_increment_view, 1'b0, space_view, 1'b0, index_view};
       TARGET_IND_HI:   read_value = indirect_high_view;
       default:         read_value = 32'd0;

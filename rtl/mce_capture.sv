@@ -142,11 +142,13 @@ module mce_capture (
 
   // CLOCK GATE
   logic read_pending;
+  logic level_pending;
   logic capture_enable;
   logic capture_clk;
 
+  // The level range takes the last stored word a cycle after busy has fallen.
   assign capture_enable = lane0_enable | lane1_enable | busy | start | pair_read | host_read | host_write
-                        | read_pending | ~rst_n;
+                        | read_pending | level_pending | ~rst_n;
 
   mce_clock_gate u_capture_gate (
     .clk         (clk),
@@ -198,19 +200,21 @@ module mce_capture (
   logic [63:0] sample_data;
 
   mce_capture_codes u_codes (
-    .clk         (capture_clk),
-    .rst_n       (rst_n),
-    .start       (start),
-    .position    (position_copy),
-    .strobe      (code_strobe),
-    .tap_code    (tap_code),
-    .tap_valid   (tap_valid),
-    .write_valid (code_write),
-    .write_word  (code_word),
-    .write_data  (code_data),
-    .level_min   (level_min),
-    .level_max   (level_max),
-    .finished    (codes_finished)
+    .clk           (capture_clk),
+    .rst_n         (rst_n),
+    .start         (start),
+    .capturing     (busy),
+    .position      (position_copy),
+    .strobe        (code_strobe),
+    .tap_code      (tap_code),
+    .tap_valid     (tap_valid),
+    .write_valid   (code_write),
+    .write_word    (code_word),
+    .write_data    (code_data),
+    .level_min     (level_min),
+    .level_max     (level_max),
+    .level_pending (level_pending),
+    .finished      (codes_finished)
   );
 
   mce_capture_samples u_samples (

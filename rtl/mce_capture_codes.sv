@@ -3,6 +3,7 @@ module mce_capture_codes (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
+  input  logic         capturing,
   input  logic [3:0]   position,
   input  logic         strobe,
 
@@ -18,6 +19,7 @@ module mce_capture_codes (
   // RESULT
   output logic [5:0]   level_min,
   output logic [5:0]   level_max,
+  output logic         level_pending,
   output logic         finished
 );
 
@@ -118,12 +120,14 @@ module mce_capture_codes (
   logic       range_any;
   logic       range_last;
 
+  // A word that completes after the capture has ended is not stored, so it
+  // must not reach the range either.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       range_any  <= 1'b0;
       range_last <= 1'b0;
     end else begin
-      range_any  <= write_valid & word_any;
+      range_any  <= write_valid & word_any & capturing;
       range_last <= write_last;
     end
   end
@@ -134,6 +138,8 @@ module mce_capture_codes (
       range_max <= word_max;
     end
   end
+
+  assign level_pending = range_any;
 
   // CAPTURE RANGE
   // Both limits read 0 until an unmuted code has been written.

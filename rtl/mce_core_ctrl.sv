@@ -86,9 +86,7 @@ module mce_core_ctrl #(
 
   // SOLVER AND SELECTOR
   input  logic        solve_busy,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic        solve_done,  // the selector's done, not the solver's, ends the swap hold-off
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic        solve_done,
   input  logic [11:0] solve_updates,
   input  logic [31:0] solve_cycles,
   input  logic        select_busy,
@@ -209,15 +207,20 @@ module mce_core_ctrl #(
   logic    decode_answer;
   logic    decode_fetch;
   logic    host_table_write;
+  logic    select_running;
+
+  // The solver's done pulse starts the selector, whose busy rises a cycle later,
+  // so every decision counts that pulse as a selection running.
+  assign select_running = select_busy || solve_done;
 
   assign decoding      = (step_q == STEP_DECODE) && armed;
   assign request_write = request_kind_q[1];
   assign space_table   = (request_space_q == SPACE_SHADOW) || (request_space_q == SPACE_ACTIVE);
   assign space_core    = (request_space_q > SPACE_SAMPLES);
 
-  assign table_busy     = request_write && select_busy;
-  assign weights_busy   = solve_busy || select_busy;
-  assign capture_locked = capture_busy || solve_busy || select_busy;
+  assign table_busy     = request_write && select_running;
+  assign weights_busy   = solve_busy || select_running;
+  assign capture_locked = capture_busy || solve_busy || select_running;
 
   always_comb begin
     decode_error     = 1'b0;
@@ -227,7 +230,7 @@ module mce_core_ctrl #(
       SPACE_SHADOW: begin
         decode_error     = table_busy;
         decode_fetch     = !request_write;
-        host_table_write = decoding && request_write && !select_busy && (request_kind_q != 2'd0);
+        host_table_write = decoding && request_write && !select_running && (request_kind_q != 2'd0);
       end
       SPACE_ACTIVE: begin
         decode_fetch = 1'b1;
@@ -259,7 +262,7 @@ module mce_core_ctrl #(
   logic [31:0] core_register;
 
   assign status = {12'd0, refused_q, err_valid_drop, err_underflow, err_overflow, 3'd0,
-                   ctrl_q[2], holdoff_q, swap_pending_q, select_done_q, select_busy, solve_busy,
+                   ctrl_q[2], holdoff_q, swap_pending_q, select_done_q, select_running, solve_busy,
                    capture_fit, capture_done, capture_busy, align_valid, lane1_ready, lane0_ready,
                    cadence_running};
 
@@ -299,9 +302,9 @@ module mce_core_ctrl #(
   assign do_swap    = stepping && (command_left_q[3:0] == 4'b1000);
   assign do_clear   = stepping && (command_left_q == 5'b10000);
 
-  assign accept_discard = do_discard && !solve_busy && !select_busy;
-  assign accept_capture = do_capture && cadence_running && !capture_busy && !solve_busy && !select_busy;
-  assign accept_solve   = do_solve && capture_fit && !capture_busy && !solve_busy && !select_busy;
+  assign accept_discard = do_discard && !solve_busy && !select_running;
+  assign accept_capture = do_capture && cadence_running && !capture_busy && !solve_busy && !select_running;
+  assign accept_solve   = do_solve && capture_fit && !capture_busy && !solve_busy && !select_running;
   assign refuse         = (do_discard && !accept_discard) || (do_capture && !accept_capture) || (do_solve && !accept_solve);
 
   // SWAP CONTROL
