@@ -4,15 +4,12 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 # PRODUCTS
-# mce is the six-lane block (release 1.2: its base and metal-only ECO), mce8
-# the eight-lane derivative, a full-mask layout of its own. Each product builds
-# in a folder of its own: make PRODUCT=mce8 ...
+# mce is the six-lane block and mce8 the eight-lane derivative, each a layout
+# of its own from the same RTL, in a folder of its own: make PRODUCT=mce8 ...
 PRODUCT ?= mce
 ifeq ($(PRODUCT),mce)
 BUILD := build
 DESIGN := design.json
-SIGNOFF_DEFINE = -D variant=$(VARIANT)
-SIGNOFF_LAYOUT_DEFINE := -D variant=base
 else ifeq ($(PRODUCT),mce8)
 BUILD := build/mce8
 DESIGN := designs/mce8.json
@@ -118,10 +115,10 @@ equivalence: $(EQ_DIR)/proved.txt
 # EARLY SIGN-OFF
 early: $(FLOW_PLACED_DEF)
 	@test -n "$(FLOW_PLACED_DEF)" || { echo "the flow gives no placed DEF (FLOW_PLACED_DEF)"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT_DEFINE) -j 4 --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff-early
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT_DEFINE) -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
 # CONTINUOUS INTEGRATION
 ci: synth ci-flow equivalence early check-floorplan
@@ -132,14 +129,11 @@ ci: synth ci-flow equivalence early check-floorplan
 # The hand-off views are written first, since the command compares the committed ones with them.
 # The project's own checks and the rest of the views run beside it, the closure excerpts after it,
 # and the target fails if any of them does.
-# make signoff judges release 1.2, the base with its metal-only ECO, against the base's final DEF.
-# make signoff VARIANT=base judges the base alone, and make signoff PRODUCT=mce8 the derivative.
 # The derivative's larger database runs sign-off on fewer jobs, to stay within memory.
 SIGNOFF_JOBS ?= $(if $(filter mce8,$(PRODUCT)),4,8)
-SIGNOFF_OUT := $(BUILD)/signoff$(VARIANT_SUFFIX)
-SIGNOFF_PREREQUISITES := synth gds equivalence view-files $(if $(filter mce,$(PRODUCT)),eco-synth base-gds)
-signoff: $(SIGNOFF_PREREQUISITES)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINE) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) & run=$$!; \
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff: synth gds equivalence view-files
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) & run=$$!; \
 	  checks=0; $(MAKE) signoff-checks || checks=1; $(MAKE) views || checks=1; \
 	  status=0; wait $$run || status=1; \
 	  $(MAKE) closure-excerpts || checks=1; \
@@ -148,14 +142,12 @@ signoff: $(SIGNOFF_PREREQUISITES)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/lanes $(EQ_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-early-synth $(BUILD)/signoff \
-	  $(BUILD)/signoff-base $(ECO_BUILD) $(BUILD)/src
+	  $(BUILD)/src
 
 -include scripts/checks.mk
 -include scripts/power.mk
 
-ifeq ($(PRODUCT),mce)
--include eco/eco.mk
-else
+ifeq ($(PRODUCT),mce8)
 -include designs/mce8.mk
 endif
 -include study/grade/grade.mk

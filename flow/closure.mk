@@ -2,8 +2,8 @@
 # The worst path of each group in a whole sign-off run is timed again, one
 # corner a session on sign-off's own extraction, so that its wire delay can be
 # read apart from the cells'.
-CLOSURE_SIGNOFF ?= $(BUILD)/signoff$(VARIANT_SUFFIX)
-CLOSURE := $(BUILD)/closure$(VARIANT_SUFFIX)
+CLOSURE_SIGNOFF ?= $(BUILD)/signoff
+CLOSURE := $(BUILD)/closure
 
 .PHONY: closure-excerpts
 

@@ -10,35 +10,15 @@ FLOW_COMMON := $(FLOW_SETTINGS) flow/libraries.tcl tools/flow_tools.mk
 FLOW_PLACED_DEF := $(FLOW_BUILD)/spares/spares.def
 FLOW_CI_NETLIST := $(FLOW_BUILD)/scan_stitch/mce.stitched.v
 
-# The base is release 1.1's RTL laid out with spare cells, and the release is
-# the base with its metal-only ECO. VARIANT=base makes the base's database and
-# final files the ones that every later step reads.
-# The derivative has no metal-only ECO: its routed database is that of the
-# port buffer ECO stage, and its final files stand in build/mce8/flow/final.
-VARIANT ?= eco
-BASE_ROUTED_DB := $(FLOW_BUILD)/eco/eco.odb
-BASE_FINAL := $(FLOW_BUILD)/final_base
-ECO_ROUTED_DB := $(FLOW_BUILD)/metal_eco/metal_eco.odb
-ECO_FINAL := $(FLOW_BUILD)/final
-ifeq ($(PRODUCT),mce8)
-ROUTED_DB := $(BASE_ROUTED_DB)
-FINAL_DIR := $(ECO_FINAL)
-else ifeq ($(VARIANT),base)
-ROUTED_DB := $(BASE_ROUTED_DB)
-FINAL_DIR := $(BASE_FINAL)
-else ifeq ($(VARIANT),eco)
-ROUTED_DB := $(ECO_ROUTED_DB)
-FINAL_DIR := $(ECO_FINAL)
-else
-$(error VARIANT is base or eco, not $(VARIANT))
-endif
+# The routed database is that of the port buffer ECO stage, and the final files stand in final/.
+ROUTED_DB := $(FLOW_BUILD)/eco/eco.odb
 ROUTED_SPEF := $(ROUTED_DB:.odb=.spef)
-VARIANT_SUFFIX := $(if $(filter mce,$(PRODUCT)),$(if $(filter base,$(VARIANT)),-base))
+FINAL_DIR := $(FLOW_BUILD)/final
 # The RTL and bench whose behaviour the layout carries, for the checks that simulate them.
-CHECK_DESIGN := $(if $(filter mce8,$(PRODUCT)),$(DESIGN),$(if $(filter base,$(VARIANT)),design.json,designs/eco.json))
+CHECK_DESIGN := $(DESIGN)
 
 .PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases layout-image layout-image-routed scan-table cts clock-report \
-  clock-report-routed clock-report-signoff route-global route eco metal-eco final gds base-gds
+  clock-report-routed clock-report-signoff route-global route eco final gds
 
 # $(call flow_stage,STAGE,INPUT[,SCRIPT]): run flow/STAGE.tcl, or SCRIPT, with its results in $(FLOW_BUILD)/STAGE
 flow_stage = FLOW_DIR=flow FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_INPUT=$(2) FLOW_NETLIST=$(FLOW_NETLIST) \
@@ -155,14 +135,14 @@ ECO_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl flow/timing_summary.tcl flow/eco.
 $(FLOW_BUILD)/eco/inputs.sha256: FORCE $(FLOW_BUILD)/route/route.odb
 	$(call content_stamp,$(ECO_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/route/route.odb,eco)
 
-$(BASE_ROUTED_DB): $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/route/route.odb
+$(ROUTED_DB): $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/route/route.odb
 	if grep -q 'violation type' $(FLOW_BUILD)/route/drc.rpt; then echo "router violations stand in $(FLOW_BUILD)/route/drc.rpt"; exit 1; fi
 	$(call flow_stage,eco,$(FLOW_BUILD)/route/route.odb)
 	grep '^ECO:' $(FLOW_BUILD)/eco/eco.log
 
-$(BASE_ROUTED_DB:.odb=.spef): $(BASE_ROUTED_DB)
+$(ROUTED_SPEF): $(ROUTED_DB)
 
-eco: $(BASE_ROUTED_DB)
+eco: $(ROUTED_DB)
 	cat $(FLOW_BUILD)/eco/eco.rpt
 
 # FINAL DEF AND GDS
@@ -193,14 +173,8 @@ $(1)/mce.gds: $(1)/gds.sha256 $(1)/mce.def
 $(1)/mce.v: $(1)/mce.def
 endef
 
-ifeq ($(PRODUCT),mce8)
-$(eval $(call final_rules,$(ECO_FINAL),$(BASE_ROUTED_DB)))
-else
-$(eval $(call final_rules,$(BASE_FINAL),$(BASE_ROUTED_DB)))
-$(eval $(call final_rules,$(ECO_FINAL),$(ECO_ROUTED_DB)))
-endif
+$(eval $(call final_rules,$(FINAL_DIR),$(ROUTED_DB)))
 
-BASE_FINAL_DEF := $(BASE_FINAL)/mce.def
 FINAL_DEF := $(FINAL_DIR)/mce.def
 FINAL_GDS := $(FINAL_DIR)/mce.gds
 FINAL_NETLIST := $(FINAL_DIR)/mce.v
@@ -208,8 +182,6 @@ FINAL_NETLIST := $(FINAL_DIR)/mce.v
 final: $(FINAL_DEF)
 
 gds: $(FINAL_GDS)
-
-base-gds: $(BASE_FINAL)/mce.gds
 
 # CLOCK MEASUREMENT
 # Insertion, skew, port registers and lane capture spread of a database, at the
@@ -233,7 +205,7 @@ clock-report-routed:
 
 # Every corner and mode of the routed layout on its extraction. The joined
 # report is the per-lane skew report of the hand-off.
-CLOCK_SIGNOFF := $(FLOW_BUILD)/clocks$(VARIANT_SUFFIX)
+CLOCK_SIGNOFF := $(FLOW_BUILD)/clocks
 
 # $(call clock_measure_mode,CORNER,MODE)
 clock_measure_mode = mkdir -p $(CLOCK_SIGNOFF)/$(2)_$(1) && FLOW_CORNER=$(1) FLOW_PARASITICS=$(ROUTED_SPEF) \

@@ -1,10 +1,7 @@
-# The base is release 1.1's RTL laid out with spare cells; eco is release 1.2,
-# the base with its metal-only ECO (signoff run ... -D variant=base).
-include = ["signoff/mce.limits.toml", "signoff/common.toml", "signoff/$variant.toml"]
-name = "mce-$variant"
-
-[vars]
-variant = "eco"
+# The six-lane block, LANES 6 with 17 macros.
+include = ["signoff/mce.limits.toml", "signoff/common.toml"]
+name = "mce"
+design = "design.json"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
@@ -29,3 +26,8 @@ built = "build/views/mce_pins.csv"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+[files]
+synth = "build/synth/mce.synth.v"
+def = "build/flow/final/mce.def"
+gds = "build/flow/final/mce.gds"

@@ -1,5 +1,4 @@
-# The eight-lane derivative, LANES 8 with 21 macros: a full-mask layout of the
-# six-lane block's latest behaviour, release 1.2's ERROR response included.
+# The eight-lane derivative, LANES 8 with 21 macros.
 include = ["signoff/mce8.limits.toml", "signoff/common.toml"]
 name = "mce8"
 design = "designs/mce8.json"
