@@ -67,7 +67,8 @@ What ``rst_core_n`` alone does:
   enabled for c = 0 to 62, and cells 63 to 70 are disabled with rank 127.
 - Capture, solve and selection stop. Status and error bits clear. The pop
   cadence stops, ``align_valid`` clears, and lane words are dropped. The stored
-  selection scores become invalid.
+  selection scores become invalid. The contents of the capture buffer and of
+  the weight macro are left as they were.
 - The core's configuration copies return to their reset values. Once the core
   is out of reset, the fabric sends its registers again.
 - An AHB access to a core resource while the core is in reset, or one that was
@@ -329,11 +330,13 @@ Further rules of a capture:
 - A muted code is stored as 15 zero bits, so its slot reads 0.
 - Busy is set from the cycle after the start. It falls once both sides have
   written 512 words and the level range is final, and done is then set.
+  Done clears at the next capture start and at a discard, and a solve start
+  does not clear it.
 - The level range reads 0 until an unmuted code is stored. It holds from the
   end of a capture until the next start.
-- A discard ends a capture in progress and clears done and fit. A cadence
-  stop before the end, or a start that arrives after the cadence has stopped,
-  ends the capture without done. Only an error stop sets an error bit.
+- A discard ends a capture in progress. A cadence stop before the end, or a
+  start that arrives after the cadence has stopped, ends the capture without
+  done. Only an error stop sets an error bit.
 - Fit is set at the end if ``align_valid`` was 1 in every cycle from the start
   to the end. A solve start, a discard and the next capture start clear it.
 - While a capture runs it owns the four macros, and pair reads and host
@@ -557,11 +560,12 @@ so a score that software writes through space 2 after a selection counts like
 one that the selector wrote. One flag, cleared by a core reset and set by the
 first selection after it, tells whether the stored scores are valid. The
 selector reads the macro again on every ranking pass rather than keep 71
-scores in flops. It takes 5,528 core cycles when it is not paused: 75 to sum
-the weights, 41 to divide, five to rewrite each of the 71 words, and 64 passes
-of 79 cycles, 63 that place ranks 0 to 62 and one that retires the rest. While
-``CTRL.pause`` is set it stops between passes and its clock gate closes. Its
-done pulse comes after the last shadow entry has been written.
+scores in flops. From its start to its done pulse it takes 5,527 core cycles
+when it is not paused: 75 to sum the weights, 41 to divide, five to rewrite
+each of the 71 words, and 64 passes of 79 cycles, 63 that place ranks 0 to 62
+and one that retires the rest. While ``CTRL.pause`` is set it stops between
+passes and its clock gate closes. Its done pulse comes after the last shadow
+entry has been written.
 
 Registers
 =========
@@ -1776,7 +1780,7 @@ estimates from the solver's schedule, not yet simulated.
      - 0
    * - the selector's magnitude stage split in two
      - selector
-     - none (64 more of the 5,528 selection cycles, outside the update)
+     - none (64 cycles more than the 5,527 of a selection, outside the update)
    * - the reciprocal at two cycles a quotient bit, only if it still misses
        after synthesis at the grade's period
      - solver centre
