@@ -85,6 +85,13 @@ end of the south edge. Code bits run west to east in bit order. Lane 0 pins sit
 in the upper half of the west edge, lane 1 in the lower half, each lane's data
 and valid pins beside its clock pin.
 
+Lane 0 starts writing at the first rising ``fbrx0_valid`` after it sees its
+enable (``CTRL[0]``), and lane 1 likewise with ``fbrx1_valid`` and
+``CTRL[1]``. This holds also after a core reset, when the fabric sends its
+registers again. The feedback receiver must hold valid low for at least three
+lane-clock cycles after the core has taken the enable (``LINK`` reads 0). A
+lane whose valid stays high never starts.
+
 Timing budgets (``func``): codes arrive 0 to 450 ps after the core clock; the
 drive bus must be valid 450 ps after it, since the outside takes 550 ps of the
 cycle (output delay 550 ps); lane data is valid from 900 ps after
@@ -97,7 +104,8 @@ Registers
 Byte addresses on ``haddr[11:0]``. Only 32-bit accesses (``hsize = 2``) are
 accepted; any other size gets an ERROR response. A read or a write of an
 address that is not listed also gets an ERROR response and changes nothing
-(see Unlisted addresses). Bits 1:0 of the address are not decoded.
+(see Unlisted addresses). Bits 1:0 of the address are not decoded. In every
+register, bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +145,7 @@ address that is not listed also gets an ERROR response and changes nothing
      - ``DELTA``
      - RW
      - 0x10000000
-     - [30:0] δ (28 fractional bits); bit 31 reads 0
+     - [30:0] δ (28 fractional bits)
    * - 0x018
      - ``ALIGN``
      - RW
@@ -207,8 +215,8 @@ core in one transfer. Such a write completes with zero wait states and the
 transfer goes on after it, so a second such write waits (``hreadyout`` low)
 until the core has acknowledged the first. Registers marked "core" are read
 through the handshake, and the read waits until the core answers. Writes to
-``BUILD``, ``LINK`` and the core registers are ignored with an OKAY response,
-and ``COMMAND`` reads as 0.
+``BUILD``, ``LINK`` and the core registers are ignored with an OKAY response
+and zero wait states, and ``COMMAND`` reads as 0.
 
 The core takes the bits of one ``COMMAND`` write one at a time, three core
 cycles apart, so that each sees the busy bits that the one before it has set.
@@ -216,6 +224,10 @@ A capture start and a solve start in one write, for example, start the
 capture and refuse the solve. ``STATUS[9]`` is set when a selection ends and
 clears at the next accepted capture start or solve start. ``STATUS[19]`` is
 set by a refused command and cleared by clear errors, like bits 16 to 18.
+
+``STATUS[12]`` is the core's copy of ``CTRL[2]``, and is set also when nothing
+runs. ``UPDATES`` and ``CYCLES`` clear at a solve start and count while the
+solve runs.
 
 ``LINK[1]`` is the core's reset as the register block sees it through its
 synchronizer. It rises within three ``hclk`` cycles of ``rst_core_n`` going
