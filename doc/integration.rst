@@ -65,12 +65,19 @@ the block's pins.
 The lane clocks must be frequency-locked to ``clk_core`` (2 GS/s is a quarter
 of the DAC rate), and only their phase is free. Each lane writes one word into
 its 16-word FIFO every 2 ns and the core pops one every 2 ns. The cadence
-starts once both FIFOs hold 8 words. With the lanes starting four words apart
-the fuller FIFO peaks at 15 words, one short of overflow, and the other keeps
-at least seven between pops (estimates from the specification, section Sizes
-and margins). Any lasting frequency offset drifts the fill until the cadence
-stops with an overflow or underflow error. In practice the ADC and the DAC
-clocks must come from the same synthesizer.
+starts once both FIFOs hold 8 words. The two lanes must start writing within
+four words of each other. At that skew the fuller FIFO peaks at 15 words, one
+short of overflow, and the other keeps at least seven between pops. These
+figures are estimates (specification, section Sizes and margins), and a larger
+start skew can end the cadence with an overflow. Any lasting frequency offset
+drifts the fill until the cadence stops with an overflow or underflow error.
+In practice the ADC and the DAC clocks must come from the same synthesizer.
+
+Each lane starts writing at the first rising valid after it sees its enable,
+and so it does after a core reset, once the fabric has resent its registers.
+The feedback receiver must hold valid low for at least three lane-clock
+cycles after the core has taken the enable (``LINK`` reads 0). A lane whose
+valid stays high never starts.
 
 Codes and drive bits are timed against the ``clk_core`` that the block
 receives. The upstream and downstream logic must use that divided clock, or its
@@ -250,8 +257,10 @@ of the two:
    * - ``rst_core_n``
      - drive bus all zeros, codes and lane words ignored, both remap tables
        back to the identity map, capture, solve and selection, the pop cadence
-       and the alignment, stored scores, core configuration copies
-     - fabric registers, which are sent to the core again after release
+       and the alignment, the valid flag of the stored scores, core
+       configuration copies
+     - fabric registers, which are sent to the core again after release, and
+       the contents of the capture buffer and the weight macro
    * - ``hresetn``
      - fabric registers, a transfer in flight
      - decoding, a running solve or selection with the settings that it
