@@ -40,9 +40,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
 detailed_placement
-tee -variable incremental_log [list global_route -end_incremental -congestion_report_file $results/congestion_incremental.rpt]
-regexp {(\d+) gcell edges exceed} $incremental_log -> overflow
+global_route -end_incremental
 check_placement
+
+# The detailed route stage takes its guides from a route made again on this
+# placement, so the overflow that counts is that of a whole route made here.
+tee -variable final_log [list global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $results/congestion_final.rpt -verbose]
+set overflow 0
+regexp {(\d+) gcell edges exceed} $final_log -> overflow
 estimate_parasitics -global_routing
 
 # REPORTS
