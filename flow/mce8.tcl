@@ -20,3 +20,9 @@ set spare_grid          {12 8}
 # repair, and one M2 gcell edge above lane 1's first macro stayed a track over
 # at global route.
 set place_density       0.60
+# Two M2 and M4 gcell edges at the top of the south band, over the decoder's
+# table read muxes and two spare clusters, stayed a track over at global route
+# with timing-driven placement alone. Routability-driven placement spreads the
+# cells there and leaves no overflow, with 11 ps more setup slack at global
+# route. On the six-lane block it left one edge over and cost 4 ps.
+set place_options       {-routability_driven}

@@ -27,7 +27,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set_placement_padding -masters $padded -left 1 -right 1
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 
 # GUIDES OFF
 # The unit regions have guided the placer. The placer and the legalizer treat
@@ -48,7 +48,7 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
   }
 }
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven {*}$place_options -density $place_density
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

@@ -73,6 +73,7 @@ set top_signal_layer    M7
 
 # PLACEMENT
 set place_density       0.62
+set place_options       {}                   ;# further options of both global placements
 set guide_regions       {lane*_datapath solver_centre selector register_block core_control}  ;# off before the incremental placement
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DLL* DHL*}
 set clock_wire_layer    M5
