@@ -103,6 +103,43 @@ module mce_ahb_master (
     address_taken = 1'b0;
   endtask
 
+  // READ STREAM
+  // Reads of one address with an address phase at every hclk edge, one entry a data phase. The
+  // stream drives the bus itself, so the caller queues no transfer while it runs. A wait state
+  // or an ERROR is a fault and ends the stream early.
+  task automatic read_stream(input logic [11:0] address, input int count, output logic [31:0] values [$]);
+    wait (!pending);
+    values = {};
+    @(posedge hclk);
+    #(drive_delay);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = NONSEQ;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    for (int i = 0; i < count; i++) begin
+      @(posedge hclk);
+      address_time = $realtime;
+      #(drive_delay);
+      if (i == count - 1) begin
+        hsel = 1'b0;
+        htrans = IDLE;
+      end
+      #(sample_delay - drive_delay);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        fail($sformatf("read %0d of a stream at 0x%03h: hreadyout %b, hresp %b", i, address, hreadyout, hresp));
+        hsel = 1'b0;
+        htrans = IDLE;
+        @(posedge hclk);
+        return;
+      end
+      values.push_back(hrdata);
+      transfers++;
+    end
+    @(posedge hclk);
+    end_time = $realtime;
+  endtask
+
   task automatic fail(input string message);
     errors++;
     $display("ERROR %0.1f ns ahb: %s", $realtime, message);

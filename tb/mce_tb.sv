@@ -20,6 +20,10 @@ module mce_tb;
   localparam logic [11:0] ADDR_UPDATES  = 12'h048;
   localparam logic [11:0] ADDR_CYCLES   = 12'h04C;
 
+  // Configuration registers
+  localparam logic [11:0] CONFIGURATION [7] = '{ADDR_CTRL, ADDR_GAIN, ADDR_OFFSET, ADDR_FORGET, ADDR_DELTA, ADDR_ALIGN,
+                                                ADDR_COMMAND};
+
   // First and last word of each gap in the map
   localparam logic [11:0] UNLISTED [7] = '{12'h024, 12'h02C, 12'h03C, 12'h050, 12'h07C, 12'h080, 12'hFFC};
 
@@ -59,6 +63,7 @@ module mce_tb;
 
   localparam longint DECODER_CODES = 24;      // codes between the input register and the drive pins
   localparam real RESET_NS = 16.0;        // minimum reset length of the specification
+  localparam int LINK_READS = 40;         // hclk edges of a LINK read stream across a reset
 
   // CLOCKS AND RESETS
   logic clk_core;
@@ -878,6 +883,99 @@ module mce_tb;
       end
     endtask
 
+    // LINK AROUND A TRANSFER START
+    // The LINK read is pipelined behind the write, with no IDLE between, so that it falls in the
+    // cycle in which the write's transfer starts.
+    task automatic check_link_behind_write(input logic [11:0] address, input string what);
+      logic [31:0] written;
+      logic [31:0] link;
+      logic [31:0] unused;
+      bit write_error;
+      bit read_error;
+      int write_waits;
+      int read_waits;
+
+      // Same value written back
+      written = 32'h0;
+      if (address != ADDR_COMMAND) begin
+        read_register(address, written);
+      end
+      wait_link_idle();
+
+      // Write, then LINK at the next edge
+      ahb.request_pair(1'b1, address, written, 1'b0, ADDR_LINK, '0, unused, write_error, write_waits, link,
+                       read_error, read_waits);
+      if (write_error || write_waits != 0 || read_error || read_waits != 0) begin
+        fail($sformatf("%s: write of 0x%03h then LINK read answered error %0b/%0b after %0d/%0d wait states", what,
+                       address, write_error, read_error, write_waits, read_waits));
+      end else if (link !== 32'h1) begin
+        fail($sformatf("%s: LINK read at the edge after a write of 0x%03h is 0x%08h, expected 0x00000001", what,
+                       address, link));
+      end
+      wait_link_idle();
+    endtask
+
+    // From the first read with LINK[1] low the fabric resends its registers, so LINK[0] reads 1
+    // from that read until the transfer ends.
+    task automatic check_link_across_reset(input bit fabric, input string what);
+      logic [31:0] values [$];
+      int last_in_reset;
+      int first_idle;
+      string trace;
+
+      // LINK at every edge
+      fork
+        ahb.read_stream(ADDR_LINK, LINK_READS, values);
+        begin
+          wait_hclk(3);
+          #(0.3 * hclk_period);
+          if (fabric) begin
+            fabric_reset(RESET_NS);
+          end else begin
+            core_reset(RESET_NS);
+          end
+        end
+      join
+      if (values.size() != LINK_READS) begin
+        return;
+      end
+
+      // Last read in reset, first idle read
+      trace = "";
+      last_in_reset = -1;
+      foreach (values[i]) begin
+        trace = {trace, $sformatf(" %0h", values[i])};
+        if (values[i][1]) begin
+          last_in_reset = i;
+        end
+      end
+      first_idle = -1;
+      for (int i = last_in_reset + 1; i < LINK_READS && first_idle < 0; i++) begin
+        if (values[i] == 0) begin
+          first_idle = i;
+        end
+      end
+
+      // Resend from the fall of LINK[1]
+      if (last_in_reset < 0 || last_in_reset == LINK_READS - 1) begin
+        fail($sformatf("%s: LINK[1] never read 1, or never fell (LINK at each edge:%s)", what, trace));
+      end else if (values[last_in_reset + 1] !== 32'h1) begin
+        fail($sformatf("%s: LINK is 0x%0h in the first read after LINK[1] fell, expected 1 (LINK at each edge:%s)",
+                       what, values[last_in_reset + 1], trace));
+      end else if (first_idle < 0) begin
+        fail($sformatf("%s: the transfer after the reset did not end (LINK at each edge:%s)", what, trace));
+      end else begin
+        for (int i = last_in_reset + 1; i < LINK_READS; i++) begin
+          if (values[i] !== ((i < first_idle) ? 32'h1 : 32'h0)) begin
+            fail($sformatf("%s: LINK at each edge:%s", what, trace));
+            break;
+          end
+        end
+      end
+
+      check_link_behind_write(ADDR_CTRL, {what, ", then a CTRL write"});
+    endtask
+
     // The bench starts its clocks only after every model has set its defaults.
     task automatic start_clocks();
       -> feedback.clocks_go;
@@ -1157,6 +1255,7 @@ module mce_tb;
       expect_equal("STATUS after the first access", value, 0);
 
       sweep_core_reset();
+      check_link_across_reset(1'b0, "LINK across a core reset");
     endtask
 
     // A core reset is placed at every step of a core read, of a table write and of a configuration
@@ -1394,6 +1493,7 @@ module mce_tb;
       expect_equal("ALIGN written after a fabric reset", value, 32'h0003_0A05);
 
       check_release_window();
+      check_link_across_reset(1'b1, "LINK across a fabric reset");
     endtask
 
     // The register block leaves reset at the second hclk edge after hresetn rises. A transfer
@@ -2183,6 +2283,11 @@ module mce_tb;
       end
       wait_link_idle();
 
+      // LINK behind configuration writes
+      foreach (CONFIGURATION[i]) begin
+        check_link_behind_write(CONFIGURATION[i], "LINK behind a configuration write");
+      end
+
       // Indirect spaces: limits, read-only space, auto-increment
       indirect_read(SPACE_SHADOW, 71, word, error);
       if (!error) fail("shadow index 71 answered OKAY");
@@ -2555,8 +2660,8 @@ module mce_tb;
       bench.fail($sformatf("the lane model ran out of ADC groups %0d times", feedback.underruns));
     end
     errors += ahb.errors + drive_check.errors;
-    $display("%s: %0d drive words checked, %0d unmuted, %0d AHB transfers, %0d swaps seen", test_name,
-             drive_check.words_checked, drive_check.words_unmuted, ahb.transfers, drive_check.swaps_seen);
+    $display("%s: %0d drive words checked, %0d unmuted, %0d AHB transfers, %0d swaps seen, ends at %0.0f ns", test_name,
+             drive_check.words_checked, drive_check.words_unmuted, ahb.transfers, drive_check.swaps_seen, $realtime);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
