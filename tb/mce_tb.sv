@@ -64,6 +64,7 @@ module mce_tb;
   localparam longint DECODER_CODES = 24;      // codes between the input register and the drive pins
   localparam real RESET_NS = 16.0;        // minimum reset length of the specification
   localparam int LINK_READS = 40;         // hclk edges of a LINK read stream across a reset
+  localparam int STOPPED_WORDS = 256;     // code words cleared for a capture that a lane disable ends
 
   // CLOCKS AND RESETS
   logic clk_core;
@@ -1889,11 +1890,7 @@ module mce_tb;
 
       check_held_settings();
 
-      // The frozen RTL fails this at some pop phases. Sign-off's capture run leaves it out, and the
-      // project's lane-count check runs it as a listed miss.
-      if ($test$plusargs("levels_after_stop")) begin
-        check_levels_after_stop();
-      end
+      check_levels_after_stop();
 
       // A capture with no unmuted code observes no cell, and the solve clears the weights.
       codes.mute_mode = codes.MUTED;
@@ -1911,35 +1908,60 @@ module mce_tb;
     // LEVELS AFTER A CAPTURE THAT A LANE DISABLE ENDED
     // The code buffer is cleared first, so that the words that the capture stored are known. The
     // codes move to other levels once the capture has ended, and LEVELS must hold through the reads.
+    // Across the disable the level climbs by one every cycle, so that each code word reaches
+    // higher than the one before it: a stored word left out of the range, or a word taken after
+    // the end, moves the highest level whatever the pop phase. The capture stops after about 120
+    // words, so only the first half of the buffer is cleared and read back.
     task automatic check_levels_after_stop();
       logic [31:0] held;
       logic [31:0] value;
       logic [31:0] unused;
+      logic [63:0] words [$];
+      buffer_t stored;
       int level_min;
       int level_max;
       bit error;
       int waits;
 
+      // Clear the first half
       set_index(SPACE_CODES, 0, 1'b1);
       write_register(ADDR_IND_HI, 32'h0);
-      for (int n = 0; n < BUFFER_WORDS; n++) begin
+      for (int n = 0; n < STOPPED_WORDS; n++) begin
         access(1'b1, ADDR_IND_LO, 32'h0, unused, error, waits);
       end
       codes.mute_mode = codes.UNMUTED;
       codes.level_low = 29;
       codes.level_high = 34;
+      // Capture, ended by a lane disable
       command(CMD_CAPTURE);
       #(200.0);
-      stop_lanes();
+      fork
+        stop_lanes();
+        begin
+          wait_hclk(2);
+          for (int level = 35; level < 64; level++) begin
+            #(0.5 * core_period);
+            codes.level_low = level;
+            codes.level_high = level;
+            @(posedge clk_core);
+          end
+        end
+      join
       #(100.0);
       codes.level_low = 58;
       codes.level_high = 63;
       #(100.0);
 
+      // LEVELS against the stored words
       read_register(ADDR_LEVELS, held);
-      words_read = {};
-      read_capture(0, BUFFER_WORDS);
-      capture_levels(buffer_codes, level_min, level_max);
+      read_words(SPACE_CODES, 0, STOPPED_WORDS, words);
+      for (int n = 0; n < BUFFER_WORDS; n++) begin
+        stored[n] = (n < STOPPED_WORDS) ? words[n] : 64'h0;
+      end
+      if (stored[STOPPED_WORDS - 1] != 0) begin
+        fail($sformatf("a capture that a lane disable ended after 200 ns stored code word %0d", STOPPED_WORDS - 1));
+      end
+      capture_levels(stored, level_min, level_max);
       expect_equal("LEVELS of a capture that a lane disable ended", held, {18'b0, 6'(level_max), 2'b0, 6'(level_min)});
       read_register(ADDR_LEVELS, value);
       expect_equal("LEVELS after reading the buffer of a capture that a lane disable ended", value, held);
