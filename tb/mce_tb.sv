@@ -64,6 +64,7 @@ module mce_tb;
   localparam longint DECODER_CODES = 24;      // codes between the input register and the drive pins
   localparam real RESET_NS = 16.0;        // minimum reset length of the specification
   localparam int LINK_READS = 40;         // hclk edges of a LINK read stream across a reset
+  localparam int SELECTOR_STEPS = 4;      // core cycles that each request is stepped across
   localparam int STOPPED_WORDS = 256;     // code words cleared for a capture that a lane disable ends
 
   // CLOCKS AND RESETS
@@ -74,6 +75,7 @@ module mce_tb;
   real  core_period;
   real  hclk_period;
   real  hclk_phase;
+  real  hclk_stretch;   // added once to the next low phase of hclk, then cleared
   event clocks_go;   // after the periods and phases of the run are set
 
   initial begin
@@ -94,6 +96,10 @@ module mce_tb;
       #(hclk_period / 2.0);
       hclk = 1'b0;
       #(hclk_period / 2.0);
+      if (hclk_stretch > 0.0) begin
+        #(hclk_stretch);
+        hclk_stretch = 0.0;
+      end
     end
   end
 
@@ -2573,6 +2579,131 @@ module mce_tb;
       command(CMD_DISCARD);
       wait_swap("swap after a discard");
       check_table(SPACE_ACTIVE, table_held, "swap after a discard");
+
+      check_selector_start();
+    endtask
+
+    // SELECTOR START
+    // The solver's done pulse starts the selector in cycle T, the first in which the solver's
+    // busy is low, but the selector's busy shows only from T + 1. A discard, a capture start and
+    // a weight read are each stepped across T one core cycle at a time, behind the solve of a
+    // muted capture, which always takes as long.
+    task automatic check_selector_start();
+      int lead_first;
+
+      // Muted solve, and its length
+      codes.mute_mode = codes.MUTED;
+      capture(1'b1);
+      for (int n = 0; n < BUFFER_WORDS; n++) begin
+        buffer_codes[n] = '0;
+        buffer_samples[n] = '0;
+      end
+      solve_and_check("solve on a muted capture");
+      if (solve_updates != 0) begin
+        fail($sformatf("a muted capture gave %0d updates", solve_updates));
+      end
+      note($sformatf("solve of a muted capture: CYCLES %0d", solve_cycles));
+
+      // The request crosses by the same path as the solve start, so its lead on the bus is its
+      // lead in the core. The solver's busy rises at least a cycle after the command is taken.
+      lead_first = int'(solve_cycles) + 1;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int lead = lead_first; lead < lead_first + SELECTOR_STEPS; lead++) begin
+          request_at_selector_start(kind, lead);
+        end
+      end
+
+      check_table(SPACE_ACTIVE, solve_shadow, "active table after the selector sweep");
+      wait_swap("swap after the selector sweep");
+      codes.mute_mode = codes.UNMUTED;
+    endtask
+
+    // Kind 0 is a discard, 1 a capture start and 2 a weight read, with its address phase lead
+    // core cycles after the solve start's. Each must be refused or answered with ERROR, and the
+    // held swap must then load what the selection wrote.
+    task automatic request_at_selector_start(input int kind, input int lead);
+      string what;
+      remap_t table_before;
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [63:0] word;
+      realtime solve_edge;
+      realtime request_edge;
+      bit error;
+      int waits;
+
+      case (kind)
+        0: what = $sformatf("discard %0d core cycles after the solve start", lead);
+        1: what = $sformatf("capture start %0d core cycles after the solve start", lead);
+        default: what = $sformatf("weight read %0d core cycles after the solve start", lead);
+      endcase
+
+      // Capture, shadow, held swap
+      capture(1'b1);
+      table_before = solve_shadow;
+      while (!drives_differ(table_before, solve_shadow)) begin
+        exchange_cells(table_before);
+      end
+      clear_errors();
+      drive_check.expect_swap(solve_shadow, 1'b1);
+      command(CMD_SWAP);
+      set_index(SPACE_WEIGHTS, 5, 1'b0);
+
+      // Solve start
+      write_register(ADDR_COMMAND, CMD_SOLVE);
+      solve_edge = ahb.address_time;
+      wait_link_idle();
+
+      // Request at its edge. hclk is a quarter of the core clock, so one of its low phases is
+      // stretched by whole core periods, which keeps the phase at which the core samples it.
+      request_edge = solve_edge + real'(lead) * core_period;
+      hclk_stretch = real'(lead % 4) * core_period;
+      #(request_edge - 1.5 * hclk_period - $realtime);
+      case (kind)
+        0: access(1'b1, ADDR_COMMAND, CMD_DISCARD, value, error, waits);
+        1: access(1'b1, ADDR_COMMAND, CMD_CAPTURE, value, error, waits);
+        default: access(1'b0, ADDR_IND_LO, '0, value, error, waits);
+      endcase
+      if (ahb.address_time < request_edge - 0.01 || ahb.address_time > request_edge + 0.01) begin
+        fail($sformatf("%s: address phase came %0.2f ns after the solve start's", what, ahb.address_time - solve_edge));
+      end
+
+      // Request outcome
+      read_status(status);
+      case (kind)
+        0: begin
+          if (error || !status[ST_REFUSED] || !status[ST_CAPTURED] || !status[ST_HOLD_OFF]) begin
+            fail($sformatf("%s: not refused (error %0b, STATUS 0x%08h)", what, error, status));
+          end
+        end
+        1: begin
+          if (error || !status[ST_REFUSED] || status[ST_CAPTURE]) begin
+            fail($sformatf("%s: not refused (error %0b, STATUS 0x%08h)", what, error, status));
+          end
+        end
+        default: begin
+          if (!error) begin
+            fail($sformatf("%s: answered OKAY with 0x%08h (STATUS 0x%08h)", what, value, status));
+          end
+        end
+      endcase
+
+      // Selection end and swap
+      wait_status(32'h380, 32'h200, 20000.0, {what, ": selection did not finish"}, status);
+      shadow_model = solve_shadow;
+      for (int c = 0; c < CELLS; c++) begin
+        if (table_before[c] != solve_shadow[c]) begin
+          indirect_read(SPACE_ACTIVE, c, word, error);
+          if (error || word[7:0] !== solve_shadow[c]) begin
+            fail($sformatf("%s: active cell %0d is 0x%02h after the swap, the selection wrote 0x%02h (shadow before 0x%02h)",
+                           what, c, word[7:0], solve_shadow[c], table_before[c]));
+          end
+        end
+      end
+      read_status(status);
+      if (status[ST_PENDING] || status[ST_HOLD_OFF]) begin
+        fail($sformatf("%s: swap still held after the selection (STATUS 0x%08h)", what, status));
+      end
     endtask
 
     // TEST: SECOND SOLVE
@@ -2639,6 +2770,7 @@ module mce_tb;
     #(0.01);
     hclk_period = 4.0 * core_period;
     hclk_phase = 1.37 + 0.11 * (seed % 7);
+    hclk_stretch = 0.0;
     feedback.lane_period[0] = 2.0 * core_period;
     feedback.lane_period[1] = 2.0 * core_period;
     feedback.lane_phase[0] = 0.29 + 0.07 * (seed % 5);
