@@ -82,13 +82,10 @@ check-spares:
 # LANE COUNTS AND SEEDS IN THE BENCH
 # Builds the bench three times, about seven minutes each on four threads. Each build also runs every test
 # with the seeds below, which draw other codes, transfers and clock phases than sign-off's runs.
-# The capture run with LEVELS checked after a lane disable fails on the frozen RTL, and is kept
-# under a key of its own in the pending list until the RTL is mended.
 BENCH_SEEDS ?= 2 3 4 5 6 7
 check-lanes:
 	mkdir -p $(CHECKS)
 	python3 scripts/lanes_bench.py --design $(CHECK_DESIGN) --config $(SIGNOFF_CONFIG) --lanes 6 8 9 --seeds $(BENCH_SEEDS) --out $(BUILD)/lanes-bench --threads 4 \
-	  --miss capture_levels_after_stop='+test=capture +levels_after_stop' \
 	  $(CHECK_PENDING) | tee $(CHECKS)/lanes.txt
 
 # BROKEN CASES
