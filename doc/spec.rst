@@ -576,7 +576,7 @@ with zero wait states. Core resources are reached through the handshake, and
 weights and the 8 KB capture buffer are reached indirectly, through an address
 register and a data window, because ``haddr[11:0]`` spans only 4 KB. An access
 to an address that the map does not list gets the two-cycle ERROR response and
-changes nothing (from release 1.2). The register map and the access outcomes
+changes nothing. The register map and the access outcomes
 are in the interface description.
 
 Clock gates, scan, floorplan and power
@@ -740,9 +740,8 @@ centre to about 10,700, against 4,500 and 5,000 planned.
 
 The count at L = 6 is from the RTL with every unit in it. The others were
 taken just before the control units were committed, which moved L = 6 from
-83,357 to 81,513. The eight-lane derivative's own first synthesis, of
-the frozen RTL with release 1.2's change, gave 91,213 cells and 19,428 flops
-(section Eight-lane derivative).
+83,357 to 81,513. The eight-lane derivative's own first synthesis gave
+91,213 cells and 19,428 flops (section Eight-lane derivative).
 
 Capture and lane FIFOs
 ----------------------
@@ -843,8 +842,8 @@ stages fewer than the longest ones,
 which is 100 to 150 ps in LVT against the 80 ps skew limit, so they are padded
 to the decoder branch's latency. The wire values are those of M5 (19.3 ohm/um
 and 0.172 fF/um) rather than the platform's default clock estimate. The tree
-run replaces these estimates with measured figures. From release 1.2 the
-clock nets route on M5 to M7 and leave M4 to the rows' horizontal signals
+run replaces these estimates with measured figures. The clock nets route
+on M5 to M7 and leave M4 to the rows' horizontal signals
 (DR-29).
 
 Floorplan
@@ -1209,8 +1208,7 @@ added at any point of the rows still more than 20 um from every cluster,
 which leaves 5 um for legalization to spread a cluster's cells. Each kind
 of every cluster must be within 25 um of every point of the rows, and the
 spares must be 1 to 2% of the standard-cell area. The spare reach check
-measures both on the DEF. The layout of release 1.2 has the figures in its
-run record.
+measures both on the DEF, and each layout's run record gives the figures.
 
 - The clusters are created after the scan chains are stitched, and legalized
   with their neighbours free to move, which moves them by 2 um at most.
@@ -1251,16 +1249,6 @@ or resized, fill included.
   that the ECO changes, and the sign-off frozen check holds every other one.
 - The ECO stage fails on any router violation and on any slew or load
   violation at a spare pin, at the slow and the fast corner.
-
-The first such change (release 1.2) gives an access to an unlisted address the
-ERROR response. In the register block's address phase, an access of a word
-size to an unlisted address, taken while the data phase is idle, a write or
-the end of an ERROR, and out of reset, now goes to the ERROR phase instead of
-the idle phase. Three registers see it: the data
-phase state (``phase_q[1]``), ``hresp_q`` and ``hreadyout_q``. The patch
-decodes the unlisted words from ``haddr[11:2]``, qualifies them with the
-access, the size, the phase state and the fabric reset, and joins the result
-into the next state of those three registers.
 
 Reset length
 ------------
@@ -1304,10 +1292,8 @@ Eight-lane derivative
 The derivative ``mce8`` is the planned configuration, L = 8 with 21 macros,
 for a transmit chain that wants the shorter update. It is a full-mask layout
 of its own beside the six-lane block, with the same top module, ports, clocks,
-modes, budgets and targets. Its RTL and bench are the six-lane block's latest
-behaviour: the frozen RTL and bench with release 1.2's change (an unlisted
-address gets the ERROR response), and ``LANES`` = 8, so that the configuration
-register reads 8. ``make PRODUCT=mce8`` builds it in a folder of its own, and
+modes, budgets and targets. Its RTL and bench are the six-lane block's, with
+``LANES`` = 8, so that the configuration register reads 8. ``make PRODUCT=mce8`` builds it in a folder of its own, and
 the six-lane block's files are not touched.
 
 Size and update time
@@ -1487,10 +1473,8 @@ L = 6. The first placement, at a target density of 0.62, read -61.9 ps on
 the decoder's input valid flag at the north edge, reached from the core reset
 synchronizer through the reset's buffer tree, which the tree stage's repair
 rebuffered to +23.4 ps. No path of the wider die needed a pipeline stage, so
-the derivative's RTL is frozen as committed in bbeb1f1, and its outline with
-it. The derivative's locked limits now hold that outline as a die-area goal of
-at most 56,772 um2, which sign-off judges; the project's own sign-off
-configuration of the derivative no longer states it.
+the outline was fixed on that synthesis. The derivative's locked limits hold
+it as a die-area goal of at most 56,772 um2, which sign-off judges.
 
 Faster grades
 =============
