@@ -225,8 +225,10 @@ capture and refuse the solve. ``STATUS[9]`` is set when a selection ends and
 clears at the next accepted capture start or solve start. ``STATUS[19]`` is
 set by a refused command and cleared by clear errors, like bits 16 to 18.
 
-``STATUS[12]`` is the core's copy of ``CTRL[2]``, and is set also when nothing
-runs. ``UPDATES`` and ``CYCLES`` clear at a solve start and count while the
+A selection runs from the core cycle in which the solve ends, and
+``STATUS[8]`` is set from that cycle, so ``STATUS[7]`` and ``STATUS[8]`` are
+never both clear between a solve and its selection. ``STATUS[12]`` is the
+core's copy of ``CTRL[2]``, and is set also when nothing runs. ``UPDATES`` and ``CYCLES`` clear at a solve start and count while the
 solve runs.
 
 ``LINK[1]`` is the core's reset as the register block sees it through its
@@ -352,6 +354,18 @@ Changes
    * - release
      - change
      - reason
+   * - 1.5
+     - A command, a weight or capture access or a shadow write that the core
+       takes in the cycle in which a solve ends is refused or gets ERROR, as
+       during the selection, and ``STATUS[8]`` reads 1 in that cycle.
+       ``LEVELS`` holds after a capture that a lane disable or a fabric
+       reset ends. ``LINK[0]`` reads 1 in the cycle in which a transfer
+       starts.
+     - Release 1.4 took such a request as if nothing ran, so a discard
+       could let a swap copy the shadow table while the selector rewrote it.
+       Its ``LEVELS`` could take codes that the capture never stored, and its
+       ``LINK`` read 0 right behind a configuration write and for a cycle
+       after a reset.
    * - 1.2
      - A read or a write of an unlisted address gets an ERROR response and
        changes nothing. Up to release 1.1 such a read returned 0 and such a
