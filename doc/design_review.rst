@@ -19,7 +19,9 @@ capture flops and the idle-power share, and found no fault there. DR-44 to DR-52
 holes that release 1.3 listed and against every mutant that survived either
 product's mutant check. Where no port can show a survivor, the row gives the
 trace instead of a case, since a case that only a probe inside the design
-could fail would not serve the gate-level runs.
+could fail would not serve the gate-level runs. DR-53 and DR-54 are faults of
+the RTL found after release 1.4, each shown on a bench case that the mended
+RTL passes.
 
 Bench runs are named by their ``+test`` argument. The model study is
 ``model/study.py``. A result reads "not yet run" until that test or run has
@@ -550,9 +552,9 @@ been carried out on the design.
        the capture clock gate stays open. The pair registers are sampled by
        the solver only in the cycle after its own read and by the host port
        only after a new read, and during a capture the gate is not held
-       open. After a lane disable ends a capture, the level range differs
-       only in the window of DR-52, where the RTL already breaks the
-       specification. The idle-gate check stands in for it.
+       open. After a lane disable ends a capture, the level range counts
+       only the words that the buffer stored, with the gate open or not
+       (DR-52). The idle-gate check stands in for it.
      - trace; idle-gate check
      - no port sees it
    * - DR-48
@@ -607,15 +609,39 @@ been carried out on the design.
        start). At seed 1 LEVELS read 0x221D after the stop and 0x3F1D after
        reading the buffer, with codes of levels 29 to 34 stored.
      - moderate
-     - Not mended, since the RTL is frozen in this release. The RTL change
-       that it calls for keeps the capture clock gate open while the codes
-       unit's pipeline holds a word, and counts in the level range only the
-       words that the buffer stores. The case stands in the bench behind
-       ``+levels_after_stop`` and runs in the lane-count check as a listed
-       miss.
-     - ``capture`` with ``+levels_after_stop`` at LANES 6, 8 and 9, seeds 1
-       to 7
-     - fails on the RTL; open (record 022)
+     - The codes unit counts in the level range only words written while
+       the capture is busy, which are the words that the buffer stores, and
+       the capture clock gate stays open for the cycle in which the last of
+       them reaches the range.
+     - ``capture``: codes climb a level a cycle across the lane disable, and
+       LEVELS is read after the stop and after reading the buffer
+     - fails on release 1.4's RTL at every seed, passes now (record 023)
+   * - DR-53
+     - The selector starts on the solver's done pulse and shows busy a cycle
+       later, and core control took its decisions from the two busy flags
+       alone. A discard stepped in the cycle in which the solve ends was
+       taken, so the swap that it released copied the shadow table while the
+       selector rewrote it. A capture start in that cycle was taken beside
+       the selection, whose end then cleared the capture's hold-off. A weight
+       read decoded in that cycle got OKAY, and ``STATUS[8:7]`` read idle.
+     - serious
+     - Core control counts the solver's done pulse as a selection running in
+       every decision and in ``STATUS[8]``.
+     - ``swap``: a discard, a capture start and a weight read placed one
+       core cycle apart across the end of a solve of muted codes
+     - fails on release 1.4's RTL at every seed, passes now (record 023)
+   * - DR-54
+     - ``LINK[0]`` read 0 in the cycle in which a transfer starts: behind a
+       configuration write with no IDLE between, and for one cycle after
+       ``LINK[1]`` falls, before the resend after a reset. Software that
+       polls ``LINK`` before it stops the feedback receiver could stop it
+       before a lane disable had left the fabric.
+     - moderate
+     - ``LINK[0]`` also reads 1 in the cycle in which a transfer starts.
+     - ``ahb``: a LINK read at the edge after each configuration write;
+       ``reset_core`` and ``reset_fabric``: LINK read at every edge across
+       the reset
+     - fails on release 1.4's RTL at every seed, passes now (record 023)
 
 Zero-delay simulation cannot make the toggle of DR-20 overtake its in-reset
 flag. The reset runs show that the receivers follow the rule, and the
