@@ -1480,12 +1480,14 @@ Faster grades
 =============
 
 The next grade raises ``clk_core`` from 1.0 GHz. We timed the derivative's
-released routed layout at 1.1 GHz and 1.2 GHz (the RF-DAC at 8.8 and
+routed layout of release 1.3 at 1.1 GHz and 1.2 GHz (the RF-DAC at 8.8 and
 9.6 GS/s) to see which paths a faster clock fails before choosing the grade.
-Nothing in this section changes a product. ``make PRODUCT=mce8 grade-study``
-rebuilds the study in ``build/mce8/grade/`` on the released layout (final DEF
-sha256 beginning ``b43d79b1f6a499eb``) and copies its tables into
-``study/grade/results/``.
+Nothing in this section changes a product, and "released" below means that
+layout. ``make PRODUCT=mce8 grade-study`` at commit ``b117a4c`` rebuilds the
+study in ``build/mce8/grade/`` on it (final DEF sha256 beginning
+``b43d79b1f6a499eb``) and copies its tables into ``study/grade/results/``.
+On a later layout the target stops at that sha256, so that the tables are
+never mixed with another layout's.
 
 Constraints of a grade
 ----------------------
