@@ -12,29 +12,29 @@ SRAM macros, where L is the ``LANES`` value that the block is built with.
 
 These notes say what the chip must provide around the block. The behaviour
 seen at the ports and registers is given in full in the interface description,
-and the reasons in the specification. The figures are those of release 1.2's
-routed layout at ``LANES`` = 6, which every sign-off check passes but the
-mutant bar, so the block is not signed off (section Open items). Release 1.3
-adds the eight-lane derivative, a layout of its own at ``LANES`` = 8 that is
-signed off, and its figures stand in section Eight-lane derivative.
+and the reasons in the specification. The figures are those of release 1.5's
+routed layout at ``LANES`` = 6. The eight-lane derivative, a layout of its own
+at ``LANES`` = 8, has its figures in section Eight-lane derivative. Section
+Open items says which of the two is signed off.
 
-Release 1.2 keeps the outline (311.04 x 155.52 um), the pins and the pin
-order of releases 1.0 and 1.1, and the LEF is byte for byte that of release
-1.1. Seen from the chip it changes this:
+Release 1.5 mends three faults of the RTL, which both products share, and
+lays both out again from it. It keeps each product's outline, pins and pin
+order, and the LEFs are byte for byte those of releases 1.2 and 1.3. Seen
+from the chip it changes this:
 
-- An access to an unlisted register address gets the ERROR response instead
-  of OKAY (interface description, Unlisted addresses and Changes). Software
-  that relied on reading 0 there must not.
-- The layout was built again with spare cells, so every layer of the block
-  differs from release 1.1's. The change itself was then made in metal alone
-  on that base (section Spare cells and the metal-only ECO).
-- The clock trees were built again and route on M5 to M7, so the insertion
-  delays, the port margins and the hold left for flat timing below are new,
-  and the integration SDCs name new reference registers for the port budgets.
+- A command, a weight or capture access or a shadow write that the core
+  takes in the cycle in which a solve ends is refused or gets ERROR, as
+  during the selection. ``LEVELS`` holds after a capture that a lane disable
+  or a fabric reset ends, and ``LINK[0]`` reads 1 in the cycle in which a
+  transfer starts (interface description, Changes).
+- Every layer of both layouts is new, as are the clock trees, so the
+  insertion delays, the port margins and the hold left for flat timing below
+  are new, and the integration SDCs name new reference registers for the
+  port budgets.
 
 The chip must therefore take again the GDS, the netlist, the SPEF, the
 Liberty models, the SDCs, the per-lane skew report and the idle-power
-report. The LEF and the pin order need not be taken again.
+report of each product. The LEF and the pin order need not be taken again.
 
 Clocks
 ======
@@ -215,7 +215,7 @@ column is sign-off's mean clock arrival, from sign-off's own extraction
 The 17 macro clock pins lie between 288.1 and 307.6 ps late at SS, so the
 latest ``clk_core`` sink is a capture code macro
 (``u_capture.u_buffer.g_macro[0].u_code``). The ``clk_core`` sinks include the
-162 spare flops (section Spare cells and the metal-only ECO).
+162 spare flops (section Spare cells).
 
 Sign-off's mean lies within 2.0 ps of the mid mean for every clock at every
 corner, later for ``clk_core`` and earlier for the lane clocks and ``hclk``.
@@ -810,24 +810,17 @@ since at L = 6 the planned 262 x 131 um core became 306.72 x 151.20 um once
 the synthesized netlist was known. Timing, power, IR drop and the scan chains
 were measured at L = 6 only.
 
-Spare cells and the metal-only ECO
-==================================
+Spare cells
+===========
 
 The layout holds 81 clusters of spare gates, 2,349 cells and 1.7% of the
 standard-cell area, so that a logic change can be made in metal alone
-(specification, section Spare cells). Every point of the rows is within 25 um
-of a free spare of each kind. The spare inputs are tied low and their outputs
-are unconnected. The 162 spare flops hang on ``clk_core`` leaf nets with
-their data tied, so they add clock load and a little clock power, and join no
-scan chain. The spares are untestable faults for the chip's test patterns.
-
-Release 1.2 changed the register block's address decode as a metal-only ECO
-on those spares (run record 019). Against the base layout it adds, removes,
-moves and resizes no cell, fill included, so every base layer is unchanged.
-It changes M1 (via landings on the spare pins) to M6 and V1 to V5 on 55 nets,
-and V6 and every layer from M7 up are unchanged. The kit gives no antenna
-rules, so sign-off's antenna check has nothing to judge, and the ECO's longer
-nets were checked only by the flow's own antenna report. The chip's scan patterns must be made again for the changed logic.
+(specification, sections Spare cells and Metal-only changes). Every point of
+the rows is within 25 um of a free spare of each kind. The spare inputs are
+tied low and their outputs are unconnected. The 162 spare flops hang on
+``clk_core`` leaf nets with their data tied, so they add clock load and a
+little clock power, and join no scan chain. The spares are untestable faults
+for the chip's test patterns.
 
 Hand-off views
 ==============
