@@ -47,3 +47,12 @@ place,94917c0,8,112226,16200.5,-138.8,-3005.8,30.0,0,,"grade study at clk_core 1
 place,94917c0,8,113478,16293.8,-141.4,-10523.1,30.0,0,,"grade study at clk_core 1.2 GHz: flow's placed report, 580 failing; sizing and SLVT leave -32.3 ps on 472, full setup repair +23.0 ps at 19.3% SLVT, ideal clocks (record 022)"
 signoff,4dd487e,6,96431,14583.5,22.2,,13.9,,0,"release 1.4, make signoff on a clean clone with the new bench: SIGNOFF OPEN, 29 passed, mutants 25 of 30 open; layout byte for byte that of record 020 (record 022)"
 signoff,4dd487e,8,107945,16277.1,20.7,,12.8,,0,"release 1.4, make signoff PRODUCT=mce8 on a clean clone with the new bench: SIGNOFF PASS, 29 passed, mutants 26 of 30; layout byte for byte that of record 021 (record 022)"
+route_global,0aff27e,6,,,,,,1,,"mended RTL, first layout: one M4 edge a track over at the first global route, and the stage carried that count past the repair, whose incremental route prints no overflow line (record 023)"
+route_global,0aff27e,8,,,,,,1,,"derivative, mended RTL: one M2 edge a track over at the first global route, carried past the repair as above (record 023)"
+route_global,ccdf325,6,102759,14733.6,13.5,0.0,17.5,0,,"overflow judged on a whole route made again after the repair: no edge over (record 023)"
+route,ccdf325,6,102773,14735.0,17.3,0.0,16.0,0,0,"detailed route with 0 violations; port buffer ECO stage adds 16 slew repair cells, no port buffer (record 023)"
+route_global,ccdf325,8,,,,,,2,,"derivative: an M2 and an M4 edge a track over at the top of the south band, over the decoder's table read muxes and two spare clusters (record 023)"
+route_global,ccdf325,8,,,,,,2,,"trial on the derivative: the wide mux padding set again before every legalization; two edges over, not kept (record 023)"
+route_global,ccdf325,6,,,10.2,0.0,16.9,1,,"trial on the six-lane block: routability-driven placement; one edge over and 3.3 ps less, not kept (record 023)"
+route_global,16a16ec,8,116658,16535.7,20.8,0.0,18.6,0,,"derivative, routability-driven placement: no edge over (record 023)"
+route,16a16ec,8,116670,16537.0,24.6,0.0,9.9,0,0,"derivative: detailed route with 0 violations; port buffer ECO stage adds 14 slew repair cells, no port buffer (record 023)"
