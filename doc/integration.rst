@@ -99,10 +99,11 @@ timing).
 
 The figures come from the clock report on the routed layout with the flow
 extraction (``make clock-report-signoff``, one session a corner and mode), as
-the release run of record 020 wrote it into ``views/mce_clock_report.rpt``.
+the release sign-off run of commit 918178b, record 023, wrote it into
+``views/mce_clock_report.rpt``.
 ``func`` and ``shift`` gave identical arrivals at every corner. The last
 column is sign-off's mean clock arrival, from sign-off's own extraction
-(release sign-off run of commit 61ee46e, record 020).
+(the release sign-off run of commit 918178b, record 023).
 
 .. list-table::
    :header-rows: 1
@@ -117,108 +118,110 @@ column is sign-off's mean clock arrival, from sign-off's own extraction
      - sign-off mean (ps)
    * - ``clk_core``
      - SS
-     - 16,669
-     - 273.4
-     - 288.3
-     - 307.6
-     - 264.1
-     - 266.0
+     - 16,673
+     - 281.3
+     - 302.2
+     - 320.5
+     - 276.9
+     - 279.1
    * - ``clk_core``
      - TT
-     - 16,669
-     - 202.8
-     - 214.6
-     - 232.5
-     - 197.4
-     - 199.4
+     - 16,673
+     - 205.5
+     - 224.7
+     - 243.8
+     - 206.7
+     - 209.0
    * - ``clk_core``
      - FF
-     - 16,669
-     - 161.6
-     - 174.0
-     - 191.5
-     - 160.7
-     - 162.7
+     - 16,673
+     - 163.1
+     - 181.3
+     - 201.6
+     - 167.4
+     - 169.7
    * - ``fbrx_clk0``
      - SS
      - 452
-     - 91.6
-     - 93.3
-     - 94.6
-     - 84.9
-     - 84.7
+     - 88.6
+     - 90.6
+     - 91.8
+     - 81.6
+     - 81.1
    * - ``fbrx_clk0``
      - TT
      - 452
-     - 66.2
-     - 67.4
-     - 68.4
-     - 61.7
-     - 61.6
+     - 64.5
+     - 66.0
+     - 67.3
+     - 59.8
+     - 59.5
    * - ``fbrx_clk0``
      - FF
      - 452
-     - 51.6
-     - 53.0
-     - 54.0
-     - 48.7
-     - 48.7
+     - 51.2
+     - 52.4
+     - 53.9
+     - 47.8
+     - 47.6
    * - ``fbrx_clk1``
      - SS
      - 452
-     - 93.6
-     - 95.1
-     - 96.3
-     - 86.5
-     - 86.3
+     - 94.0
+     - 95.5
+     - 96.6
+     - 86.4
+     - 86.8
    * - ``fbrx_clk1``
      - TT
      - 452
      - 67.2
-     - 68.7
-     - 70.1
+     - 69.1
+     - 70.2
      - 62.8
-     - 62.7
+     - 63.1
    * - ``fbrx_clk1``
      - FF
      - 452
-     - 52.5
-     - 54.0
-     - 55.7
-     - 49.6
-     - 49.5
+     - 52.9
+     - 55.0
+     - 56.3
+     - 50.2
+     - 50.4
    * - ``hclk``
      - SS
      - 408
-     - 145.7
-     - 147.5
-     - 149.5
-     - 133.9
-     - 133.0
+     - 146.2
+     - 147.9
+     - 149.0
+     - 134.3
+     - 133.8
    * - ``hclk``
      - TT
      - 408
-     - 103.6
-     - 105.6
-     - 107.6
-     - 96.5
-     - 96.1
+     - 104.1
+     - 105.8
+     - 107.2
+     - 96.7
+     - 96.4
    * - ``hclk``
      - FF
      - 408
-     - 80.7
-     - 83.0
-     - 84.5
+     - 81.4
+     - 83.2
+     - 84.9
+     - 76.3
      - 76.1
-     - 75.7
 
-The 17 macro clock pins lie between 288.1 and 307.6 ps late at SS, so the
-latest ``clk_core`` sink is a capture code macro
-(``u_capture.u_buffer.g_macro[0].u_code``). The ``clk_core`` sinks include the
-162 spare flops (section Spare cells).
+The 17 macro clock pins lie between 290.7 and 317.8 ps late at SS, and the
+latest of them is a capture code macro
+(``u_capture.u_buffer.g_macro[0].u_code``). The latest ``clk_core`` sinks are
+spare flops, at 320.5 ps (``spare_c01r6_dffhqnx1_1``). The ``clk_core`` sinks
+include the 166 spare flops (section Spare cells).
 
-Sign-off's mean lies within 2.0 ps of the mid mean for every clock at every
-corner, later for ``clk_core`` and earlier for the lane clocks and ``hclk``.
+Sign-off's mean lies within 2.3 ps of the mid mean for every clock at every
+corner, later for ``clk_core`` and ``fbrx_clk1`` and earlier for
+``fbrx_clk0`` and ``hclk``.
 The two extractions differ. The Liberty models and the written SDCs are built
 on the flow extraction, as the clock report is.
 
@@ -367,8 +370,9 @@ In ``func`` the code, AHB and scan budgets count from the mean arrival of
 the block's clock at its registers, which the Liberty view gives as the clock
 pin's insertion delay. The chip balances its tree to that figure (section
 Insertion delay). Port registers lie within 5% of the clock period of the
-mean, and the clock report finds them at most 6.7 ps from it on
-``clk_core`` and 3.8 ps on ``hclk`` at SS. The lane budget counts from the
+mean, and the clock report finds them at most 9.7 ps from it on
+``clk_core`` (``u_decoder.g_segment[1].u_segment.drive[25]``) and 1.9 ps on
+``hclk`` (``u_regs.held_delta_q[1]``) at SS. The lane budget counts from the
 forwarded clock at the block's pin instead, because the clock travels with the
 data. The chip must therefore route each lane's data, valid and clock as a
 matched group up to the pins. In ``shift`` every budget counts from the mean
@@ -381,7 +385,8 @@ The tables give the worst setup and hold slack, in ps, of the paths from each
 input group and to each output group against the budgets above, with the
 block's derates and uncertainty. They come from the clock report on the routed
 layout with the flow extraction, which times the port groups in the same
-session as the clocks. A group shows no timed path where that is intended:
+session as the clocks (the release sign-off run of commit 918178b, record
+023). A group shows no timed path where that is intended:
 ``scan_en`` and ``test_mode`` are held by case analysis, the two resets have
 a 1 ns maximum delay but no hold relation, and in ``func`` every ``scan_out``
 is gated low by ``scan_en``. The report fails on any other group without a
@@ -402,44 +407,44 @@ Mode ``func``:
      - FF hold
    * - codes (``code_data``, ``code_valid``)
      - 113
-     - 110.6
-     - 76.0
-     - 217.2
-     - 49.6
-     - 283.3
-     - 26.5
+     - 94.2
+     - 66.4
+     - 214.8
+     - 36.5
+     - 279.9
+     - 21.7
    * - lane 0 (``fbrx0_data``, ``fbrx0_valid``)
      - 25
-     - 971.4
-     - 295.0
-     - 1,004.4
-     - 286.7
-     - 1,017.3
-     - 280.1
+     - 967.6
+     - 298.8
+     - 1,002.0
+     - 289.8
+     - 1,016.9
+     - 282.3
    * - lane 1 (``fbrx1_data``, ``fbrx1_valid``)
      - 25
-     - 971.7
-     - 294.5
-     - 1,004.3
-     - 287.4
-     - 1,018.1
-     - 281.7
+     - 973.5
+     - 293.6
+     - 1,006.6
+     - 285.6
+     - 1,019.8
+     - 278.2
    * - AHB-Lite inputs
      - 52
-     - 1,197.6
-     - 54.1
-     - 1,553.1
-     - 30.7
-     - 1,753.4
-     - 19.2
+     - 1,175.7
+     - 53.2
+     - 1,552.9
+     - 32.6
+     - 1,759.8
+     - 18.6
    * - ``scan_in``
      - 24
-     - 385.0
-     - 60.1
-     - 498.5
-     - 40.4
-     - 569.1
-     - 22.3
+     - 379.0
+     - 64.8
+     - 497.5
+     - 37.5
+     - 558.4
+     - 21.1
    * - ``scan_en``, ``test_mode``
      - 2
      - no timed path
@@ -450,28 +455,28 @@ Mode ``func``:
      - no timed path
    * - ``rst_core_n``, ``hresetn``
      - 2
-     - 718.4
+     - 790.0
      - no timed path
-     - 812.5
+     - 856.2
      - no timed path
-     - 864.1
+     - 892.6
      - no timed path
    * - ``drive_data``
      - 632
-     - 173.4
-     - 92.0
-     - 259.8
-     - 51.4
-     - 300.1
-     - 36.0
+     - 163.0
+     - 85.4
+     - 246.8
+     - 52.8
+     - 296.3
+     - 33.9
    * - AHB-Lite outputs
      - 34
-     - 2,019.7
-     - 139.5
-     - 2,108.8
-     - 89.8
-     - 2,158.8
-     - 61.0
+     - 2,013.1
+     - 136.8
+     - 2,106.0
+     - 87.6
+     - 2,158.5
+     - 59.2
    * - ``scan_out``
      - 24
      - no timed path
@@ -496,44 +501,44 @@ Mode ``shift``:
      - FF hold
    * - codes (``code_data``, ``code_valid``)
      - 113
-     - 7,290.6
-     - 76.0
-     - 7,397.2
-     - 49.6
-     - 7,463.3
-     - 26.5
+     - 7,274.2
+     - 66.4
+     - 7,394.8
+     - 36.5
+     - 7,459.9
+     - 21.7
    * - lane 0 (``fbrx0_data``, ``fbrx0_valid``)
      - 25
-     - 7,538.4
-     - 71.4
-     - 7,597.3
-     - 42.5
-     - 7,624.6
-     - 24.2
+     - 7,535.9
+     - 72.4
+     - 7,594.9
+     - 44.4
+     - 7,623.2
+     - 26.6
    * - lane 1 (``fbrx1_data``, ``fbrx1_valid``)
      - 25
-     - 7,537.3
-     - 71.9
-     - 7,596.3
-     - 43.8
-     - 7,624.9
-     - 26.3
+     - 7,538.7
+     - 70.5
+     - 7,597.3
+     - 42.3
+     - 7,624.5
+     - 24.0
    * - AHB-Lite inputs
      - 52
-     - 6,617.6
-     - 54.1
-     - 6,973.1
-     - 30.7
-     - 7,173.4
-     - 19.7
+     - 6,595.7
+     - 53.4
+     - 6,972.9
+     - 32.8
+     - 7,179.8
+     - 18.7
    * - ``scan_in``
      - 24
-     - 7,315.0
-     - 60.1
-     - 7,428.5
-     - 40.4
-     - 7,499.1
-     - 22.3
+     - 7,309.0
+     - 64.8
+     - 7,427.5
+     - 37.5
+     - 7,488.4
+     - 21.1
    * - ``scan_en``, ``test_mode``
      - 2
      - no timed path
@@ -544,43 +549,43 @@ Mode ``shift``:
      - no timed path
    * - ``rst_core_n``, ``hresetn``
      - 2
-     - 718.4
+     - 790.0
      - no timed path
-     - 812.5
+     - 856.2
      - no timed path
-     - 864.1
+     - 892.6
      - no timed path
    * - ``drive_data``
      - 632
-     - 7,453.4
-     - 92.0
-     - 7,539.8
-     - 51.4
-     - 7,580.1
-     - 36.0
+     - 7,443.0
+     - 85.4
+     - 7,526.8
+     - 52.8
+     - 7,576.3
+     - 33.9
    * - AHB-Lite outputs
      - 34
-     - 7,439.7
-     - 139.5
-     - 7,528.8
-     - 89.8
-     - 7,578.8
-     - 61.0
+     - 7,433.1
+     - 136.8
+     - 7,526.0
+     - 87.6
+     - 7,578.5
+     - 59.2
    * - ``scan_out``
      - 24
-     - 7,119.8
-     - 204.4
-     - 7,300.8
-     - 117.0
-     - 7,389.9
-     - 92.3
+     - 7,085.4
+     - 184.7
+     - 7,285.0
+     - 126.4
+     - 7,384.9
+     - 90.8
 
 The tightest setup margin is on ``code_valid`` into the enable of the decoder's
-datapath clock gate (110.6 ps at SS), and the tightest on the drive bus is
-``drive_data[16]`` (173.4 ps at SS). The smallest hold margins are at FF: the
-AHB-Lite inputs 19.2 ps in ``func`` and 19.7 ps in ``shift``, ``scan_in``
-22.3 ps, the codes 26.5 ps and ``drive_data`` 36.0 ps in both modes, and the
-lane inputs 24.2 ps in ``shift``, whose budget counts from the lane clock's
+datapath clock gate (94.2 ps at SS), and the tightest on the drive bus is
+``drive_data[490]`` (163.0 ps at SS). The smallest hold margins are at FF: the
+AHB-Lite inputs 18.6 ps in ``func`` and 18.7 ps in ``shift``, ``scan_in``
+21.1 ps, the codes 21.7 ps and ``drive_data`` 33.9 ps in both modes, and the
+lane inputs 24.0 ps in ``shift``, whose budget counts from the lane clock's
 mean arrival rather than its pin.
 
 Hold left for flat chip timing
@@ -588,8 +593,8 @@ Hold left for flat chip timing
 
 Block-internal hold has been seen 4 to 6 ps worse when a block is timed flat in
 the chip than when it is timed alone with this kit. That was not measured on
-this block. The block's worst internal hold is 13.9 ps at FF, the same in
-``func`` and ``shift`` (release sign-off run of commit 61ee46e, record 020).
+this block. The block's worst internal hold is 14.1 ps at FF, the same in
+``func`` and ``shift`` (the release sign-off run of commit 918178b, record 023).
 The worst hold path of each clock at FF is:
 
 .. list-table::
@@ -599,24 +604,27 @@ The worst hold path of each clock at FF is:
      - clock
      - startpoint
      - endpoint
-   * - 13.9
+   * - 14.1
      - ``clk_core``
-     - ``u_decoder.g_segment[0].u_segment.redecode_x[2]``
-     - ``u_decoder.g_segment[0].u_segment.active_entry[54]``
-   * - 18.4
+     - ``u_solver.g_lane[1].u_lane.wdata_q[29]``
+     - ``u_solver.g_lane[1].u_lane.u_bank_a.u_ram``
+   * - 18.5
      - ``hclk``
-     - ``u_regs.held_gain_q[12]``
-     - ``u_regs.held_align_position_q[2]``
-   * - 20.0
-     - ``fbrx_clk0``
-     - ``u_lane0.u_fifo.storage[374]``
-     - ``u_lane0.u_fifo.storage[352]``
-   * - 20.1
+     - ``u_regs.gain_q[7]``
+     - ``u_regs.held_offset_q[6]``
+   * - 19.1
      - ``fbrx_clk1``
-     - ``u_lane1.capture_word[12]``
-     - ``u_lane1.capture_word[13]``
+     - ``u_lane1.capture_word[17]``
+     - ``u_lane1.capture_word[24]``
+   * - 20.4
+     - ``fbrx_clk0``
+     - ``u_lane0.u_fifo.storage[41]``
+     - ``u_lane0.u_fifo.storage[8]``
 
-Flat chip timing therefore leaves 7.9 to 9.9 ps of hold margin inside the
+The ``clk_core`` path ends at the data pin ``wd_in[29]`` of a solver lane
+macro, so its slack rests on the fakeram views and is an estimate (section
+Timing models).
+Flat chip timing therefore leaves 8.1 to 10.1 ps of hold margin inside the
 block. The port hold margins above are larger, and the chip's own paths to
 and from the ports replace the budgets that they are measured against.
 
@@ -723,29 +731,30 @@ block's and must fit in the chip's share of its total budget.
      - average drop
      - worst point
    * - ``VDD``
-     - 9.64 mV, 1.38%
-     - 2.82 mV
+     - 9.66 mV, 1.38%
+     - 2.70 mV
      - supply pin of the weight macro (``u_solver.u_weights``) at x = 167.0,
        y = 49.7 um, in the central channel at the level of the lower row
    * - ``VSS``
-     - 9.67 mV, 1.38%
-     - 2.57 mV
+     - 9.71 mV, 1.39%
+     - 2.51 mV
      - supply pin of the weight macro at x = 167.0, y = 49.3 um
 
-These are from the release sign-off run of commit 61ee46e, record 020. Among
-the standard cells the worst drop is 6.8 mV on ``VDD`` and 8.9 mV on ``VSS``,
-both at x = 194.6, y = 152.6 um, the code input port buffers under the north
-edge.
+These are from the release sign-off run of commit 918178b, record 023. Among
+the standard cells the worst drop is 7.1 mV on ``VDD`` and 9.1 mV on ``VSS``,
+both at the code input port buffers under the north edge (x = 194.6 um, and
+y = 152.6 um on ``VDD`` and 152.8 um on ``VSS``).
 
 The IR run takes each instance's power from sign-off's power analysis of the
-bench's ``workload`` run on the final netlist (``func`` at TT): 137.1 mW in
-all, 96.0 mW of it in the 17 macros and 41.1 mW in the standard cells. The macro power rests on the fakeram views, which are
+bench's ``workload`` run on the final netlist (``func`` at TT): 136.9 mW in
+all, 96.1 mW of it in the 17 macros and 40.8 mW in the standard cells. The macro power rests on the fakeram views, which are
 typical-only, so both worst points and most of the current are estimates.
 Power and IR drop were analysed at ``LANES`` = 6 only.
 
 The project's idle-power check measures the idle standard-cell power on the
-bench's ``idle`` run at 2.91 mW, 6.9% of the 42.40 mW under full load, from
-three 20 us slices of the solve (record 020). The spare flops on the
+bench's ``idle`` run at 2.82 mW, 6.7% of the 42.20 mW under full load, from
+three 20 us slices of the solve (the release sign-off run of commit 918178b,
+record 023). The spare flops on the
 ``clk_core`` leaves are part of both figures.
 
 Lane count
@@ -770,7 +779,7 @@ every view must be built again. The ports stay the same.
    * - 6
      - 17
      - 11,597.0
-     - 81,314
+     - 81,608
      - 526 (693)
      - 1.08
    * - 7
@@ -813,11 +822,11 @@ were measured at L = 6 only.
 Spare cells
 ===========
 
-The layout holds 81 clusters of spare gates, 2,349 cells and 1.7% of the
+The layout holds 83 clusters of spare gates, 2,407 cells and 1.7% of the
 standard-cell area, so that a logic change can be made in metal alone
 (specification, sections Spare cells and Metal-only changes). Every point of
 the rows is within 25 um of a free spare of each kind. The spare inputs are
-tied low and their outputs are unconnected. The 162 spare flops hang on
+tied low and their outputs are unconnected. The 166 spare flops hang on
 ``clk_core`` leaf nets with their data tied, so they add clock load and a
 little clock power, and join no scan chain. The spares are untestable faults
 for the chip's test patterns.
@@ -1020,7 +1029,7 @@ What differs from the six-lane block
 - 24 scan chains on the same ports, of at most 862 flops, and 100 spare
   clusters (2,900 cells).
 - Workload power at TT is 164.6 mW, of which 117.8 mW is the macros'
-  (estimate), against 137.1 and 96.0 mW.
+  (estimate), against 136.9 and 96.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1189,8 +1198,8 @@ Open items
 ==========
 
 Sign-off gives SIGNOFF OPEN on the six-lane layout: every check passes but
-the mutant bar, so the six-lane block is not signed off (release 1.4's run on
-a clean clone of commit 4dd487e, record 022, as at release 1.2, record 020).
+the mutant bar, so the six-lane block is not signed off (the release sign-off
+run of commit 918178b, record 023).
 The eight-lane derivative's run of the same commit gives SIGNOFF PASS, and
 the items below that are not about the six-lane block's mutants or ECO hold
 for it too. These items stay open:
@@ -1210,7 +1219,7 @@ for it too. These items stay open:
   RTL change is listed for the next RTL release.
 - The fakeram macros have typical-only views, one for every corner. Every
   figure that touches them is an estimate: the macro setup and hold paths,
-  the 96.0 mW of macro power, and the IR drop, whose worst points are macro
+  the 96.1 mW of macro power, and the IR drop, whose worst points are macro
   supply pins.
 - The idle-power check samples three 20 us slices in the first 240 us of the
   1.09 ms solve. Slices at 237, 600 and 964 us, run by hand outside the check,
