@@ -1012,8 +1012,8 @@ same top module ``mce``, the same ports, port names, clocks, modes and
 budgets, and release 1.2's behaviour (an unlisted address gets the ERROR
 response). ``BUILD[3:0]`` reads 8 and an update takes 418 cycles against 526
 at L = 6. It is a layout of its own, so none of the six-lane block's views
-serve it. The figures below are those of its release run (record 021), which
-gave SIGNOFF PASS.
+serve it. The figures below are those of the release sign-off run of commit
+918178b, record 023, which gave SIGNOFF PASS.
 
 What differs from the six-lane block
 ------------------------------------
@@ -1028,7 +1028,7 @@ What differs from the six-lane block
   the IR points below are the derivative's own.
 - 24 scan chains on the same ports, of at most 862 flops, and 100 spare
   clusters (2,900 cells).
-- Workload power at TT is 164.6 mW, of which 117.8 mW is the macros'
+- Workload power at TT is 164.7 mW, of which 117.8 mW is the macros'
   (estimate), against 136.9 and 96.1 mW.
 
 .. list-table::
@@ -1097,55 +1097,56 @@ mean clock arrival on its own extraction.
    * - ``clk_core``
      - SS
      - 18,337
-     - 273.3
-     - 287.1
-     - 302.4
-     - 262.7
-     - 264.1
+     - 277.4
+     - 296.6
+     - 312.2
+     - 271.5
+     - 272.8
    * - ``clk_core``
      - TT
      - 18,337
-     - 204.5
-     - 214.5
-     - 224.7
-     - 197.2
-     - 198.8
+     - 204.4
+     - 220.9
+     - 230.7
+     - 203.1
+     - 204.6
    * - ``clk_core``
      - FF
      - 18,337
-     - 165.1
-     - 174.1
-     - 185.4
-     - 160.7
-     - 162.4
+     - 162.8
+     - 178.7
+     - 189.9
+     - 164.9
+     - 166.6
    * - ``fbrx_clk0``
      - SS
      - 452
-     - 93.8
-     - 95.8
-     - 97.7
-     - 86.6
-     - 86.2
+     - 103.5
+     - 105.0
+     - 106.1
+     - 96.1
+     - 95.7
    * - ``fbrx_clk1``
      - SS
      - 452
-     - 93.3
-     - 94.9
-     - 95.9
-     - 85.8
-     - 85.5
+     - 106.3
+     - 107.5
+     - 109.0
+     - 98.4
+     - 97.9
    * - ``hclk``
      - SS
      - 408
-     - 141.1
-     - 150.1
-     - 151.9
-     - 136.4
-     - 136.0
+     - 149.0
+     - 151.4
+     - 153.3
+     - 137.7
+     - 137.2
 
-The 21 macro clock pins lie between 285.0 and 297.2 ps late at SS. The
-latest ``clk_core`` sink is a register of lane 1, and the skew at SS is
-29.1 ps (sign-off 23.1 ps). The lane trees' capture spread is at most 3.1 ps.
+The 21 macro clock pins lie between 291.7 and 303.8 ps late at SS. The
+latest ``clk_core`` sinks at SS are spare flops, at 312.2 ps
+(``spare_c00r7_dffhqnx1_1``), and the skew at SS is 34.8 ps (sign-off
+29.9 ps). The lane trees' capture spread is at most 3.6 ps.
 
 Port margins
 ------------
@@ -1161,38 +1162,40 @@ constraints' budgets, from the same report:
      - hold at SS (ps)
      - hold at FF (ps)
    * - codes
-     - 146.0
-     - 72.3
-     - 28.0
+     - 125.4
+     - 68.4
+     - 28.3
    * - feedback lanes 0 and 1
-     - 973.3
-     - 292.9
-     - 278.0
+     - 981.3
+     - 282.3
+     - 273.4
    * - AHB-Lite inputs
-     - 1,039.5
-     - 55.7
-     - 19.8
+     - 1,295.7
+     - 58.7
+     - 21.2
    * - drive bus
-     - 184.8
-     - 88.6
-     - 30.6
+     - 121.7
+     - 97.3
+     - 39.5
    * - AHB-Lite outputs
-     - 1,963.4
-     - 138.5
-     - 60.7
+     - 1,955.1
+     - 140.7
+     - 61.3
 
 Hold left for flat chip timing and IR drop
 ------------------------------------------
 
-The worst hold slack inside the derivative is 12.8 ps at FF, in both modes
-(``u_capture.u_codes.level_min[3]`` to ``u_solver.u_fetch.found_code[0]``),
-which leaves 7 to 9 ps after the 4 to 6 ps that flat timing may take, as
+The worst hold slack inside the derivative is 12.7 ps at FF, in both modes
+(``u_capture.busy`` to ``u_solver.g_lane[1].u_lane.u_multiplier.product[20]``),
+which leaves 6.7 to 8.7 ps after the 4 to 6 ps that flat timing may take, as
 under Hold left for flat chip timing.
 
-Static IR drop, with 62 mW of macro power counted (20 x 3 mW and 2 mW), is
-1.46% on VDD and 1.26% on VSS, both at the weight macro's supply pins
-(207.1, 49.7 um), against 2.5% per rail. The grid, straps and supply pins
-are those of the six-lane block on the same pitches.
+Static IR drop, with the 117.8 mW of macro power from sign-off's power
+analysis counted (5.6 to 5.8 mW for each of 20 macros and 4.9 mW for the
+weight macro), is 1.46% on VDD and 1.26% on VSS, both at the weight macro's
+supply pins (x = 207.1 um, y = 49.7 um on VDD and 49.3 um on VSS), against
+2.5% per rail. The grid, straps and supply pins are those of the six-lane
+block on the same pitches.
 
 Open items
 ==========
