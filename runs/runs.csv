@@ -56,3 +56,5 @@ route_global,ccdf325,8,,,,,,2,,"trial on the derivative: the wide mux padding se
 route_global,ccdf325,6,,,10.2,0.0,16.9,1,,"trial on the six-lane block: routability-driven placement; one edge over and 3.3 ps less, not kept (record 023)"
 route_global,16a16ec,8,116658,16535.7,20.8,0.0,18.6,0,,"derivative, routability-driven placement: no edge over (record 023)"
 route,16a16ec,8,116670,16537.0,24.6,0.0,9.9,0,0,"derivative: detailed route with 0 violations; port buffer ECO stage adds 14 slew repair cells, no port buffer (record 023)"
+signoff,918178b,6,96111,14540.8,24.4,,14.1,,0,"release 1.5, make signoff on a clean clone: SIGNOFF OPEN, 28 passed, mutants 25 of 30 open with the survivors of every run since record 011 (record 023)"
+signoff,918178b,8,108809,16307.8,32.3,,12.7,,0,"release 1.5, make signoff PRODUCT=mce8 on a clean clone: SIGNOFF PASS, 29 passed, mutants 26 of 30 (record 023)"
