@@ -294,7 +294,7 @@ description, section Registers. Seen from the bus:
   takes about ten ``hclk`` cycles. This is an estimate, and the count depends
   on the phase between the clocks.
 - ERROR comes as the usual two-cycle response. It is given for any size other
-  than a word, an address that the map does not list (from release 1.2), an
+  than a word, an address that the map does not list, an
   index beyond its space, a core access while the core is in reset or when its
   reset begins, buffer or weight accesses while a capture, solve or selection
   runs, and a shadow-table write while the selector runs.
@@ -1009,8 +1009,7 @@ Eight-lane derivative (mce8)
 
 The derivative is the block built with ``LANES`` = 8: 21 SRAM macros, the
 same top module ``mce``, the same ports, port names, clocks, modes and
-budgets, and release 1.2's behaviour (an unlisted address gets the ERROR
-response). ``BUILD[3:0]`` reads 8 and an update takes 418 cycles against 526
+budgets, and the same RTL. ``BUILD[3:0]`` reads 8 and an update takes 418 cycles against 526
 at L = 6. It is a layout of its own, so none of the six-lane block's views
 serve it. The figures below are those of the release sign-off run of commit
 918178b, record 023, which gave SIGNOFF PASS.
@@ -1204,8 +1203,8 @@ Sign-off gives SIGNOFF OPEN on the six-lane layout: every check passes but
 the mutant bar, so the six-lane block is not signed off (the release sign-off
 run of commit 918178b, record 023).
 The eight-lane derivative's run of the same commit gives SIGNOFF PASS, and
-the items below that are not about the six-lane block's mutants or ECO hold
-for it too. These items stay open:
+the items below that are not about the six-lane block's mutants hold for it
+too. These items stay open:
 
 - The mutant bar. The benches catch 25 of 30 drawn mutants (83.3%) against
   85%, and 17 of 20 in control logic (85%, against 70%). Two survivors change
@@ -1213,13 +1212,7 @@ for it too. These items stay open:
   test pin held at 1). The project's idle-gate check stands in for them,
   since it shows the idle state that both break. The other three change no
   port, as the review record traces (DR-48 to DR-50). The check's proofs of
-  all five end on their CPU limit (records 013, 014 and 022).
-- ``LEVELS`` after a capture that a lane disable or a fabric reset ended
-  can change at the next host accesses to the capture buffer, since up to
-  three code words left in the capture pipeline reach the level range then
-  (review DR-52). Such a capture ends without done and is never fit, so a
-  solve does not use it, but software should not read its level range. The
-  RTL change is listed for the next RTL release.
+  all five end on their CPU limit (records 013, 014, 022 and 023).
 - The fakeram macros have typical-only views, one for every corner. Every
   figure that touches them is an estimate: the macro setup and hold paths,
   the 96.1 mW of macro power, and the IR drop, whose worst points are macro
@@ -1236,6 +1229,6 @@ for it too. These items stay open:
   not measured on this block (section Hold left for flat chip timing).
 - The LEF has no antenna figures and has not been placed in a chip
   floorplan (run record on the hand-off views).
-- The ECO's nets were checked for antennas by the flow alone, since the kit
-  gives no antenna rules, and the chip's scan patterns must be made again
-  for the changed logic, with the spares as untestable faults.
+- The kit gives no antenna rules, so the block's nets were checked for
+  antennas by the flow alone. The chip's scan patterns must be made for each
+  product's final netlist, with the spares as untestable faults.
