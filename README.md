@@ -267,10 +267,9 @@ the project checks on their broken cases, and `make ci` for each product:
 synthesis, the flow through global placement with scan stitching and the
 spare cells, equivalence of that netlist to the RTL, the early sign-off on
 the placed DEF, and the floorplan check with the unit centroid and spare
-reach checks. It passed on a clean clone of commit `e9d3d1f` with an
-empty HOME in 22 minutes, 7 steps passed, with the derivative's release run
-beside it (record 023). Later commits change only views reports, documents
-and run records.
+reach checks. It passed on a clean clone of commit `f894312`, the release
+with this page, with an empty HOME in 22 minutes, 7 steps passed, as it had
+on `e9d3d1f` with the derivative's release run beside it (record 023).
 
 | target | what it does |
 |---|---|
